@@ -347,14 +347,19 @@ Retries and capacity:
 Ordering and races
 ------------------
 
-- Requests to one line are completed in the order in which they were accepted. Two requests to one line
-  accepted in the same cycle are ordered port 0 first.
+- The directory applies requests to one line in the order in which they were accepted. Two requests to one
+  line accepted in the same cycle are ordered port 0 first. A queued acquire is answered by a later forward, so
+  its line can reach the waiter after the grants of requests accepted after it. Waiters receive the line in
+  queue order.
 - Requests to different lines may complete in any order, and their grants may leave in any order.
 - A request to a line in transition (invalidations or a handoff outstanding, or an eviction of it
   outstanding) waits in the slice and is completed after the transition ends.
 - The grant and forward channels are not ordered against each other. A cluster that receives an invalidation
   for a line whose read it has outstanding acks the invalidation, uses the grant that arrives once, and does
   not cache the line.
+- A cluster may drop a shared copy without telling the slice. It must therefore ack every invalidation,
+  whether it holds the line or not, or the transaction that sent it never ends. An invalidation never reaches
+  the owner of a line in E.
 - An ack that names a transaction ID that is free, or that is not waiting for that kind of ack, is dropped
   and counted in ``ERR_ACK``. A request that gets an error grant is counted in ``ERR_REQ``.
 - Grants leave with at most 8 cycles from the cycle in which the request flit is valid at the port to the
