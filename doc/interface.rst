@@ -347,9 +347,9 @@ Retries and capacity:
 Ordering and races
 ------------------
 
-- The directory applies requests to one line in the order in which they were accepted. Two requests to one
-  line accepted in the same cycle are ordered port 0 first. A queued acquire is answered by a later forward, so
-  its line can reach the waiter after the grants of requests accepted after it. Waiters receive the line in
+- The directory applies requests to one line in the order in which their flits arrived at the ports. Two
+  requests to one line that arrive in the same cycle are ordered port 0 first. A queued acquire is answered by a
+  later forward, so its line can reach the waiter after the grants of requests that arrived after it. Waiters receive the line in
   queue order.
 - Requests to different lines may complete in any order, and their grants may leave in any order.
 - A request to a line in transition (invalidations or a handoff outstanding, or an eviction of it
