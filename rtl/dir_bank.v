@@ -1,0 +1,697 @@
+// One directory bank: queues, SRAM read-modify-write pipeline, waiter queues and responses.
+module dir_bank (
+  input          clk,
+  input          rst,
+
+  input          new0_valid,
+  input          new0_here,
+  input  [58:0]  new0_op,
+  input          new1_valid,
+  input  [58:0]  new1_op,
+  output         new_credit,
+  input          int_valid,
+  input  [68:0]  int_op,
+  output         int_credit,
+
+  output         upd_valid,
+  output [21:0]  upd_data,
+  input          release_valid,
+  input  [4:0]   release_id,
+
+  output         gnt_valid,
+  output [60:0]  gnt_slot,
+  output [4:0]   gnt_id,
+  input          gnt_pop,
+  output         fwd_valid,
+  output [119:0] fwd_data,
+  input          fwd_pop,
+
+  input  [13:0]  bist_bus,
+  output [3:0]   bist_fail,
+  output         init_done
+);
+
+  // OPERATION RECORD
+  // next 68:61, op 60:59, id 58:54, type 53:52, requester 51:46, request ID 45:38, line 37:0
+  localparam OP_REQUEST = 2'd0;
+  localparam OP_ACQUIRE_DONE = 2'd1;
+  localparam OP_HANDOFF_DONE = 2'd2;
+
+  localparam TYPE_READ = 2'd0;
+  localparam TYPE_ACQUIRE = 2'd1;
+  localparam TYPE_RELEASE = 2'd2;
+
+  localparam STATE_I = 2'd0;
+  localparam STATE_S = 2'd1;
+  localparam STATE_E = 2'd2;
+  localparam STATE_T = 2'd3;
+
+  localparam GRANT_SHARED = 3'd0;
+  localparam GRANT_EXCLUSIVE = 3'd1;
+  localparam GRANT_BUSY = 3'd2;
+  localparam GRANT_RELEASED = 3'd3;
+  localparam GRANT_RETRY = 3'd4;
+  localparam GRANT_ERROR = 3'd5;
+
+  integer i;
+
+  // INITIALISATION WALK
+  reg       walking;
+  reg [7:0] walk_set;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      walking <= 1'b1;
+      walk_set <= 8'd0;
+    end else if (walking) begin
+      walk_set <= walk_set + 8'd1;
+      if (walk_set == 8'd255) begin
+        walking <= 1'b0;
+      end
+    end
+  end
+
+  assign init_done = ~walking;
+
+  // NEW QUEUE
+  // The data select uses the bank hash alone, so the match result only reaches the write enables.
+  reg [58:0] new_slots [0:3];
+  reg [1:0]  new_write_ptr;
+  reg [1:0]  new_read_ptr;
+  reg [2:0]  new_fill;
+  wire       new_in = new0_valid | new1_valid;
+  wire       take_new;
+
+  always @(posedge clk) begin
+    if (new_in) begin
+      new_slots[new_write_ptr] <= new0_here ? new0_op : new1_op;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      new_write_ptr <= 2'd0;
+      new_read_ptr <= 2'd0;
+      new_fill <= 3'd0;
+    end else begin
+      if (new_in) begin
+        new_write_ptr <= new_write_ptr + 2'd1;
+      end
+      if (take_new) begin
+        new_read_ptr <= new_read_ptr + 2'd1;
+      end
+      new_fill <= new_fill + {2'd0, new_in} - {2'd0, take_new};
+    end
+  end
+
+  // INTERNAL QUEUE
+  reg [68:0] int_slots [0:1];
+  reg        int_write_ptr;
+  reg        int_read_ptr;
+  reg [1:0]  int_fill;
+  wire       take_int;
+
+  always @(posedge clk) begin
+    if (int_valid) begin
+      int_slots[int_write_ptr] <= int_op;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      int_write_ptr <= 1'b0;
+      int_read_ptr <= 1'b0;
+      int_fill <= 2'd0;
+    end else begin
+      if (int_valid) begin
+        int_write_ptr <= ~int_write_ptr;
+      end
+      if (take_int) begin
+        int_read_ptr <= ~int_read_ptr;
+      end
+      int_fill <= int_fill + {1'b0, int_valid} - {1'b0, take_int};
+    end
+  end
+
+  // DISPATCH
+  reg  [1:0] gnt_reserved;
+  reg  [1:0] fwd_reserved;
+  reg        dispatched;
+  reg        new_credit_q;
+  reg        int_credit_q;
+
+  wire can_dispatch = ~walking & ~dispatched & (gnt_reserved != 2'd2) & (fwd_reserved != 2'd2);
+  assign take_int = can_dispatch & (int_fill != 2'd0);
+  assign take_new = can_dispatch & (int_fill == 2'd0) & (new_fill != 3'd0);
+  wire dispatch = take_int | take_new;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      dispatched <= 1'b0;
+      new_credit_q <= 1'b0;
+      int_credit_q <= 1'b0;
+    end else begin
+      dispatched <= dispatch;
+      new_credit_q <= take_new;
+      int_credit_q <= take_int;
+    end
+  end
+
+  assign new_credit = new_credit_q;
+  assign int_credit = int_credit_q;
+
+  // ADDRESS STAGE
+  reg        a_valid;
+  reg [68:0] a_op;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= dispatch;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dispatch) begin
+      a_op <= take_int ? int_slots[int_read_ptr] : {8'd0, OP_REQUEST, new_slots[new_read_ptr]};
+    end
+  end
+
+  wire [7:0]  a_next = a_op[68:61];
+  wire [1:0]  a_kind = a_op[60:59];
+  wire [4:0]  a_id = a_op[58:54];
+  wire [1:0]  a_type = a_op[53:52];
+  wire [5:0]  a_requester = a_op[51:46];
+  wire [7:0]  a_request_id = a_op[45:38];
+  wire [37:0] a_line = a_op[37:0];
+  wire [7:0]  a_set = a_line[11:4];
+
+  // BIST REPEATER
+  reg [13:0] bist_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bist_q <= 14'd0;
+    end else begin
+      bist_q <= bist_bus;
+    end
+  end
+
+  // CYCLE 3: VICTIM TABLE COMPARE
+  reg  [3:0]  victim_valid;
+  reg  [33:0] victim_line [0:3];
+  reg  [4:0]  victim_owner [0:3];
+  wire [3:0]  victim_match;
+  wire [3:0]  victim_free;
+  reg  [4:0]  victim_blocker;
+
+  genvar j;
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : g_victim
+      assign victim_match[j] = victim_valid[j] & (victim_line[j] == a_line[37:4]);
+    end
+  endgenerate
+
+  assign victim_free = ~victim_valid & (victim_valid + 4'd1);
+
+  always @(*) begin
+    victim_blocker = 5'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      if (victim_match[i]) begin
+        victim_blocker = victim_blocker | victim_owner[i];
+      end
+    end
+  end
+
+  // CYCLE 3: FREE NODE
+  reg [255:0] node_free;
+  reg [7:0]   first_node;
+
+  always @(*) begin
+    first_node = 8'd0;
+    for (i = 255; i >= 0; i = i - 1) begin
+      if (node_free[i]) begin
+        first_node = i[7:0];
+      end
+    end
+  end
+
+  // DATA STAGE REGISTERS
+  reg       d_valid;
+  reg       d_victim_hit;
+  reg [4:0] d_victim_blocker;
+  reg       d_victim_full;
+  reg [3:0] d_victim_slot;
+  reg       d_node_ok;
+  reg [7:0] d_node;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= a_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (a_valid) begin
+      d_victim_hit <= |victim_match;
+      d_victim_blocker <= victim_blocker;
+      d_victim_full <= &victim_valid;
+      d_victim_slot <= victim_free;
+      d_node_ok <= |node_free;
+      d_node <= first_node;
+    end
+  end
+
+  // SRAMS
+  wire [127:0] tag_rdata;
+  wire [127:0] sharer0_rdata;
+  wire [127:0] sharer1_rdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [31:0]  waiter_rdata;                 // bits 31:22 unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [127:0] tag_wdata;
+  wire [127:0] sharer0_wdata;
+  wire [127:0] sharer1_wdata;
+  wire         tag_we;
+  wire         sharer0_we;
+  wire         sharer1_we;
+  wire         waiter_read;
+  wire [7:0]   head_node;
+  reg          w_write;
+  reg  [7:0]   w_address;
+  reg  [21:0]  w_data;
+
+  mbist_collar #(
+    .WIDTH (128)
+  ) u_tag (
+    .clk        (clk),
+    .rst        (rst),
+    .func_ce    (walking | a_valid | tag_we),
+    .func_we    (walking | tag_we),
+    .func_addr  (walking ? walk_set : a_set),
+    .func_wdata (tag_wdata),
+    .func_rdata (tag_rdata),
+    .bist_bus   (bist_q),
+    .fail       (bist_fail[0])
+  );
+
+  mbist_collar #(
+    .WIDTH (128)
+  ) u_sharer0 (
+    .clk        (clk),
+    .rst        (rst),
+    .func_ce    (a_valid | sharer0_we),
+    .func_we    (sharer0_we),
+    .func_addr  (a_set),
+    .func_wdata (sharer0_wdata),
+    .func_rdata (sharer0_rdata),
+    .bist_bus   (bist_q),
+    .fail       (bist_fail[1])
+  );
+
+  mbist_collar #(
+    .WIDTH (128)
+  ) u_sharer1 (
+    .clk        (clk),
+    .rst        (rst),
+    .func_ce    (a_valid | sharer1_we),
+    .func_we    (sharer1_we),
+    .func_addr  (a_set),
+    .func_wdata (sharer1_wdata),
+    .func_rdata (sharer1_rdata),
+    .bist_bus   (bist_q),
+    .fail       (bist_fail[2])
+  );
+
+  mbist_collar #(
+    .WIDTH (32)
+  ) u_waiter (
+    .clk        (clk),
+    .rst        (rst),
+    .func_ce    (waiter_read | w_write),
+    .func_we    (w_write),
+    .func_addr  (w_write ? w_address : head_node),
+    .func_wdata ({10'd0, w_data}),
+    .func_rdata (waiter_rdata),
+    .bist_bus   (bist_q),
+    .fail       (bist_fail[3])
+  );
+
+  // CYCLE 4: WAY DECODE
+  wire [25:0] request_tag = a_line[37:12];
+  wire [1:0]  way_state [0:3];
+  wire [25:0] way_tag [0:3];
+  wire [63:0] way_half [0:3];
+  wire [3:0]  way_hit;
+  wire [3:0]  way_invalid;
+  wire [3:0]  way_shared;
+  wire [63:0] requester_bit = 64'd1 << a_requester;
+  wire [3:0]  way_others;
+
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : g_way
+      assign way_state[j] = tag_rdata[32*j +: 2];
+      assign way_tag[j] = tag_rdata[32*j+2 +: 26];
+      assign way_hit[j] = (way_state[j] != STATE_I) & (way_tag[j] == request_tag);
+      assign way_invalid[j] = way_state[j] == STATE_I;
+      assign way_shared[j] = way_state[j] == STATE_S;
+      assign way_others[j] = |(way_half[j] & ~requester_bit);
+    end
+  endgenerate
+
+  assign way_half[0] = sharer0_rdata[63:0];
+  assign way_half[1] = sharer0_rdata[127:64];
+  assign way_half[2] = sharer1_rdata[63:0];
+  assign way_half[3] = sharer1_rdata[127:64];
+
+  wire       hit = |way_hit;
+  wire       any_invalid = |way_invalid;
+  wire       any_shared = |way_shared;
+  wire [3:0] first_invalid = way_invalid & (~way_invalid + 4'd1);
+  wire [3:0] first_shared = way_shared & (~way_shared + 4'd1);
+  wire [3:0] way_spare = any_invalid ? first_invalid : first_shared;
+  wire [3:0] way_select = way_hit | ({4{~hit}} & way_spare);
+
+  reg [1:0]  hit_state;
+  reg [63:0] select_half;
+  reg [25:0] select_tag;
+  reg        others;
+
+  always @(*) begin
+    hit_state = STATE_I;
+    select_half = 64'd0;
+    select_tag = 26'd0;
+    others = 1'b0;
+    for (i = 0; i < 4; i = i + 1) begin
+      if (way_hit[i]) begin
+        hit_state = hit_state | way_state[i];
+        others = others | way_others[i];
+      end
+      if (way_select[i]) begin
+        select_half = select_half | way_half[i];
+        select_tag = select_tag | way_tag[i];
+      end
+    end
+  end
+
+  wire [5:0] owner = select_half[5:0];
+  wire [7:0] tail_node = select_half[21:14];
+  assign head_node = select_half[13:6];
+  wire       is_owner = owner == a_requester;
+  wire       waiters = head_node != tail_node;
+
+  // CYCLE 4: CASE SELECT
+  wire is_request = a_kind == OP_REQUEST;
+  wire is_read = d_valid & is_request & (a_type == TYPE_READ);
+  wire is_acquire = d_valid & is_request & (a_type == TYPE_ACQUIRE);
+  wire is_release = d_valid & is_request & (a_type == TYPE_RELEASE);
+  wire is_unknown = d_valid & is_request & (a_type == 2'd3);
+  wire acquire_done = d_valid & (a_kind == OP_ACQUIRE_DONE);
+  wire handoff_done = d_valid & (a_kind == OP_HANDOFF_DONE);
+
+  wire bounce = d_valid & is_request & (d_victim_hit | (hit & (hit_state == STATE_T)));
+  wire hit_shared = hit & (hit_state == STATE_S) & ~d_victim_hit;
+  wire hit_owned = hit & (hit_state == STATE_E) & ~d_victim_hit;
+  wire miss = ~hit & ~d_victim_hit;
+  wire room = any_invalid | (any_shared & ~d_victim_full);
+
+  wire read_add = is_read & hit_shared;
+  wire read_busy = is_read & hit_owned;
+  wire read_install = is_read & miss & room;
+  wire read_retry = is_read & miss & ~room;
+
+  wire acquire_error = is_acquire & hit_owned & is_owner;
+  wire acquire_queue = is_acquire & hit_owned & ~is_owner & d_node_ok;
+  wire acquire_take = is_acquire & d_node_ok & ((hit_shared & ~others) | (miss & room));
+  wire acquire_invalidate = is_acquire & d_node_ok & hit_shared & others;
+  wire acquire_retry = is_acquire & ((hit_owned & ~is_owner & ~d_node_ok) | ((hit_shared | miss) & ~d_node_ok) | (miss & ~room));
+
+  wire release_owner = is_release & hit_owned & is_owner;
+  wire release_free = release_owner & ~waiters;
+  wire release_handoff = release_owner & waiters;
+  wire release_error = is_release & ~release_owner & ~bounce;
+  wire unknown_error = is_unknown & ~bounce;
+
+  wire evict = (read_install | acquire_take) & miss & ~any_invalid;
+
+  // CYCLE 4: WRITE-BACK
+  wire       tag_change = read_install | acquire_take | acquire_invalidate | release_free | release_handoff | acquire_done | handoff_done;
+
+  // Each way forms its own new state from its own sharer half, so the hit select stays off the state path.
+  wire       release_op = (a_kind == OP_REQUEST) & (a_type == TYPE_RELEASE);
+  wire       acquire_req = (a_kind == OP_REQUEST) & (a_type == TYPE_ACQUIRE);
+  wire [1:0] way_new_state [0:3];
+
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : g_tag_write
+      assign way_new_state[j] = ~way_hit[j] ? ((a_type == TYPE_READ) ? STATE_S : STATE_E) :
+                                release_op ? ((way_half[j][13:6] != way_half[j][21:14]) ? STATE_T : STATE_I) :
+                                (acquire_req & way_others[j]) ? STATE_T : STATE_E;
+      assign tag_wdata[32*j +: 32] = walking ? 32'd0 :
+                                     way_select[j] ? {4'd0, request_tag, way_new_state[j]} : tag_rdata[32*j +: 32];
+    end
+  endgenerate
+
+  assign tag_we = tag_change;
+
+  // Sharer halves are rewritten as (read & keep) | set, with keep and set fixed by the request alone. Each way
+  // decides between that and a fresh value from its own compare and state, to keep the hit OR off this path.
+  wire        sharer_change = read_add | read_install | acquire_take | acquire_invalidate | acquire_queue | handoff_done;
+  wire        read_op = (a_kind == OP_REQUEST) & (a_type == TYPE_READ);
+  wire        acquire_op = (a_kind == OP_REQUEST) & (a_type == TYPE_ACQUIRE);
+  wire        handoff_op = a_kind == OP_HANDOFF_DONE;
+  wire [63:0] owned_fields = {42'd0, d_node, d_node, a_requester};
+  wire [63:0] replace_value = read_op ? requester_bit : owned_fields;
+  wire [63:0] tail_mask = {42'd0, 8'hff, 14'd0};
+  wire [63:0] keep_mask = handoff_op ? tail_mask :
+                          read_op ? {64{1'b1}} : ~tail_mask;
+  wire [63:0] set_value = handoff_op ? {50'd0, a_next, a_requester} :
+                          read_op ? requester_bit : {42'd0, d_node, 14'd0};
+  wire [63:0] new_half [0:3];
+  wire [3:0]  way_in_place;
+
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : g_sharer_write
+      assign way_in_place[j] = way_hit[j] & (handoff_op | (read_op & way_shared[j]) | (acquire_op & (way_state[j] == STATE_E)));
+      assign new_half[j] = way_select[j] ? (way_in_place[j] ? ((way_half[j] & keep_mask) | set_value) : replace_value) : way_half[j];
+    end
+  endgenerate
+
+  assign sharer0_wdata = {new_half[1], new_half[0]};
+  assign sharer1_wdata = {new_half[3], new_half[2]};
+  assign sharer0_we = sharer_change & (way_select[0] | way_select[1]);
+  assign sharer1_we = sharer_change & (way_select[2] | way_select[3]);
+
+  // CYCLE 4: WAITER READ
+  assign waiter_read = is_release;
+
+  // CYCLE 4: GRANT
+  wire       grant = read_add | read_busy | read_install | read_retry | acquire_error | acquire_take | acquire_retry |
+                     release_free | release_error | unknown_error | acquire_done;
+  wire [2:0] grant_type = (read_add | read_install) ? GRANT_SHARED :
+                          read_busy ? GRANT_BUSY :
+                          (read_retry | acquire_retry) ? GRANT_RETRY :
+                          (acquire_take | acquire_done) ? GRANT_EXCLUSIVE :
+                          release_free ? GRANT_RELEASED : GRANT_ERROR;
+  wire [5:0] grant_owner = read_busy ? owner : 6'd0;
+
+  // CYCLE 4: FORWARD HEADER
+  wire        forward = acquire_invalidate | evict | release_handoff;
+  wire [37:0] forward_line = evict ? {select_tag, a_set, a_line[3:0]} : a_line;
+  wire [63:0] forward_vector = release_handoff ? 64'd0 :
+                               acquire_invalidate ? (select_half & ~requester_bit) : select_half;
+  wire [119:0] forward_header = {forward_vector, 6'd0, release_handoff ? a_requester : 6'd0, forward_line, a_id, release_handoff};
+
+  // GRANT QUEUE
+  reg [65:0] grant_slots [0:1];
+  reg        grant_write_ptr;
+  reg        grant_read_ptr;
+  reg [1:0]  grant_fill;
+
+  always @(posedge clk) begin
+    if (grant) begin
+      grant_slots[grant_write_ptr] <= {a_id, a_line, grant_owner, grant_type, a_request_id, a_requester};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      grant_write_ptr <= 1'b0;
+      grant_read_ptr <= 1'b0;
+      grant_fill <= 2'd0;
+    end else begin
+      if (grant) begin
+        grant_write_ptr <= ~grant_write_ptr;
+      end
+      if (gnt_pop) begin
+        grant_read_ptr <= ~grant_read_ptr;
+      end
+      grant_fill <= grant_fill + {1'b0, grant} - {1'b0, gnt_pop};
+    end
+  end
+
+  assign gnt_valid = grant_fill != 2'd0;
+  assign gnt_slot = grant_slots[grant_read_ptr][60:0];
+  assign gnt_id = grant_slots[grant_read_ptr][65:61];
+
+  // FORWARD QUEUE
+  // A header is written in cycle 4 and counted one cycle later, when a handoff has its waiter fields.
+  reg [119:0] forward_slots [0:1];
+  reg         forward_write_ptr;
+  reg         forward_read_ptr;
+  reg [1:0]   forward_fill;
+  reg         e_forward;
+  reg         e_handoff;
+  reg         e_slot;
+  reg [4:0]   e_id;
+
+  always @(posedge clk) begin
+    if (forward) begin
+      forward_slots[forward_write_ptr] <= forward_header;
+    end
+    if (e_handoff) begin
+      forward_slots[e_slot][55:50] <= waiter_rdata[5:0];
+      forward_slots[e_slot][63:56] <= waiter_rdata[13:6];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      forward_write_ptr <= 1'b0;
+      forward_read_ptr <= 1'b0;
+      forward_fill <= 2'd0;
+      e_forward <= 1'b0;
+      e_handoff <= 1'b0;
+    end else begin
+      if (forward) begin
+        forward_write_ptr <= ~forward_write_ptr;
+      end
+      if (fwd_pop) begin
+        forward_read_ptr <= ~forward_read_ptr;
+      end
+      forward_fill <= forward_fill + {1'b0, e_forward} - {1'b0, fwd_pop};
+      e_forward <= forward;
+      e_handoff <= release_handoff;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (forward) begin
+      e_slot <= forward_write_ptr;
+      e_id <= a_id;
+    end
+  end
+
+  assign fwd_valid = forward_fill != 2'd0;
+  assign fwd_data = forward_slots[forward_read_ptr];
+
+  // RESPONSE RESERVATIONS
+  always @(posedge clk) begin
+    if (rst) begin
+      gnt_reserved <= 2'd0;
+      fwd_reserved <= 2'd0;
+    end else begin
+      gnt_reserved <= gnt_reserved + {1'b0, dispatch} - {1'b0, gnt_pop} - {1'b0, d_valid & ~grant};
+      fwd_reserved <= fwd_reserved + {1'b0, dispatch} - {1'b0, fwd_pop} - {1'b0, d_valid & ~forward};
+    end
+  end
+
+  // TST UPDATES
+  // U4 leaves at the end of cycle 4 and U5 of a handoff one cycle later.
+  localparam UPDATE_DONE = 3'd0;
+  localparam UPDATE_GRANT = 3'd1;
+  localparam UPDATE_GRANT_VICTIM = 3'd2;
+  localparam UPDATE_INVALIDATE = 3'd3;
+  localparam UPDATE_HANDOFF = 3'd4;
+  localparam UPDATE_BLOCKED = 3'd5;
+  localparam UPDATE_BOUNCE = 3'd6;
+  localparam UPDATE_WAITER = 3'd7;
+
+  wire [2:0] outcome = (bounce & d_victim_hit) ? UPDATE_BLOCKED :
+                       bounce ? UPDATE_BOUNCE :
+                       evict ? UPDATE_GRANT_VICTIM :
+                       grant ? UPDATE_GRANT :
+                       acquire_invalidate ? UPDATE_INVALIDATE :
+                       release_handoff ? UPDATE_HANDOFF : UPDATE_DONE;
+
+  reg        upd_valid_q;
+  reg [21:0] upd_data_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      upd_valid_q <= 1'b0;
+    end else begin
+      upd_valid_q <= d_valid | e_handoff;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (e_handoff) begin
+      upd_data_q <= {e_id, UPDATE_WAITER, waiter_rdata[5:0], waiter_rdata[21:14]};
+    end else if (d_valid) begin
+      upd_data_q <= {a_id, outcome, 9'd0, d_victim_blocker};
+    end
+  end
+
+  assign upd_valid = upd_valid_q;
+  assign upd_data = upd_data_q;
+
+  // VICTIM TABLE
+  always @(posedge clk) begin
+    for (i = 0; i < 4; i = i + 1) begin
+      if (rst) begin
+        victim_valid[i] <= 1'b0;
+      end else if (evict & d_victim_slot[i]) begin
+        victim_valid[i] <= 1'b1;
+      end else if (release_valid & (victim_owner[i] == release_id)) begin
+        victim_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (i = 0; i < 4; i = i + 1) begin
+      if (evict & d_victim_slot[i]) begin
+        victim_line[i] <= {select_tag, a_set};
+        victim_owner[i] <= a_id;
+      end
+    end
+  end
+
+  // FREE BITMAP
+  wire take_node = acquire_take | acquire_invalidate | acquire_queue;
+  wire give_node = release_free | release_handoff;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      node_free <= {256{1'b1}};
+    end else begin
+      if (take_node) begin
+        node_free[d_node] <= 1'b0;
+      end
+      if (give_node) begin
+        node_free[head_node] <= 1'b1;
+      end
+    end
+  end
+
+  // WAITER WRITE
+  always @(posedge clk) begin
+    if (rst) begin
+      w_write <= 1'b0;
+    end else begin
+      w_write <= acquire_queue;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (acquire_queue) begin
+      w_address <= tail_node;
+      w_data <= {d_node, a_request_id, a_requester};
+    end
+  end
+
+endmodule
