@@ -1,0 +1,171 @@
+Auklet-DIR design review
+========================
+
+The plan was reviewed against the requirements before any design work. Every finding came with a concrete
+case that breaks the plan, and each was fixed in the plan before the units were written. Findings R1 to R11
+come from that review. R12 to R16 come from a second review of the plan with those fixes in place.
+
+A finding is closed when the test or run named for it has passed. Until then it is open, and the row says
+so. The bench runs are named by the behaviour they cover. The protocol models run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - After a core reset the divider could start on either parity of core edges, and the tile's master
+       could not tell which. On the wrong parity an AXI4-Lite input launched 830 ps before the port was
+       captured 833 ps after launch, 3 ps of margin. With the divider held in reset, ``cfg_clk`` also
+       stopped, so a ready or valid left high was counted twice by the running master.
+     - high
+     - The tile gives the phase on ``cfg_clk_phase`` (core clock, 330 ps). The divider flop registers it
+       and has no reset, so ``cfg_clk`` runs through both resets and always in the tile's phase.
+     - Bench run covering resets (AXI4-Lite traffic across a core reset alone). Bench run covering the clock
+       switch (random start state of the divider).
+     - open
+   * - R2
+     - With all four stages of the clock switch cleared by reset, the root clock stopped for the whole
+       reset, so no synchronous reset could act. With the scan side left selected and ``scan_clk`` idle, the
+       core side never opened.
+     - high
+     - ``core_rst_n``, held off in test mode, sets the core-side stages and clears the scan-side stages, so
+       ``core_clk`` reaches the root through any reset. ``scan_clk`` must run for a few cycles around every
+       change of ``test_mode``, which the integration notes require.
+     - Bench run covering the clock switch (reset from a random start with ``scan_clk`` idle, and
+       ``test_mode`` entry and exit with the root checked for pulses shorter than half a source period).
+     - open
+   * - R3
+     - A release with waiters writes the sharer SRAM in cycle 4 but reads the head waiter node in cycle 5.
+       The operation that completes the handoff therefore had no data to make the head waiter the owner
+       and its successor the head, and the second waiter waited forever.
+     - high
+     - A second TST update in cycle 5 carries the head waiter's requester and next pointer. The completion
+       writes owner and head from the TST entry and reads no waiter node.
+     - Bench run covering waiters (a queue of three or more waiters released in turn). Protocol models
+       (MC3, MC10).
+     - models passed, bench open
+   * - R4
+     - A read of X evicts line V from S. A later acquire of V matched nothing in the TST, missed in the set
+       and was granted exclusive while V's old sharers still held it.
+     - high
+     - The evicting entry counts V's acks, and X is installed in the way at once. The bank keeps V in its
+       victim table until the last ack and sends every request for V back to the TST to wait behind the
+       evicting entry (R12). The second match address in the TST that the plan first gave proved redundant
+       and was dropped.
+     - Bench run covering eviction (a request for the victim in each cycle of its eviction, and a workload
+       that keeps sets full). Protocol models (MC1).
+     - models passed, bench open
+   * - R5
+     - The mesh stop still held request credits when BIST started, so flits reached the banks during the
+       March test. With ack credits withheld as well, invalidation acks stopped and the TST never emptied.
+     - high
+     - BIST stops TST allocation from the request buffers and withholds request credits only. Acks drain,
+       the collars take the macros once the TST is empty, and the request ports stay closed until the next
+       core reset.
+     - BIST run (start with a full TST and outstanding invalidations, then requests offered to the closed
+       ports).
+     - open
+   * - R6
+     - A core reset cleared the ingress buffers while the mesh stop kept its credits, so the next burst
+       overflowed a buffer, or credits were lost for good.
+     - high
+     - A core reset clears both ends of every channel. After its walk the slice returns exactly 8 credits on
+       each ingress channel, and its egress counters start at zero.
+     - Bench run covering resets (a core reset in mid-traffic with full buffers, then a burst of 8 flits on
+       each port).
+     - open
+   * - R7
+     - A read's grant waited for grant credits while a later acquire's invalidation of the same line left
+       on the forward channel. The cluster acked an invalidation for a line it did not yet hold, and then
+       cached the line without the directory knowing.
+     - high
+     - An entry with a grant retires only when that grant has left the output register. A cluster that
+       receives an invalidation for a line whose read it has outstanding acks it, uses the grant once and
+       does not cache the line. The message model keeps the two channels unordered.
+     - Bench run covering races (grant channel back-pressure during a read and acquire race). Protocol
+       models (MC2, MC8).
+     - models passed, bench open
+   * - R8
+     - With uniform reads over more than 8,192 lines nearly every read evicts, and each eviction costs a
+       forward flit and at least one ack, so the slice stops near 1.0 request a cycle.
+     - high
+     - The specification fixes the sustained workload (4,096 lines) and derives the load on every
+       resource from it. An eviction needs no completion operation at the bank.
+     - Workload run (requests a cycle on the fixed workload). Bench run covering capacity (16,384 lines,
+       evictions working).
+     - open
+   * - R9
+     - The upper macro row came to 217.36 + 6 x 10 + 42 = 319.4 um against a core of 317.8 um, with the
+       keep-out channel fixed at 104 to 146 um.
+     - high
+     - Channels of 9 um and a row starting at 3 um, so the row ends at 316.36 um. Column positions are
+       recomputed from the first synthesis.
+     - Floorplan check (keep-out, channels, pin sides and macro orientation on the placed design).
+     - open
+   * - R10
+     - SRAM hold needs 58 ps with uncertainty. A flop and the BIST mux give about 40 ps at FF, and a 60 ps
+       clock offset set at SS shrinks to about 29 ps at FF after OCV.
+     - medium
+     - The SRAM clocks lead their bank's registers by at least 60 ps at FF (about 105 ps at SS), and the
+       register-to-SRAM paths are budgeted for that.
+     - Hold at FF after the tree (SRAM inputs).
+     - open
+   * - R11
+     - At 4 banks the outline is about 235 x 188 um, and the two macro rows leave a north band of 20 um.
+     - low
+     - The layout is built at 8 banks. 4 banks is an RTL and testbench configuration unless the first
+       synthesis selects it, and then the floorplan is redrawn.
+     - Workload run at 4 banks (1.2 requests a cycle).
+     - open
+   * - R12
+     - A request already past the TST match when another request evicted its line reached the bank after
+       the eviction, missed and could be granted exclusive while the victim's sharers still held the line.
+     - high
+     - Each bank keeps up to 4 victim lines until their last ack and compares every operation with them. A
+       match goes back to the TST and waits behind the evicting entry. A request that needs a victim while
+       all 4 are in use gets a retry grant.
+     - Bench run covering eviction (a request for the victim in each cycle around the eviction). Bench run
+       covering retries and errors (all 4 victim slots in use). Pipeline model (MC7).
+     - pipeline model passed, bench open
+   * - R13
+     - Forward and grant credits sent by the mesh stop right after a core reset reached the slice while its
+       egress counters were still held in reset. They were lost, and the output channels stalled for good.
+     - high
+     - The mesh stop sends its first forward and grant credits only after it has seen the slice's first
+       request credit.
+     - Bench run covering resets (the mesh stop model credits the slice only after the first request
+       credit, and the bench checks that no credit arrives earlier).
+     - open
+   * - R14
+     - After a core reset the directory forgets every line, but a cluster that was not reset still holds its
+       lock in E. A new acquire of that line is granted exclusive, and the lock has two owners.
+     - high
+     - Every cluster must be reset, or drop every line homed in this slice, before the slice returns its first
+       request credit. The interface specification and the integration notes state the rule.
+     - Bench run covering resets (the cluster models drop their lines on a core reset, and the reference
+       model checks one owner a line afterwards). The rule itself is a chip-level obligation.
+     - open
+   * - R15
+     - With 4 credits a request port sends at most 4 flits in a credit loop of 6 cycles (credit at the port in
+       cycle 2, mesh-stop turnaround of 4), which is 0.67 flits a cycle a port and 1.33 for the slice, below
+       the required 1.5.
+     - high
+     - Request and ack buffers of 8 flits with 8 credits. 8 credits cover a mesh-stop turnaround of up to 6
+       cycles, and the integration notes say so.
+     - Workload run. Bench run covering back-pressure (a mesh stop with the longest covered turnaround).
+     - open
+   * - R16
+     - The AXI4-Lite slave accepted accesses while the core domain was in reset or walking, so a ``CONTROL``
+       write could be lost and a counter read could return a value being cleared.
+     - medium
+     - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` stay low while the core domain is in reset or
+       in its initialisation walk.
+     - Bench run covering resets (an AXI4-Lite access in each cycle around a core reset and in the first
+       cycle after its walk).
+     - open
