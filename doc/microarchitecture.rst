@@ -25,11 +25,12 @@ its line and finds its bank idle runs as follows.
      - work
    * - 0
      - ingress
-     - flit written into the 8-entry buffer at the end of the cycle
+     - flit written into the 8-entry buffer at the end of the cycle, its line compared with every TST entry
+       and its bank hash computed, both registered with the head
    * - 1
      - TST
-     - head register read, bank hash, two address matches, two allocations, request sent to its bank's new
-       queue (written at the end of the cycle)
+     - acceptance from the registered compares and bank, two allocations, request sent to its bank's new queue
+       (written at the end of the cycle)
    * - 2
      - bank
      - dispatch: internal queue head, else new queue head, into the address stage register
@@ -61,8 +62,9 @@ Ingress
 -------
 
 Each ingress unit holds 8 flits: a head register and 7 slots behind it. A flit that arrives at an empty unit
-is written straight into the head register at the end of cycle 0, so the TST match in cycle 1 starts from a
-flop. Only the fields that the slice uses are stored (54 bits of a request, 7 bits of an ack).
+is written straight into the head register at the end of cycle 0. The unit also gives the TST the flit that it
+loads into the head register in the current cycle (from a slot, or the arriving flit), so the TST can compare it
+a cycle ahead. Only the fields that the slice uses are stored (54 bits of a request, 7 bits of an ack).
 
 A credit counter (``owed``) starts at 8 on a core reset. It counts up for every flit taken out of the buffer
 and down for every credit pulse sent. A pulse is sent in every cycle in which ``owed`` is not zero, the
@@ -161,9 +163,17 @@ Both buffer heads are matched against all 32 entries in the same cycle. For port
 is valid, has no ``has_next`` and its ``line[37:4]`` equals the request's ``L[37:4]``. This finds the tail of
 the line's chain, and there is at most one.
 
-The new entry takes the lowest free index for port 0 and the highest free index for port 1. A request that
-matches is written in WAIT with ``wait_on`` = the matched entry, which gets ``has_next``. A request with no
-match is written in BANK and sent to its bank's new queue in the same cycle.
+The 34-bit line compare is not made in cycle 1. Each port keeps a 32-bit register of line equalities between
+its head and every entry. It is written in the cycle in which the head register is loaded, from the flit that
+the ingress unit loads, and is kept current while the head waits. For an entry allocated at the end of a
+cycle, the bit is taken from a compare between the allocating head and the head of the next cycle. The head's
+bank hash is registered at the same time. In cycle 1 only ``valid`` and ``has_next``, which are current, are
+applied to the equalities, so the match is the same as a full compare in cycle 1 would give.
+
+The new entry takes the lowest free index for port 0 and the highest free index for port 1. Both are found as
+one-hot vectors, which drive the entry write enables without a decoder. A request that matches is written in
+WAIT with ``wait_on`` = the matched entry, which gets ``has_next``. A request with no match is written in BANK
+and sent to its bank's new queue in the same cycle.
 
 The TST holds no second match address for a victim line. Every bank operation is compared with the bank's
 victim table (below), and a request for a victim is bounced to wait behind the evicting entry. A request that
@@ -200,8 +210,8 @@ entry is in HOLD and waits only for acks and grant credits, so no cycle of waits
 
 The TST has one internal channel to the banks. Each cycle it picks one READY entry whose bank has an
 internal-queue credit: the lowest index with ``op`` ACQUIRE_DONE or HANDOFF_DONE, else the lowest with
-REQUEST. The entry's fields go through one 32:1 mux into the internal output register, and reach the bank's
-internal queue at the end of the next cycle. For HANDOFF_DONE, the register carries the head waiter's
+REQUEST. The entry's fields are selected with the one-hot pick into the internal output register, and reach
+the bank's internal queue at the end of the next cycle. For HANDOFF_DONE, the register carries the head waiter's
 requester and next pointer from ``aux``. The entry is in BANK from the cycle after the pick.
 
 Bank updates

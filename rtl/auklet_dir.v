@@ -99,6 +99,12 @@ module auklet_dir #(
   wire        hold_requests;
   wire        req0_valid;
   wire [53:0] req0_flit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [53:0] req0_next_flit;
+  wire [53:0] req1_next_flit;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        req0_load;
+  wire        req1_load;
   wire        req0_pop;
   wire [3:0]  req0_count;
   wire        req1_older;
@@ -123,6 +129,8 @@ module auklet_dir #(
     .hold       (hold_requests),
     .head_valid (req0_valid),
     .head_flit  (req0_flit),
+    .next_flit  (req0_next_flit),
+    .head_load  (req0_load),
     .pop        (req0_pop),
     .count      (req0_count),
     .peer_count (4'd0),
@@ -146,6 +154,8 @@ module auklet_dir #(
     .hold       (hold_requests),
     .head_valid (req1_valid),
     .head_flit  (req1_flit),
+    .next_flit  (req1_next_flit),
+    .head_load  (req1_load),
     .pop        (req1_pop),
     .count      (),
     .peer_count (req0_count),
@@ -168,6 +178,8 @@ module auklet_dir #(
     .hold       (1'b0),
     .head_valid (ack_valid),
     .head_flit  (ack_flit),
+    .next_flit  (),
+    .head_load  (),
     .pop        (ack_pop),
     .count      (),
     .peer_count (4'd0),
@@ -203,42 +215,46 @@ module auklet_dir #(
   dir_tst #(
     .NUM_BANKS (NUM_BANKS)
   ) u_tst (
-    .clk           (root_clk),
-    .rst           (core_rst),
-    .init_done     (init_done),
-    .hold          (hold_requests),
-    .req0_valid    (req0_valid),
-    .req0_flit     (req0_flit),
-    .req0_pop      (req0_pop),
-    .req1_valid    (req1_valid),
-    .req1_flit     (req1_flit),
-    .req1_older    (req1_older),
-    .req1_next     (req1_next),
-    .req1_later    (req1_second_later),
-    .req1_pop      (req1_pop),
-    .ack_valid     (ack_valid),
-    .ack_flit      (ack_flit),
-    .ack_pop       (ack_pop),
-    .new0_valid    (new0_valid),
-    .new0_here     (new0_here),
-    .new0_op       (new0_op),
-    .new1_valid    (new1_valid),
-    .new1_op       (new1_op),
-    .new_credit    (new_credit),
-    .int_valid     (int_valid),
-    .int_op        (int_op),
-    .int_credit    (int_credit),
-    .upd_valid     (upd_valid),
-    .upd_data      (upd_data),
-    .release_valid (release_valid),
-    .release_id    (release_id),
-    .gone_valid    (gone_valid),
-    .gone_id       (gone_id),
-    .inv_sent      (inv_sent),
-    .inv_id        (inv_id),
-    .inv_count     (inv_count),
-    .err_ack_inc   (err_ack_inc),
-    .core_idle     (core_idle)
+    .clk            (root_clk),
+    .rst            (core_rst),
+    .init_done      (init_done),
+    .hold           (hold_requests),
+    .req0_valid     (req0_valid),
+    .req0_flit      (req0_flit),
+    .req0_next_line (req0_next_flit[53:20]),
+    .req0_load      (req0_load),
+    .req0_pop       (req0_pop),
+    .req1_valid     (req1_valid),
+    .req1_flit      (req1_flit),
+    .req1_next_line (req1_next_flit[53:20]),
+    .req1_load      (req1_load),
+    .req1_older     (req1_older),
+    .req1_next      (req1_next),
+    .req1_later     (req1_second_later),
+    .req1_pop       (req1_pop),
+    .ack_valid      (ack_valid),
+    .ack_flit       (ack_flit),
+    .ack_pop        (ack_pop),
+    .new0_valid     (new0_valid),
+    .new0_here      (new0_here),
+    .new0_op        (new0_op),
+    .new1_valid     (new1_valid),
+    .new1_op        (new1_op),
+    .new_credit     (new_credit),
+    .int_valid      (int_valid),
+    .int_op         (int_op),
+    .int_credit     (int_credit),
+    .upd_valid      (upd_valid),
+    .upd_data       (upd_data),
+    .release_valid  (release_valid),
+    .release_id     (release_id),
+    .gone_valid     (gone_valid),
+    .gone_id        (gone_id),
+    .inv_sent       (inv_sent),
+    .inv_id         (inv_id),
+    .inv_count      (inv_count),
+    .err_ack_inc    (err_ack_inc),
+    .core_idle      (core_idle)
   );
 
   // BANKS

@@ -12,6 +12,8 @@ module dir_ingress #(
   input              hold,
   output             head_valid,
   output [WIDTH-1:0] head_flit,
+  output [WIDTH-1:0] next_flit,
+  output             head_load,
   input              pop,
   output [3:0]       count,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -69,6 +71,8 @@ module dir_ingress #(
 
   assign head_valid = head_full;
   assign head_flit = head;
+  assign next_flit = (fill != 3'd0) ? slots[read_ptr] : in_flit;
+  assign head_load = from_slots | bypass;
   assign count = {1'b0, fill} + {3'd0, head_full};
 
   // ARRIVAL ORDER
@@ -110,19 +114,23 @@ module dir_ingress #(
   endgenerate
 
   // CREDITS
-  // The count starts at the buffer depth, so the first 8 pulses after the walk are the initial credits.
-  reg [3:0] owed;
-  reg       credit_q;
+  // The count starts at the buffer depth, so the first 8 pulses after the walk are the initial credits. Both
+  // outcomes are prepared from registers, and the late pop only selects between them.
+  reg  [3:0] owed;
+  reg        credit_q;
 
-  wire send = init_done & ~hold & ((owed != 4'd0) | pop);
+  wire       open = init_done & ~hold;
+  wire       send_idle = open & (owed != 4'd0);
+  wire [3:0] owed_idle = owed - {3'd0, send_idle};
+  wire [3:0] owed_taken = open ? owed : owed + 4'd1;
 
   always @(posedge clk) begin
     if (rst) begin
       owed <= 4'd8;
       credit_q <= 1'b0;
     end else begin
-      owed <= owed + {3'd0, pop} - {3'd0, send};
-      credit_q <= send;
+      owed <= pop ? owed_taken : owed_idle;
+      credit_q <= pop ? open : send_idle;
     end
   end
 

@@ -9,9 +9,13 @@ module dir_tst #(
 
   input                       req0_valid,
   input  [53:0]               req0_flit,
+  input  [53:20]              req0_next_line,
+  input                       req0_load,
   output                      req0_pop,
   input                       req1_valid,
   input  [53:0]               req1_flit,
+  input  [53:20]              req1_next_line,
+  input                       req1_load,
   input                       req1_older,
   input                       req1_next,
   input                       req1_later,
@@ -108,50 +112,101 @@ module dir_tst #(
   reg [13:0]          aux [0:31];
 
   // REQUEST FIELDS
-  wire [37:0]          line0 = req0_flit[53:16];
-  wire [37:0]          line1 = req1_flit[53:16];
-  wire [BANK_BITS-1:0] bank0 = bank_of(line0);
-  wire [BANK_BITS-1:0] bank1 = bank_of(line1);
+  wire [37:0] line0 = req0_flit[53:16];
+  wire [37:0] line1 = req1_flit[53:16];
+
+  // ALLOCATION
+  // The lowest and highest free entries are found as one-hot vectors, which enable the entry writes directly.
+  reg  [31:0] free_reversed;
+  reg  [31:0] high_free_onehot;
+
+  wire [31:0] free = ~valid;
+  wire [31:0] low_free_onehot = free & (~free + 32'd1);
+  wire [31:0] high_free_reversed = free_reversed & (~free_reversed + 32'd1);
+
+  always @(*) begin
+    for (e = 0; e < 32; e = e + 1) begin
+      free_reversed[e] = free[31 - e];
+      high_free_onehot[e] = high_free_reversed[31 - e];
+    end
+  end
+
+  wire [4:0] low_free = encode(low_free_onehot);
+  wire [4:0] high_free = encode(high_free_onehot);
+  // Free count of at least one and at least two, by a tree of pairs
+  reg [31:0] any_level;
+  reg [31:0] two_level;
+  integer    width;
+
+  always @(*) begin
+    any_level = free;
+    two_level = 32'd0;
+    for (width = 16; width >= 1; width = width / 2) begin
+      for (e = 0; e < width; e = e + 1) begin
+        two_level[e] = two_level[2*e] | two_level[2*e+1] | (any_level[2*e] & any_level[2*e+1]);
+        any_level[e] = any_level[2*e] | any_level[2*e+1];
+      end
+    end
+  end
+
+  wire any_free = any_level[0];
+  wire two_free = two_level[0];
+
+  // HEAD MATCH AND BANK REGISTERS
+  // The line compare of each head with every entry is made a cycle ahead, on the flit that the ingress unit loads
+  // into its head register, and kept up to date for entries written while the head waits. The head's bank hash
+  // is registered the same way, so cycle 1 starts from flops.
+  reg  [31:0]          same0;
+  reg  [31:0]          same1;
+  reg  [BANK_BITS-1:0] bank0;
+  reg  [BANK_BITS-1:0] bank1;
+  reg  [31:0]          next_same0;
+  reg  [31:0]          next_same1;
+  wire [31:0]          alloc0;
+  wire [31:0]          alloc1;
+
+  wire heads_same = line0[37:4] == line1[37:4];
+  wire next0_is0 = req0_next_line == line0[37:4];
+  wire next0_is1 = req0_next_line == line1[37:4];
+  wire next1_is0 = req1_next_line == line0[37:4];
+  wire next1_is1 = req1_next_line == line1[37:4];
+
+  always @(*) begin
+    for (e = 0; e < 32; e = e + 1) begin
+      if (alloc0[e]) begin
+        next_same0[e] = req0_load ? next0_is0 : 1'b1;
+        next_same1[e] = req1_load ? next1_is0 : heads_same;
+      end else if (alloc1[e]) begin
+        next_same0[e] = req0_load ? next0_is1 : heads_same;
+        next_same1[e] = req1_load ? next1_is1 : 1'b1;
+      end else begin
+        next_same0[e] = req0_load ? (line[e][37:4] == req0_next_line) : same0[e];
+        next_same1[e] = req1_load ? (line[e][37:4] == req1_next_line) : same1[e];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    same0 <= next_same0;
+    same1 <= next_same1;
+    if (req0_load) begin
+      bank0 <= bank_of({req0_next_line, 4'd0});
+    end
+    if (req1_load) begin
+      bank1 <= bank_of({req1_next_line, 4'd0});
+    end
+  end
 
   // MATCH
   // A victim line needs no second match here, because every bank operation is compared with its bank's victim
   // table and bounced behind the evicting entry.
-  reg [31:0] primary0;
-  reg [31:0] primary1;
-
-  always @(*) begin
-    for (e = 0; e < 32; e = e + 1) begin
-      primary0[e] = valid[e] & ~has_next[e] & (line[e][37:4] == line0[37:4]);
-      primary1[e] = valid[e] & ~has_next[e] & (line[e][37:4] == line1[37:4]);
-    end
-  end
-
-  wire       match0 = |primary0;
-  wire       match1 = |primary1;
-  wire [4:0] target0 = encode(primary0);
-  wire [4:0] target1 = encode(primary1);
-
-  // ALLOCATION
-  reg [4:0] low_free;
-  reg [4:0] high_free;
-
-  always @(*) begin
-    low_free = 5'd0;
-    high_free = 5'd0;
-    for (e = 31; e >= 0; e = e - 1) begin
-      if (~valid[e]) begin
-        low_free = e[4:0];
-      end
-    end
-    for (e = 0; e < 32; e = e + 1) begin
-      if (~valid[e]) begin
-        high_free = e[4:0];
-      end
-    end
-  end
-
-  wire any_free = ~&valid;
-  wire two_free = any_free & (low_free != high_free);
+  wire [31:0] tail = valid & ~has_next;
+  wire [31:0] primary0 = same0 & tail;
+  wire [31:0] primary1 = same1 & tail;
+  wire        match0 = |primary0;
+  wire        match1 = |primary1;
+  wire [4:0]  target0 = encode(primary0);
+  wire [4:0]  target1 = encode(primary1);
 
   // NEW QUEUE CREDITS
   reg  [2:0]           new_credits [0:NUM_BANKS-1];
@@ -215,18 +270,47 @@ module dir_tst #(
     end
   end
 
-  wire [31:0] ready_any = (|ready_done) ? ready_done : ready_replay;
-  wire [31:0] pick = ready_any & (~ready_any + 32'd1);
-  wire        picked = |ready_any;
+  // Both classes are priority-picked in parallel, and the fields are selected with the one-hot pick.
+  wire [31:0] pick_done = ready_done & (~ready_done + 32'd1);
+  wire [31:0] pick_replay = ready_replay & (~ready_replay + 32'd1);
+  wire [31:0] pick = (|ready_done) ? pick_done : pick_replay;
+  wire        picked = (|ready_done) | (|ready_replay);
   wire [4:0]  pick_id = encode(pick);
-  wire [1:0]  pick_op = op[pick_id];
-  wire        pick_handoff = pick_op == OP_HANDOFF_DONE;
-  wire [13:0] pick_aux = aux[pick_id];
+
+  reg [1:0]            pick_op;
+  reg [13:0]           pick_aux;
+  reg [1:0]            pick_type;
+  reg [5:0]            pick_requester;
+  reg [7:0]            pick_request_id;
+  reg [37:0]           pick_line;
+  reg [NUM_BANKS-1:0]  int_send;
+
+  always @(*) begin
+    pick_op = 2'd0;
+    pick_aux = 14'd0;
+    pick_type = 2'd0;
+    pick_requester = 6'd0;
+    pick_request_id = 8'd0;
+    pick_line = 38'd0;
+    int_send = {NUM_BANKS{1'b0}};
+    for (e = 0; e < 32; e = e + 1) begin
+      pick_op = pick_op | ({2{pick[e]}} & op[e]);
+      pick_aux = pick_aux | ({14{pick[e]}} & aux[e]);
+      pick_type = pick_type | ({2{pick[e]}} & request_type[e]);
+      pick_requester = pick_requester | ({6{pick[e]}} & requester[e]);
+      pick_request_id = pick_request_id | ({8{pick[e]}} & request_id[e]);
+      pick_line = pick_line | ({38{pick[e]}} & line[e]);
+      for (b = 0; b < NUM_BANKS; b = b + 1) begin
+        int_send[b] = int_send[b] | (pick[e] & (bank[e] == b[BANK_BITS-1:0]));
+      end
+    end
+  end
+
+  wire pick_handoff = pick_op == OP_HANDOFF_DONE;
 
   // The picked operation is registered before it travels to its bank.
   reg [NUM_BANKS-1:0] int_valid_q;
   reg [68:0]          int_op_q;
-  wire [NUM_BANKS-1:0] int_send = picked ? ({{(NUM_BANKS-1){1'b0}}, 1'b1} << bank[pick_id]) : {NUM_BANKS{1'b0}};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -238,8 +322,8 @@ module dir_tst #(
 
   always @(posedge clk) begin
     if (picked) begin
-      int_op_q <= {pick_aux[7:0], pick_op, pick_id, request_type[pick_id], pick_handoff ? pick_aux[13:8] : requester[pick_id],
-                   request_id[pick_id], line[pick_id]};
+      int_op_q <= {pick_aux[7:0], pick_op, pick_id, pick_type, pick_handoff ? pick_aux[13:8] : pick_requester,
+                   pick_request_id, pick_line};
     end
   end
 
@@ -331,8 +415,8 @@ module dir_tst #(
   assign core_idle = ~|valid;
 
   // ENTRY UPDATE
-  wire [31:0] alloc0 = accept0 ? (32'd1 << low_free) : 32'd0;
-  wire [31:0] alloc1 = accept1 ? (32'd1 << high_free) : 32'd0;
+  assign alloc0 = accept0 ? low_free_onehot : 32'd0;
+  assign alloc1 = accept1 ? high_free_onehot : 32'd0;
 
   always @(posedge clk) begin
     for (e = 0; e < 32; e = e + 1) begin
@@ -371,7 +455,7 @@ module dir_tst #(
       if (wake[e]) begin
         state[e] <= READY;
         op[e] <= OP_REQUEST;
-      end else if (picked & (pick_id == e[4:0])) begin
+      end else if (pick[e]) begin
         state[e] <= BANK;
       end else if (update[e] & (state[e] == BANK)) begin
         if (update_kind[e] == UPDATE_BLOCKED) begin
@@ -410,8 +494,8 @@ module dir_tst #(
   // FLAGS
   wire [31:0] gone0 = gone_valid[0] ? (32'd1 << gone_id[4:0]) : 32'd0;
   wire [31:0] gone1 = gone_valid[1] ? (32'd1 << gone_id[9:5]) : 32'd0;
-  wire [31:0] link0 = (accept0 & (|primary0)) ? primary0 : 32'd0;
-  wire [31:0] link1 = (accept1 & (|primary1)) ? primary1 : 32'd0;
+  wire [31:0] link0 = accept0 ? primary0 : 32'd0;
+  wire [31:0] link1 = accept1 ? primary1 : 32'd0;
   wire [31:0] acked = ack_valid ? (32'd1 << ack_id) : 32'd0;
   wire [31:0] released = release2 ? (32'd1 << release2_id) : 32'd0;
   reg  [31:0] update_grant;
