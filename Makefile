@@ -1,0 +1,81 @@
+include flow/config.mk
+include tools/tools.mk
+
+export FLOW_BUILD ?= build/flow
+export SYNTH_DIR  ?= build/synth
+export FLOW_DIR   := flow
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Synthesis and layout read the functional constraints, or a provisional copy
+# until they exist; every file that they source counts for the restart keys.
+export SDC_FILE ?= $(firstword $(wildcard constraints/func.sdc) build/flow/provisional.sdc)
+SDC_DEPS := $(sort $(SDC_FILE) $(wildcard constraints/*.sdc))
+export NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
+export INSTANCES_FILE ?= $(SYNTH_DIR)/instances.txt
+
+STAGE = flow/stage.sh
+
+.PHONY: reset_x ci synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
+        place flow picture figures model clean
+
+# SYNTHESIS
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@STAGE_OUTPUT=$(NETLIST) SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
+	 SYNTH_MACROS="$(MACRO_MASTERS)" SYNTH_PARAMETERS="NUM_BANKS=$(NUM_BANKS)" SYNTH_THREADS=$(THREADS) \
+	 $(STAGE) synth "" "$(RTL_FILES) $(SDC_DEPS) tools/synth.tcl tools/instances.tcl tools/tools.mk flow/cell_mix.py" \
+	   "$(NUM_BANKS) $(MACRO_MASTERS) $(SYNC_MODULES) $(CLOCK_MODULES) $(SLVT_MAX_PCT) $(SYNTH_MARGIN) $(SYNTH_EFFORT)" $(SYNTH_DIR)/synth.log -- \
+	   sh -c '$(SYNTH_COMMAND) && $(subst synth.tcl,instances.tcl,$(SYNTH_COMMAND)) && \
+	          python3 flow/cell_mix.py $(SYNTH_DIR)/cell_usage.rpt $(SLVT_MAX_PCT) | tee $(SYNTH_DIR)/cell_counts.txt'
+
+# LAYOUT STAGES
+# Each stage reads the previous stage's database and writes its own, with a DEF.
+define layout_stage
+$(1): $(3)
+	@STAGE_OUTPUT=$(FLOW_BUILD)/$(2).odb $(if $(4),STAGE_INPUT=$(FLOW_BUILD)/$(4).odb) \
+	 $(STAGE) $(1) $(3) "flow/$(1).tcl flow/load.tcl $(5) $(SDC_DEPS) $(if $(4),,$(NETLIST) $(INSTANCES_FILE))" \
+	   "$(foreach v,$(6),$(v)=$($(v)))" $(FLOW_BUILD)/logs/$(2).log -- \
+	   $(PNR_COMMAND) flow/$(1).tcl
+endef
+
+COMMON_SETTINGS = PLATFORM_DIR MACRO_MASTERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS
+
+$(eval $(call layout_stage,floorplan,1_floorplan,synth,,flow/scan_cells.tcl,\
+  $(COMMON_SETTINGS) CORE_UTILIZATION CORE_ASPECT KEEPOUT_SIZE KEEPOUT_X KEEPOUT_Y KEEPOUT_LAYERS TAP_DISTANCE CLOCK_MODULES))
+$(eval $(call layout_stage,macros,2_macros,floorplan,1_floorplan,flow/srams.tcl,\
+  $(COMMON_SETTINGS) KEEPOUT_STRIP CHANNEL_MIN MACRO_HALO NORTH_BAND_MIN TAP_DISTANCE NUM_BANKS))
+$(eval $(call layout_stage,pins,3_pins,macros,2_macros,,$(COMMON_SETTINGS) PIN_LAYER_NORTH PIN_LAYER_WEST))
+$(eval $(call layout_stage,pdn,4_pdn,pins,3_pins,,$(COMMON_SETTINGS) STRAP_WIDTH STRAP_PITCH))
+$(eval $(call layout_stage,scan_swap,5_scan_swap,pdn,4_pdn,flow/scan_cells.tcl $(INSTANCES_FILE),$(COMMON_SETTINGS) CLOCK_MODULES))
+$(eval $(call layout_stage,global_place,6_global_place,scan_swap,5_scan_swap,flow/figures.tcl flow/srams.tcl,$(COMMON_SETTINGS) PLACE_DENSITY PLACE_SEED DONT_USE_CELLS COLLAR_REACH MACRO_HALO NUM_BANKS KEEPOUT_LAYERS))
+$(eval $(call layout_stage,scan_stitch,7_scan_stitch,global_place,6_global_place,flow/scan_cells.tcl $(INSTANCES_FILE),\
+  $(COMMON_SETTINGS) SCAN_CHAINS SYNC_MODULES CLOCK_MODULES))
+$(eval $(call layout_stage,detail_place,8_place,scan_stitch,7_scan_stitch,flow/collars.tcl flow/srams.tcl flow/figures.tcl,$(COMMON_SETTINGS) DONT_USE_CELLS NUM_BANKS COLLAR_REACH MACRO_HALO KEEPOUT_LAYERS))
+
+place: detail_place
+flow: place
+
+# PICTURES AND FIGURES
+PICTURE_STAGE ?= 8_place
+picture:
+	PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def PICTURE_FILE=$(abspath $(FLOW_BUILD))/$(PICTURE_STAGE).png \
+	  $(PICTURE_COMMAND) flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	@echo "picture: $(FLOW_BUILD)/$(PICTURE_STAGE).png"
+
+figures:
+	STAGE_INPUT=$(FLOW_BUILD)/8_place.odb $(PNR_COMMAND) flow/figures.tcl
+
+model:
+	@if [ -f model/murphi/model.mk ]; then $(MAKE) -f model/murphi/model.mk; else echo "model: no Murphi models yet"; fi
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD)/logs $(FLOW_BUILD)/keys $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def
+
+# CHECKS
+include tools/equiv.mk
+
+reset_x:
+	tools/reset_x_check.sh
+
+ci:
+	scripts/ci.sh

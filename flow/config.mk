@@ -1,0 +1,52 @@
+# DESIGN
+export DESIGN_NAME   = auklet_dir
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+export MACRO_MASTERS = fakeram_256x128 fakeram7_256x32
+export NUM_BANKS     = 8
+
+# SYNTHESIS
+# Synchronizer and clock modules are listed by module name, so the layout
+# can find their registers in the flat netlist.
+export SYNC_MODULES  = sync_2ff reset_sync
+export CLOCK_MODULES = clock_switch clock_divider
+export SLVT_MAX_PCT  = 28
+# extra setup uncertainty in synthesis only, in ps, for the scan flops and wires to come
+export SYNTH_MARGIN  = 80
+export SYNTH_EFFORT  = medium
+
+# FLOORPLAN
+export CORE_UTILIZATION = 62
+export CORE_ASPECT      = 1.25
+# keep-out of the tile's process and thermal monitor, centre as a share of the core
+export KEEPOUT_SIZE     = 30
+export KEEPOUT_X        = 0.40
+export KEEPOUT_Y        = 0.55
+export KEEPOUT_LAYERS   = M1 M2 M3 M4
+# tap pitch along a row, also used to estimate the tap area for the outline
+export TAP_DISTANCE     = 25
+
+# MACRO PLACEMENT
+# room between the keep-out and the macro pins on either side of it
+export KEEPOUT_STRIP    = 4.5
+export CHANNEL_MIN      = 6.0
+export MACRO_HALO       = 1.0
+export NORTH_BAND_MIN   = 60
+
+# PINS
+export PIN_LAYER_NORTH  = M5
+export PIN_LAYER_WEST   = M4
+
+# POWER GRID
+export STRAP_WIDTH      = 1.2
+export STRAP_PITCH      = 5.0
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.60
+export PLACE_SEED       = 1
+export SCAN_CHAINS      = 16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+# DFFHQx4 has no scan twin; the fractional-drive cells are barred as in the platform
+export DONT_USE_CELLS   = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+export SCAN_CHAIN_FILE  = $(FLOW_BUILD)/scan_chains.txt
+export COLLAR_REACH     = 12.0
