@@ -1,0 +1,11 @@
+# EQUIVALENCE
+# The last layout database in $(FLOW_BUILD) against the RTL, unless
+# EQUIV_DATABASE names another. Only a proof passes.
+EQUIV_DATABASE ?=
+EQUIV_BUDGET_S ?= 600
+
+.PHONY: equiv
+equiv:
+	@SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_MACROS="$(MACRO_MASTERS)" \
+	 SYNTH_PARAMETERS="NUM_BANKS=$(NUM_BANKS)" THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	 tools/equiv.sh $(EQUIV_DATABASE)

@@ -1,0 +1,36 @@
+read_db $::env(EQUIV_DATABASE)
+set block [ord::get_db_block]
+
+# PHYSICAL-ONLY CELLS
+# Taps, fillers, decaps and antenna diodes hold no logic, and the checker has
+# no function for them.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set type [$master getType]
+        set name [$master getName]
+        if {[regexp {^(CORE_WELLTAP|CORE_SPACER|CORE_ANTENNACELL|ENDCAP)} $type]
+            || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+            lappend physical $name
+        }
+    }
+}
+
+# NETLIST AS LAID OUT
+write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)
+
+# COPY FOR THE CHECK
+# The scan outputs are tied off in the RTL and driven by the chains here, so
+# they leave both sides of the comparison. The database is not written back.
+set removed 0
+foreach bterm [$block getBTerms] {
+    regsub {\[[0-9]+\]$} [$bterm getName] {} port
+    if {$port in $::env(EQUIV_REMOVE_PORTS)} {
+        odb::dbBTerm_destroy $bterm
+        incr removed
+    }
+}
+if {$removed == 0} {
+    error "no port named $::env(EQUIV_REMOVE_PORTS)"
+}
+write_verilog -remove_cells $physical $::env(EQUIV_CHECK_NETLIST)
