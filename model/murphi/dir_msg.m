@@ -104,7 +104,7 @@ var
   queue_rank: array[Line] of array[Cluster] of 0..NUM_CLUSTERS;
 
 
--- HELPERS
+-- FUNCTIONS
 
 function outstanding(c: Cluster): Count;
 var n: Count;

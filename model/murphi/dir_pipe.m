@@ -261,7 +261,7 @@ var
   queue_rank: array[Line] of array[Cluster] of 0..NUM_CLUSTERS;
 
 
--- HELPERS
+-- FUNCTIONS
 
 function slice_idle(): boolean;
 begin
