@@ -16,4 +16,5 @@ foreach {control value} [list Nets/Power $power Nets/Ground $power Nets/Signal f
                              Misc/Instances/Names false Blockages/Placement true] {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE_FILE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $::env(PICTURE_FILE)

@@ -1,0 +1,86 @@
+Runs
+====
+
+Every layout run of the full 8-bank design, at the slow corner with 5% OCV and 25 ps setup uncertainty.
+Hold, overflow and DRC stay empty until the clock tree and routing run. Cell area counts standard cells
+without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - 09:16
+     - first complete RTL
+     - detailed placement
+     - -290.7
+     - -406.9
+     -
+     -
+     -
+     - 120,330
+     - 62.86%
+   * - 09:43
+     - free bitmap and response queues moved off cycle 4
+     - detailed placement
+     - -88.6
+     - -40.7
+     -
+     -
+     -
+     - 118,411
+     - 62.91%
+   * - 10:06
+     - bank and TST area cuts
+     - detailed placement
+     - -95.4
+     - -47.8
+     -
+     -
+     -
+     - 120,099
+     - 63.17%
+   * - 11:35
+     - TST without second match address, arrival order
+     - detailed placement
+     - -128.0
+     - -53.7
+     -
+     -
+     -
+     - 119,069
+     - 62.91%
+   * - 12:36
+     - as 11:35, with bank protocol fixes
+     - detailed placement
+     - -218.8
+     - -140.1
+     -
+     -
+     -
+     - 120,487
+     - 63.02%
+   * - 13:31
+     - TST match moved ahead of cycle 1
+     - detailed placement
+     - -205.8
+     - -112.6
+     -
+     -
+     -
+     - 119,147
+     - 63.17%
+
+Records:
+
+- First synthesis and the bank count: ``2026-12-23-first-synthesis.rst``
+- Function sign-off on the first complete RTL: ``2026-12-23-function-signoff.rst``
+- The TST's cycle 1 and the placed slack: ``2026-12-23-tst-cycle1.rst``
