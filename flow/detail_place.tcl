@@ -13,8 +13,8 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 
 # LEGALIZATION
 # Repair buffers inside a collar are brought beside its SRAM too.
-source $::env(FLOW_DIR)/srams.tcl
-pull_collars $::env(COLLAR_REACH) $::env(MACRO_HALO)
+source $::env(FLOW_DIR)/collars.tcl
+collar_pull [collar_find $block] $::env(COLLAR_REACH) $::env(MACRO_HALO)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -23,7 +23,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-source $::env(FLOW_DIR)/collars.tcl
+collar_report [collar_find $block] 15.0
 set ::figures_timing 1
 set ::figures_legal 1
 source $::env(FLOW_DIR)/figures.tcl

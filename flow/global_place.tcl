@@ -9,11 +9,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 # COLLARS
 # The collars go back beside their SRAMs and are held there while the rest of
 # the cells settle around them in a second, incremental placement.
-source $::env(FLOW_DIR)/srams.tcl
-pull_collars $::env(COLLAR_REACH) $::env(MACRO_HALO)
+source $::env(FLOW_DIR)/collars.tcl
+set collars [collar_find $block]
+collar_pull $collars $::env(COLLAR_REACH) $::env(MACRO_HALO)
 set held {}
-foreach key [array names collar] {
-    foreach cell $collar($key) {
+dict for {path parts} $collars {
+    foreach cell [dict get $parts cells] {
         if {[$cell getPlacementStatus] eq "PLACED"} {
             $cell setPlacementStatus FIRM
             lappend held $cell
