@@ -207,16 +207,24 @@ foreach band $bands {
 # clocked by the launching flop, sits where a chain passes from the cfg_clk branch
 # to the core_clk branch.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode [$block findBTerm test_mode]
+if {$test_mode eq "NULL" || [$test_mode getNet] eq "NULL"} {
+    error "the top has no connected test_mode port"
+}
 set record [open $::env(SCAN_CHAIN_FILE) w]
-puts $record "# chain position instance branch edge inversions_to_scan_out"
+puts $record "# chain position instance branch edge inversions_to_scan_out lockup_before"
 set lockups 0
+array set lockup_before {}
 set lengths {}
+set chain_members {}
 for {set k 0} {$k < $chain_count} {incr k} {
     set members {}
     foreach unit [lindex $chains $k] {
         lappend members {*}$unit
     }
     lappend lengths [llength $members]
+    lappend chain_members $members
 
     set scan_in [$block findBTerm "scan_in\[$k\]"]
     set scan_out [$block findBTerm "scan_out\[$k\]"]
@@ -240,6 +248,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
             [$latch findITerm Q] connect $source
             $latch setLocation {*}[$inst getLocation]
             $latch setPlacementStatus PLACED
+            set lockup_before($inst) [$latch getName]
             incr lockups
         }
         [$inst findITerm SI] connect $source
@@ -248,8 +257,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
         set previous_branch $branch
     }
 
+    # OUTPUT GATE
+    # test_mode gates the chain's last QN, so that the scan output stays low in the
+    # functional and BIST modes, as the netlist's tie held it, and needs no budget there.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect [$test_mode getNet]
+    set source [odb::dbNet_create $block "scan_out_gated_$k"]
+    [$gate findITerm Y] connect $source
+    $gate setLocation {*}[[lindex $members end] getLocation]
+    $gate setPlacementStatus PLACED
+
     # The scan output was tied low in the netlist: the tie is replaced by the
-    # chain's last QN at the first cell that reads it.
+    # gated output at the first cell that reads it.
     set net [$scan_out getNet]
     set replaced 0
     while {!$replaced} {
@@ -289,8 +309,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set position 0
     foreach inst $members {
         set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
-        puts $record [format "%d %d %s %s %s %d" $k $position [string map {\\ ""} [$inst getName]] \
-                          [clock_branch [[$inst findITerm CLK] getNet]] $edge [expr {$length - $position}]]
+        set lockup [expr {[info exists lockup_before($inst)] ? $lockup_before($inst) : "-"}]
+        puts $record [format "%d %d %s %s %s %d %s" $k $position [string map {\\ ""} [$inst getName]] \
+                          [clock_branch [[$inst findITerm CLK] getNet]] $edge [expr {$length - $position}] $lockup]
         incr position
     }
 }
@@ -323,7 +344,18 @@ proc trace_chain {k} {
             set net [[$inst findITerm Q] getNet]
         }
     }
-    # the last net reaches the scan output, directly or through the port buffer
+    # the last net reaches the scan output through its gate, then directly or
+    # through the port buffer
+    set gated 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] eq "scan_out_gate_$k" && [[$iterm getMTerm] getName] eq "A"} {
+            set net [[[$iterm getInst] findITerm Y] getNet]
+            set gated 1
+        }
+    }
+    if {!$gated} {
+        return [list $flops 0]
+    }
     set reached 0
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out\[$k\]"} {
@@ -349,11 +381,47 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
 }
 
+# Each synchronizer's stages stand in order, one after the other, and no chain
+# ends on a first stage.
+array set place_of {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set position 0
+    foreach inst [lindex $chain_members $k] {
+        set place_of($inst) [list $k $position]
+        incr position
+    }
+}
+set synchronizers 0
+foreach owner [array names sync_flops] {
+    foreach unit $units {
+        if {[lindex $unit 0] ni $sync_flops($owner)} {
+            continue
+        }
+        incr synchronizers
+        lassign $place_of([lindex $unit 0]) chain first
+        set stage 0
+        foreach inst $unit {
+            if {$place_of($inst) ne [list $chain [expr {$first + $stage}]]} {
+                error "synchronizer $owner: stage [expr {$stage + 1}] is not next to the stage before it"
+            }
+            incr stage
+        }
+        if {[llength $unit] < 2} {
+            error "synchronizer $owner: one stage found, its second stage is not traced"
+        }
+        if {$first + 1 == [lindex $lengths $chain]} {
+            error "synchronizer $owner: chain $chain ends on its first stage"
+        }
+    }
+}
+puts "scan: $synchronizers synchronizers with their stages in order, none last on a chain"
+
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "scan: $total flops in $chain_count chains of $shortest to $longest, $lockups lockup latches"
-if {$longest - $shortest > 1} {
-    error "scan chains differ by more than one flop"
+set mean [expr {double($total) / $chain_count}]
+if {$longest - $shortest > 1 || $longest > 1.1 * $mean} {
+    error "scan chains differ by more than one flop, or the longest exceeds 110% of the mean"
 }
 puts "figures: scan_flops $total chain_min $shortest chain_max $longest lockups $lockups"
 
