@@ -19,6 +19,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLY CONNECTIONS
+# The scan cells and repair buffers came after the power grid and have no supply
+# pins connected until the grid's rules are applied again.
+global_connect
+
 # TIMING
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1

@@ -36,6 +36,9 @@ foreach inst [scan_candidates $block] {
     incr swapped
 }
 
+# the scan flops came after the power grid
+global_connect
+
 set plain {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE" && [regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {

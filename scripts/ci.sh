@@ -49,6 +49,7 @@ step early signoff_step --early "$PLACED_DEF" --out build/signoff/ci_early
 # OWN CHECKS
 step check_floorplan env CHECK_DEF="$PLACED_DEF" SCAN_CHAIN_FILE=build/flow/scan_chains.txt \
   openroad -exit -no_init scripts/check_floorplan.tcl
+step check_macros env CHECK_DEF="$PLACED_DEF" openroad -exit -no_init scripts/check_macros.tcl
 step check_vt_mix python3 scripts/check_vt_mix.py "$PLACED_DEF"
 step check_collars env CHECK_DEF="$PLACED_DEF" openroad -exit -no_init scripts/check_collars.tcl
 step reset_x make reset_x
