@@ -282,12 +282,15 @@ if {!$stitched} {
     result 0 "chains are stitched, but SCAN_CHAIN_FILE names no chain definition"
 } else {
     array set length {}
+    array set place_of {}
     set chain_file [open $::env(SCAN_CHAIN_FILE)]
     while {[gets $chain_file line] >= 0} {
         if {[string match #* [string trim $line]] || [string trim $line] eq ""} {
             continue
         }
-        incr length([lindex $line 0])
+        lassign $line chain position instance
+        incr length($chain)
+        set place_of($instance) [list $chain $position]
     }
     close $chain_file
     set counts [lmap chain [array names length] { set length($chain) }]
@@ -297,6 +300,22 @@ if {!$stitched} {
     result [expr {$chains == 16}] "$chains scan chains, 16 wanted"
     result [expr {$chains > 0 && $longest <= 1.1 * $mean}] [format \
         "longest chain %d flops, mean %.1f, 110%% of the mean allowed" $longest $mean]
+
+    # Synchronizer stages are known by name (stage1, stage2): the second follows the
+    # first on its chain, so no chain ends on a first stage.
+    set synchronizers 0
+    set split {}
+    foreach instance [array names place_of {*.stage1$*}] {
+        incr synchronizers
+        regexp {^(.*\.stage)1(\$.*)$} $instance -> stem suffix
+        lassign $place_of($instance) chain position
+        set next [array names place_of "[string map {[ \\[ ] \\] * \\* ? \\?} $stem]2\$*"]
+        if {[llength $next] != 1 || $place_of([lindex $next 0]) ne [list $chain [expr {$position + 1}]]} {
+            lappend split $instance
+        }
+    }
+    result [expr {$synchronizers > 0 && [llength $split] == 0}] \
+        "$synchronizers synchronizers with their second stage right after the first, split: $split"
 }
 
 if {$failures} {
