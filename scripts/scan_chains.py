@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+"""Write the scan chain hand-off page from the chain file of the scan stitch."""
+
+import argparse
+import os
+import re
+import sys
+
+DOMAINS = {"core": "core_clk", "cfg": "cfg_clk"}
+SPREAD_LIMIT = 1.10
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as chain_file:
+        header = chain_file.readline()
+        if "lockup_before" not in header:
+            sys.exit(f"scan_chains: {path} has no lockup column, so it predates the gated stitch")
+        for number, line in enumerate(chain_file, 2):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 7:
+                sys.exit(f"scan_chains: {path}:{number}: 7 fields wanted, {len(fields)} found")
+            chain, position, instance, branch, edge, inversions, lockup = fields
+            chains.setdefault(int(chain), []).append(
+                dict(position=int(position), instance=instance, branch=branch, edge=edge,
+                     inversions=int(inversions), lockup=None if lockup == "-" else lockup))
+    if not chains:
+        sys.exit(f"scan_chains: no chain in {path}")
+    for chain, flops in chains.items():
+        flops.sort(key=lambda flop: flop["position"])
+        if [flop["position"] for flop in flops] != list(range(len(flops))):
+            sys.exit(f"scan_chains: chain {chain} has gaps in its positions")
+        if flops[-1]["inversions"] != 1:
+            sys.exit(f"scan_chains: chain {chain} does not end one inversion before its output")
+    return chains
+
+
+def domain_runs(flops):
+    runs = []
+    for flop in flops:
+        name = DOMAINS.get(flop["branch"], flop["branch"])
+        edge = "" if flop["edge"] == "rise" else " (falling edge)"
+        label = name + edge
+        if runs and runs[-1][0] == label:
+            runs[-1][1] += 1
+        else:
+            runs.append([label, 1])
+    return ", then ".join(f"{label} ({count})" for label, count in runs)
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("chain_file", nargs="?",
+                        default=os.path.join(os.environ.get("FLOW_BUILD", "build/flow"), "scan_chains.txt"))
+    parser.add_argument("--output", default="doc/handoff/scan_chains.rst")
+    arguments = parser.parse_args()
+
+    chains = read_chains(arguments.chain_file)
+    total = sum(len(flops) for flops in chains.values())
+    mean = total / len(chains)
+    longest = max(len(flops) for flops in chains.values())
+    shortest = min(len(flops) for flops in chains.values())
+    if longest > SPREAD_LIMIT * mean:
+        sys.exit(f"scan_chains: longest chain {longest} exceeds 110% of the mean {mean:.1f}")
+
+    # synchronizer stages, found by name: each next stage right after the one before
+    where = {}
+    for chain, flops in chains.items():
+        for flop in flops:
+            where[flop["instance"]] = (chain, flop["position"], len(flops))
+    synchronizers = 0
+    for instance, (chain, position, length) in where.items():
+        match = re.match(r"(.*\.stage)1(\$.*)?$", instance)
+        if not match:
+            continue
+        synchronizers += 1
+        if position == length - 1:
+            sys.exit(f"scan_chains: chain {chain} ends on the first stage {instance}")
+        stage = 2
+        while True:
+            later = [name for name in where if re.match(re.escape(f"{match.group(1)}{stage}") + r"(\$.*)?$", name)]
+            if not later:
+                break
+            if where[later[0]][:2] != (chain, position + stage - 1):
+                sys.exit(f"scan_chains: {later[0]} does not follow the stage before it")
+            stage += 1
+    if synchronizers == 0:
+        sys.exit("scan_chains: no synchronizer stage found in the chains")
+
+    rows = []
+    lockup_rows = []
+    end_rows = []
+    for chain in sorted(chains):
+        flops = chains[chain]
+        latches = [flop for flop in flops if flop["lockup"]]
+        polarity = "inverted" if len(flops) % 2 else "true"
+        rows.append([chain, f"scan_in[{chain}]", f"scan_out[{chain}]", len(flops), domain_runs(flops),
+                     len(latches), polarity])
+        for flop in latches:
+            before = flops[flop["position"] - 1]
+            lockup_rows.append([chain, flop["lockup"], f"{flop['position'] - 1} and {flop['position']}",
+                                DOMAINS.get(before["branch"], before["branch"])])
+        end_rows.append([chain, f"``{flops[0]['instance']}``", f"``{flops[-1]['instance']}``"])
+
+    lines = [
+        f".. Generated by scripts/scan_chains.py from the scan stitch's chain file; edit the script, not this page.",
+        "",
+        "Scan chains",
+        "===========",
+        "",
+        f"The block has {len(chains)} scan chains with {total} scan flops, {shortest} to {longest} a chain "
+        f"(mean {mean:.1f}, so the longest is {100.0 * longest / mean:.1f}% of it). Chains are stitched by "
+        "location after the first global placement, as bands from south to north that start and end near the west "
+        "edge, where the scan ports are. Chain n runs from scan_in[n] to scan_out[n].",
+        "",
+        "Every flop is on a chain except the clock switch's four synchronizer stages and the clock divider's flop. "
+        "The stages of each reset synchronizer follow each other on one chain, first stage first, and no chain ends "
+        "on a first stage.",
+        "",
+        "Test settings",
+        "-------------",
+        "",
+    ]
+    lines += table(["Signal", "Shift", "Capture", "Functional and BIST"], [
+        ["test_mode", "1", "1", "0"],
+        ["scan_en", "1", "0", "0"],
+        ["scan_clk", "shift clock, 100 MHz at most", "capture pulse", "may stop"],
+        ["scan_out[n]", "last flop of chain n", "last flop of chain n", "0"],
+    ])
+    lines += [
+        "",
+        "With test_mode high the clock switch selects scan_clk as the root of the clock tree, and the cfg_clk gate is "
+        "held open, so every chain shifts on the rising edge of scan_clk. scan_clk must run for a few cycles around "
+        "every change of test_mode. Both resets are held off while test_mode is high.",
+        "",
+        "Each scan output is an AND of the chain's last flop and test_mode, so it stays low in the functional and "
+        "BIST modes.",
+        "",
+        "Chains",
+        "------",
+        "",
+        "The scan flops are SDFH cells, which have only an inverted output (QN), and every flop inverts the shifted "
+        "value. A chain of odd length is therefore inverting: a bit applied at scan_in leaves scan_out inverted. A "
+        "flop at position p (0 next to scan_in) stores the value at scan_in inverted p times, and its value reaches "
+        "scan_out inverted (length - p) times. The domains are listed in shift order, with their flop counts.",
+        "",
+    ]
+    lines += table(["Chain", "Input", "Output", "Length", "Functional clock domains", "Lockups", "Polarity"], rows)
+    lines += [
+        "",
+        "Lockup latches",
+        "--------------",
+        "",
+        "A DLLx1 latch, clocked by the launching flop's clock, sits where a chain passes from the cfg_clk branch to "
+        "the core_clk branch. It holds the shifted bit for half a cycle, so that skew between the branches cannot "
+        "cause a hold race. The latch does not invert and adds no shift position.",
+        "",
+    ]
+    lines += table(["Chain", "Latch", "Between positions", "Clocked by"], lockup_rows) if lockup_rows else \
+        ["No chain crosses between the branches."]
+    lines += [
+        "",
+        "Chain ends",
+        "----------",
+        "",
+        "The full order of every chain, with each flop's clock branch, edge and inversions to the scan output, is the "
+        "chain file that the stitch writes beside the placed database (scan_chains.txt).",
+        "",
+    ]
+    lines += table(["Chain", "First flop", "Last flop"], end_rows)
+
+    os.makedirs(os.path.dirname(arguments.output) or ".", exist_ok=True)
+    with open(arguments.output, "w") as page:
+        page.write("\n".join(lines) + "\n")
+    print(f"scan_chains: {len(chains)} chains, {total} flops, {shortest} to {longest}, "
+          f"{len(lockup_rows)} lockup latches, {synchronizers} synchronizers kept together, "
+          f"written to {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()
