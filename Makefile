@@ -79,3 +79,28 @@ reset_x:
 
 ci:
 	scripts/ci.sh
+
+# HAND-OFF VIEWS
+# Each corner's views come from a session of their own, with that corner's
+# libraries only. The slow session also writes the abstract and the netlist.
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_SETTINGS = DESIGN_NAME PLATFORM_DIR MACRO_MASTERS KEEPOUT_LAYERS THREADS EARLY_VIEWS
+MODE_SDCS = constraints/common.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+
+.PHONY: views views_ss views_ff
+
+define views_corner
+views_$(1): $(FLOW_BUILD)/final.odb
+	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).lib VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	 VIEWS_SDC=constraints/views.sdc VIEW_CORNER=$(1) EARLY_VIEWS=$(EARLY_VIEWS) \
+	 $(STAGE) views_$(1) "" "flow/views.tcl $(FLOW_BUILD)/final.odb $(SDC_DEPS)" \
+	   "$(foreach v,$(VIEWS_SETTINGS),$(v)=$($(v)))" $(FLOW_BUILD)/logs/views_$(1).log -- \
+	   $(PNR_COMMAND) flow/views.tcl
+endef
+
+$(eval $(call views_corner,ss))
+$(eval $(call views_corner,ff))
+
+views: views_ss views_ff
+	cp $(MODE_SDCS) $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
