@@ -197,3 +197,52 @@ layout.
 The block's static IR drop is within 3% on each supply, measured from a VDD and a VSS bump every 50 um in x
 and y, offset by 25 um, each a feed point on the M9 strap under it. The drop above those points belongs to the
 chip. If the chip's bumps lie differently, the block's figure does not hold.
+
+Views
+~~~~~
+
+The views are written from the routed database by ``make views``, into ``build/flow/views``. Each corner comes
+from a layout session of its own that loads only that corner's libraries, because with both corners loaded the
+FF model takes the SS clock-to-output and would hide hold misses at the top. The SS session also writes the
+abstract and the netlist, which do not depend on the corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - contents
+   * - ``auklet_dir.lef``
+     - any
+     - the abstract, with the signal pins as placed, ``VDD`` and ``VSS`` pins on the M9 straps, and
+       obstructions on M1 to M7
+   * - ``auklet_dir_ss.lib``, ``auklet_dir_ff.lib``
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+     - the block as one cell in functional mode, with the setup and hold of each input, the clock-to-output of
+       each output and the insertion delay of ``core_clk``
+   * - ``auklet_dir.v``
+     - any
+     - the final netlist with the scan chains stitched, without fillers and taps
+   * - ``auklet_dir_ss.spef``, ``auklet_dir_ff.spef``
+     - SS, FF
+     - the parasitics extracted from the routed block
+   * - ``func.sdc``, ``bist.sdc``, ``shift.sdc`` and ``common.sdc``
+     - any
+     - the block's own constraints for each mode, which its sign-off reads
+
+- The abstract obstructs M1 to M7 over the whole block, except M1 to M4 and the implant layers over the
+  keep-out, which stay open for the monitor. M8 and M9 are obstructed only where the block draws its straps.
+- The top's supply connects to the M9 straps, which are the abstract's ``VDD`` and ``VSS`` pins.
+- The models are written without a driving cell on the ports, because a model counts the clock port's driver
+  into every arc, and the top adds its own. Their tables are indexed by input slew and output load.
+- The models hold functional mode, with ``test_mode`` and ``scan_en`` low, so the scan inputs have no arcs.
+  Input bits that no logic reads have no arcs either, and the netlist leaves them unconnected.
+- The PDK's extraction rules hold one process corner, so the two SPEF files contain the same resistance and
+  capacitance. Each is named for the model it goes with.
+- The mode constraints source the sign-off command's ``sdc.tcl``, which times each port budget from the
+  register nearest the mean clock arrival. A top that reads them needs that file too.
+
+``make views EARLY_VIEWS=1`` writes the views from a database that is not yet routed, so that the top can
+start early. No SPEF is written then, and the models rest on placement estimates. Their clock latency differs
+from the routed block's, so hold at the top must be judged on the final views. Without the setting, a database
+without routing stops the step.
