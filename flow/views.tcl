@@ -22,6 +22,7 @@ source $platform/liberty_suppressions.tcl
 read_db $::env(VIEWS_INPUT)
 set block [ord::get_db_block]
 
+# CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 source $platform/setRC.tcl
@@ -38,8 +39,9 @@ if {$routed > 0} {
     write_spef $views/${design}_$corner.spef
     read_spef $views/${design}_$corner.spef
 } elseif {[info exists ::env(EARLY_VIEWS)] && $::env(EARLY_VIEWS) eq "1"} {
-    # Early views let the top start before routing. Their clock latency runs
-    # ahead of the routed block's, so the top's hold is judged on the final ones.
+    # Early views let the top start before routing. Their clock latency differs
+    # from the routed block's, so the top's hold is judged on the final ones.
+    file delete $views/${design}_$corner.spef
     puts "WARNING: $::env(VIEWS_INPUT) has no routing, so no SPEF is written and the timing model rests on placement estimates"
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
