@@ -199,12 +199,19 @@ module dir_bank (
   end
 
   // CYCLE 3: VICTIM TABLE COMPARE
+  // The previous operation writes its victim slot at the end of this cycle, so its eviction is compared from
+  // its own cycle-5 registers and its slot is counted as taken.
   reg  [3:0]  victim_valid;
   reg  [33:0] victim_line [0:3];
   reg  [4:0]  victim_owner [0:3];
   wire [3:0]  victim_match;
+  wire [3:0]  victim_taken;
   wire [3:0]  victim_free;
   reg  [4:0]  victim_blocker;
+  reg         e_evict;
+  reg  [3:0]  e_victim_slot;
+  reg  [33:0] e_victim_line;
+  reg  [4:0]  e_id;
 
   genvar j;
   generate
@@ -213,10 +220,13 @@ module dir_bank (
     end
   endgenerate
 
-  assign victim_free = ~victim_valid & (victim_valid + 4'd1);
+  wire pending_match = e_evict & (e_victim_line == a_line[37:4]);
+
+  assign victim_taken = victim_valid | ({4{e_evict}} & e_victim_slot);
+  assign victim_free = ~victim_taken & (victim_taken + 4'd1);
 
   always @(*) begin
-    victim_blocker = 5'd0;
+    victim_blocker = pending_match ? e_id : 5'd0;
     for (i = 0; i < 4; i = i + 1) begin
       if (victim_match[i]) begin
         victim_blocker = victim_blocker | victim_owner[i];
@@ -225,16 +235,39 @@ module dir_bank (
   end
 
   // CYCLE 3: FREE NODE
-  reg [255:0] node_free;
-  reg [7:0]   first_node;
+  // The bitmap is written at the end of cycle 5, so the node taken or freed by the previous operation is
+  // applied here first. The lowest free node is found in groups of 16 to keep the encoder shallow.
+  reg  [255:0] node_free;
+  reg          e_take_node;
+  reg          e_give_node;
+  reg  [7:0]   e_node;
+  reg  [7:0]   e_head;
+  wire [255:0] node_taken = e_take_node ? (256'd1 << e_node) : 256'd0;
+  wire [255:0] node_given = e_give_node ? (256'd1 << e_head) : 256'd0;
+  wire [255:0] node_view = (node_free & ~node_taken) | node_given;
+  reg  [15:0]  group_any;
+  reg  [3:0]   group_first [0:15];
+  reg  [3:0]   first_group;
+  reg  [7:0]   first_node;
+  integer      k;
 
   always @(*) begin
-    first_node = 8'd0;
-    for (i = 255; i >= 0; i = i - 1) begin
-      if (node_free[i]) begin
-        first_node = i[7:0];
+    for (i = 0; i < 16; i = i + 1) begin
+      group_any[i] = |node_view[16*i +: 16];
+      group_first[i] = 4'd0;
+      for (k = 15; k >= 0; k = k - 1) begin
+        if (node_view[16*i + k]) begin
+          group_first[i] = k[3:0];
+        end
       end
     end
+    first_group = 4'd0;
+    for (i = 15; i >= 0; i = i - 1) begin
+      if (group_any[i]) begin
+        first_group = i[3:0];
+      end
+    end
+    first_node = {first_group, group_first[first_group]};
   end
 
   // DATA STAGE REGISTERS
@@ -256,11 +289,11 @@ module dir_bank (
 
   always @(posedge clk) begin
     if (a_valid) begin
-      d_victim_hit <= |victim_match;
+      d_victim_hit <= (|victim_match) | pending_match;
       d_victim_blocker <= victim_blocker;
-      d_victim_full <= &victim_valid;
+      d_victim_full <= &victim_taken;
       d_victim_slot <= victim_free;
-      d_node_ok <= |node_free;
+      d_node_ok <= |group_any;
       d_node <= first_node;
     end
   end
@@ -280,9 +313,9 @@ module dir_bank (
   wire         sharer1_we;
   wire         waiter_read;
   wire [7:0]   head_node;
-  reg          w_write;
-  reg  [7:0]   w_address;
-  reg  [21:0]  w_data;
+  wire         w_write;
+  wire [7:0]   w_address;
+  wire [21:0]  w_data;
 
   mbist_collar #(
     .WIDTH (128)
@@ -438,31 +471,47 @@ module dir_bank (
   wire evict = (read_install | acquire_take) & miss & ~any_invalid;
 
   // CYCLE 4: WRITE-BACK
-  wire       tag_change = read_install | acquire_take | acquire_invalidate | release_free | release_handoff | acquire_done | handoff_done;
-
-  // Each way forms its own new state from its own sharer half, so the hit select stays off the state path.
+  // Write enables are formed way by way from each way's own compare, state and owner, so neither the hit
+  // select nor the sharer population count lies on the path back to the SRAMs.
   wire       release_op = (a_kind == OP_REQUEST) & (a_type == TYPE_RELEASE);
-  wire       acquire_req = (a_kind == OP_REQUEST) & (a_type == TYPE_ACQUIRE);
+  wire       read_op = (a_kind == OP_REQUEST) & (a_type == TYPE_READ);
+  wire       acquire_op = (a_kind == OP_REQUEST) & (a_type == TYPE_ACQUIRE);
+  wire       handoff_op = a_kind == OP_HANDOFF_DONE;
+  wire [3:0] way_owned;
+  wire [3:0] way_mine;
+  wire [3:0] tag_hit_change;
+  wire [3:0] sharer_hit_change;
+  wire       request_ok = d_valid & is_request & ~d_victim_hit;
+  wire       install_ok = request_ok & ~hit & room & (read_op | (acquire_op & d_node_ok));
+
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : g_change
+      assign way_owned[j] = way_state[j] == STATE_E;
+      assign way_mine[j] = way_half[j][5:0] == a_requester;
+      assign tag_hit_change[j] = way_hit[j] & request_ok &
+                                 ((acquire_op & d_node_ok & way_shared[j]) | (release_op & way_owned[j] & way_mine[j]));
+      assign sharer_hit_change[j] = way_hit[j] & request_ok &
+                                    ((read_op & way_shared[j]) |
+                                     (acquire_op & d_node_ok & (way_shared[j] | (way_owned[j] & ~way_mine[j]))));
+    end
+  endgenerate
+
   wire [1:0] way_new_state [0:3];
 
   generate
     for (j = 0; j < 4; j = j + 1) begin : g_tag_write
       assign way_new_state[j] = ~way_hit[j] ? ((a_type == TYPE_READ) ? STATE_S : STATE_E) :
                                 release_op ? ((way_half[j][13:6] != way_half[j][21:14]) ? STATE_T : STATE_I) :
-                                (acquire_req & way_others[j]) ? STATE_T : STATE_E;
+                                (acquire_op & way_others[j]) ? STATE_T : STATE_E;
       assign tag_wdata[32*j +: 32] = walking ? 32'd0 :
                                      way_select[j] ? {4'd0, request_tag, way_new_state[j]} : tag_rdata[32*j +: 32];
     end
   endgenerate
 
-  assign tag_we = tag_change;
+  assign tag_we = (|tag_hit_change) | install_ok | acquire_done | handoff_done;
 
   // Sharer halves are rewritten as (read & keep) | set, with keep and set fixed by the request alone. Each way
   // decides between that and a fresh value from its own compare and state, to keep the hit OR off this path.
-  wire        sharer_change = read_add | read_install | acquire_take | acquire_invalidate | acquire_queue | handoff_done;
-  wire        read_op = (a_kind == OP_REQUEST) & (a_type == TYPE_READ);
-  wire        acquire_op = (a_kind == OP_REQUEST) & (a_type == TYPE_ACQUIRE);
-  wire        handoff_op = a_kind == OP_HANDOFF_DONE;
   wire [63:0] owned_fields = {42'd0, d_node, d_node, a_requester};
   wire [63:0] replace_value = read_op ? requester_bit : owned_fields;
   wire [63:0] tail_mask = {42'd0, 8'hff, 14'd0};
@@ -482,13 +531,13 @@ module dir_bank (
 
   assign sharer0_wdata = {new_half[1], new_half[0]};
   assign sharer1_wdata = {new_half[3], new_half[2]};
-  assign sharer0_we = sharer_change & (way_select[0] | way_select[1]);
-  assign sharer1_we = sharer_change & (way_select[2] | way_select[3]);
+  assign sharer0_we = sharer_hit_change[0] | sharer_hit_change[1] | ((install_ok | handoff_done) & (way_select[0] | way_select[1]));
+  assign sharer1_we = sharer_hit_change[2] | sharer_hit_change[3] | ((install_ok | handoff_done) & (way_select[2] | way_select[3]));
 
   // CYCLE 4: WAITER READ
   assign waiter_read = is_release;
 
-  // CYCLE 4: GRANT
+  // CYCLE 4: RESULT
   wire       grant = read_add | read_busy | read_install | read_retry | acquire_error | acquire_take | acquire_retry |
                      release_free | release_error | unknown_error | acquire_done;
   wire [2:0] grant_type = (read_add | read_install) ? GRANT_SHARED :
@@ -496,111 +545,10 @@ module dir_bank (
                           (read_retry | acquire_retry) ? GRANT_RETRY :
                           (acquire_take | acquire_done) ? GRANT_EXCLUSIVE :
                           release_free ? GRANT_RELEASED : GRANT_ERROR;
-  wire [5:0] grant_owner = read_busy ? owner : 6'd0;
+  wire       forward = acquire_invalidate | evict | release_handoff;
+  wire       take_node = acquire_take | acquire_invalidate | acquire_queue;
+  wire       give_node = release_free | release_handoff;
 
-  // CYCLE 4: FORWARD HEADER
-  wire        forward = acquire_invalidate | evict | release_handoff;
-  wire [37:0] forward_line = evict ? {select_tag, a_set, a_line[3:0]} : a_line;
-  wire [63:0] forward_vector = release_handoff ? 64'd0 :
-                               acquire_invalidate ? (select_half & ~requester_bit) : select_half;
-  wire [119:0] forward_header = {forward_vector, 6'd0, release_handoff ? a_requester : 6'd0, forward_line, a_id, release_handoff};
-
-  // GRANT QUEUE
-  reg [65:0] grant_slots [0:1];
-  reg        grant_write_ptr;
-  reg        grant_read_ptr;
-  reg [1:0]  grant_fill;
-
-  always @(posedge clk) begin
-    if (grant) begin
-      grant_slots[grant_write_ptr] <= {a_id, a_line, grant_owner, grant_type, a_request_id, a_requester};
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      grant_write_ptr <= 1'b0;
-      grant_read_ptr <= 1'b0;
-      grant_fill <= 2'd0;
-    end else begin
-      if (grant) begin
-        grant_write_ptr <= ~grant_write_ptr;
-      end
-      if (gnt_pop) begin
-        grant_read_ptr <= ~grant_read_ptr;
-      end
-      grant_fill <= grant_fill + {1'b0, grant} - {1'b0, gnt_pop};
-    end
-  end
-
-  assign gnt_valid = grant_fill != 2'd0;
-  assign gnt_slot = grant_slots[grant_read_ptr][60:0];
-  assign gnt_id = grant_slots[grant_read_ptr][65:61];
-
-  // FORWARD QUEUE
-  // A header is written in cycle 4 and counted one cycle later, when a handoff has its waiter fields.
-  reg [119:0] forward_slots [0:1];
-  reg         forward_write_ptr;
-  reg         forward_read_ptr;
-  reg [1:0]   forward_fill;
-  reg         e_forward;
-  reg         e_handoff;
-  reg         e_slot;
-  reg [4:0]   e_id;
-
-  always @(posedge clk) begin
-    if (forward) begin
-      forward_slots[forward_write_ptr] <= forward_header;
-    end
-    if (e_handoff) begin
-      forward_slots[e_slot][55:50] <= waiter_rdata[5:0];
-      forward_slots[e_slot][63:56] <= waiter_rdata[13:6];
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      forward_write_ptr <= 1'b0;
-      forward_read_ptr <= 1'b0;
-      forward_fill <= 2'd0;
-      e_forward <= 1'b0;
-      e_handoff <= 1'b0;
-    end else begin
-      if (forward) begin
-        forward_write_ptr <= ~forward_write_ptr;
-      end
-      if (fwd_pop) begin
-        forward_read_ptr <= ~forward_read_ptr;
-      end
-      forward_fill <= forward_fill + {1'b0, e_forward} - {1'b0, fwd_pop};
-      e_forward <= forward;
-      e_handoff <= release_handoff;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (forward) begin
-      e_slot <= forward_write_ptr;
-      e_id <= a_id;
-    end
-  end
-
-  assign fwd_valid = forward_fill != 2'd0;
-  assign fwd_data = forward_slots[forward_read_ptr];
-
-  // RESPONSE RESERVATIONS
-  always @(posedge clk) begin
-    if (rst) begin
-      gnt_reserved <= 2'd0;
-      fwd_reserved <= 2'd0;
-    end else begin
-      gnt_reserved <= gnt_reserved + {1'b0, dispatch} - {1'b0, gnt_pop} - {1'b0, d_valid & ~grant};
-      fwd_reserved <= fwd_reserved + {1'b0, dispatch} - {1'b0, fwd_pop} - {1'b0, d_valid & ~forward};
-    end
-  end
-
-  // TST UPDATES
-  // U4 leaves at the end of cycle 4 and U5 of a handoff one cycle later.
   localparam UPDATE_DONE = 3'd0;
   localparam UPDATE_GRANT = 3'd1;
   localparam UPDATE_GRANT_VICTIM = 3'd2;
@@ -617,6 +565,178 @@ module dir_bank (
                        acquire_invalidate ? UPDATE_INVALIDATE :
                        release_handoff ? UPDATE_HANDOFF : UPDATE_DONE;
 
+  // CYCLE 5 REGISTERS
+  // The outcome and the selected way are registered at the end of cycle 4, and the queue entries, the TST
+  // update, the victim slot and the free bitmap are built from them in cycle 5.
+  reg        e_valid;
+  reg        e_grant;
+  reg [2:0]  e_grant_type;
+  reg        e_busy;
+  reg        e_forward;
+  reg        e_invalidate;
+  reg        e_handoff;
+  reg        e_queue;
+  reg [2:0]  e_outcome;
+  reg [63:0] e_half;
+  reg [37:0] e_line;
+  reg [5:0]  e_requester;
+  reg [7:0]  e_request_id;
+  reg [7:0]  e_tail;
+  reg [4:0]  e_blocker;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      e_valid <= 1'b0;
+      e_grant <= 1'b0;
+      e_forward <= 1'b0;
+      e_evict <= 1'b0;
+      e_handoff <= 1'b0;
+      e_queue <= 1'b0;
+      e_take_node <= 1'b0;
+      e_give_node <= 1'b0;
+    end else begin
+      e_valid <= d_valid;
+      e_grant <= grant;
+      e_forward <= forward;
+      e_evict <= evict;
+      e_handoff <= release_handoff;
+      e_queue <= acquire_queue;
+      e_take_node <= take_node;
+      e_give_node <= give_node;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (d_valid) begin
+      e_grant_type <= grant_type;
+      e_busy <= read_busy;
+      e_invalidate <= acquire_invalidate;
+      e_outcome <= outcome;
+      e_half <= select_half;
+      e_victim_line <= {select_tag, a_set};
+      e_victim_slot <= d_victim_slot;
+      e_line <= a_line;
+      e_id <= a_id;
+      e_requester <= a_requester;
+      e_request_id <= a_request_id;
+      e_node <= d_node;
+      e_head <= head_node;
+      e_tail <= tail_node;
+      e_blocker <= d_victim_blocker;
+    end
+  end
+
+  // CYCLE 5: GRANT
+  wire [5:0] grant_owner = e_busy ? e_half[5:0] : 6'd0;
+
+  // CYCLE 5: FORWARD
+  // A handoff takes its waiter and request ID straight from the waiter SRAM, read at the end of cycle 4.
+  wire [37:0]  forward_line = e_evict ? {e_victim_line, e_line[3:0]} : e_line;
+  wire [63:0]  forward_vector = e_handoff ? {56'd0, waiter_rdata[13:6]} :
+                                e_invalidate ? (e_half & ~(64'd1 << e_requester)) : e_half;
+  wire [5:0]   forward_waiter = e_handoff ? waiter_rdata[5:0] : 6'd0;
+  wire [119:0] forward_entry = {forward_vector, forward_waiter, e_handoff ? e_requester : 6'd0, forward_line, e_id, e_handoff};
+
+  // GRANT QUEUE
+  reg [65:0] grant_slots [0:1];
+  reg        grant_write_ptr;
+  reg        grant_read_ptr;
+  reg [1:0]  grant_fill;
+
+  always @(posedge clk) begin
+    if (e_grant) begin
+      grant_slots[grant_write_ptr] <= {e_id, e_line, grant_owner, e_grant_type, e_request_id, e_requester};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      grant_write_ptr <= 1'b0;
+      grant_read_ptr <= 1'b0;
+      grant_fill <= 2'd0;
+    end else begin
+      if (e_grant) begin
+        grant_write_ptr <= ~grant_write_ptr;
+      end
+      if (gnt_pop) begin
+        grant_read_ptr <= ~grant_read_ptr;
+      end
+      grant_fill <= grant_fill + {1'b0, e_grant} - {1'b0, gnt_pop};
+    end
+  end
+
+  assign gnt_valid = grant_fill != 2'd0;
+  assign gnt_slot = grant_slots[grant_read_ptr][60:0];
+  assign gnt_id = grant_slots[grant_read_ptr][65:61];
+
+  // FORWARD QUEUE
+  reg [119:0] forward_slots [0:1];
+  reg         forward_write_ptr;
+  reg         forward_read_ptr;
+  reg [1:0]   forward_fill;
+  reg         forward_any;
+
+  always @(posedge clk) begin
+    if (e_forward) begin
+      forward_slots[forward_write_ptr] <= forward_entry;
+    end
+  end
+
+  wire [1:0] forward_fill_next = forward_fill + {1'b0, e_forward} - {1'b0, fwd_pop};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      forward_write_ptr <= 1'b0;
+      forward_read_ptr <= 1'b0;
+      forward_fill <= 2'd0;
+      forward_any <= 1'b0;
+    end else begin
+      if (e_forward) begin
+        forward_write_ptr <= ~forward_write_ptr;
+      end
+      if (fwd_pop) begin
+        forward_read_ptr <= ~forward_read_ptr;
+      end
+      forward_fill <= forward_fill_next;
+      forward_any <= forward_fill_next != 2'd0;
+    end
+  end
+
+  assign fwd_valid = forward_any;
+  assign fwd_data = forward_slots[forward_read_ptr];
+
+  // RESPONSE RESERVATIONS
+  always @(posedge clk) begin
+    if (rst) begin
+      gnt_reserved <= 2'd0;
+      fwd_reserved <= 2'd0;
+    end else begin
+      gnt_reserved <= gnt_reserved + {1'b0, dispatch} - {1'b0, gnt_pop} - {1'b0, e_valid & ~e_grant};
+      fwd_reserved <= fwd_reserved + {1'b0, dispatch} - {1'b0, fwd_pop} - {1'b0, e_valid & ~e_forward};
+    end
+  end
+
+  // TST UPDATES
+  // U4 leaves at the end of cycle 5 and U5 of a handoff one cycle later, from the waiter data held for it.
+  reg        f_handoff;
+  reg [4:0]  f_id;
+  reg [13:0] f_waiter;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      f_handoff <= 1'b0;
+    end else begin
+      f_handoff <= e_handoff;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (e_handoff) begin
+      f_id <= e_id;
+      f_waiter <= {waiter_rdata[5:0], waiter_rdata[21:14]};
+    end
+  end
+
   reg        upd_valid_q;
   reg [21:0] upd_data_q;
 
@@ -624,15 +744,15 @@ module dir_bank (
     if (rst) begin
       upd_valid_q <= 1'b0;
     end else begin
-      upd_valid_q <= d_valid | e_handoff;
+      upd_valid_q <= e_valid | f_handoff;
     end
   end
 
   always @(posedge clk) begin
-    if (e_handoff) begin
-      upd_data_q <= {e_id, UPDATE_WAITER, waiter_rdata[5:0], waiter_rdata[21:14]};
-    end else if (d_valid) begin
-      upd_data_q <= {a_id, outcome, 9'd0, d_victim_blocker};
+    if (f_handoff) begin
+      upd_data_q <= {f_id, UPDATE_WAITER, f_waiter};
+    end else if (e_valid) begin
+      upd_data_q <= {e_id, e_outcome, 9'd0, e_blocker};
     end
   end
 
@@ -644,7 +764,7 @@ module dir_bank (
     for (i = 0; i < 4; i = i + 1) begin
       if (rst) begin
         victim_valid[i] <= 1'b0;
-      end else if (evict & d_victim_slot[i]) begin
+      end else if (e_evict & e_victim_slot[i]) begin
         victim_valid[i] <= 1'b1;
       end else if (release_valid & (victim_owner[i] == release_id)) begin
         victim_valid[i] <= 1'b0;
@@ -654,44 +774,26 @@ module dir_bank (
 
   always @(posedge clk) begin
     for (i = 0; i < 4; i = i + 1) begin
-      if (evict & d_victim_slot[i]) begin
-        victim_line[i] <= {select_tag, a_set};
-        victim_owner[i] <= a_id;
+      if (e_evict & e_victim_slot[i]) begin
+        victim_line[i] <= e_victim_line;
+        victim_owner[i] <= e_id;
       end
     end
   end
 
   // FREE BITMAP
-  wire take_node = acquire_take | acquire_invalidate | acquire_queue;
-  wire give_node = release_free | release_handoff;
-
   always @(posedge clk) begin
     if (rst) begin
       node_free <= {256{1'b1}};
     end else begin
-      if (take_node) begin
-        node_free[d_node] <= 1'b0;
-      end
-      if (give_node) begin
-        node_free[head_node] <= 1'b1;
-      end
+      node_free <= node_view;
     end
   end
 
   // WAITER WRITE
-  always @(posedge clk) begin
-    if (rst) begin
-      w_write <= 1'b0;
-    end else begin
-      w_write <= acquire_queue;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (acquire_queue) begin
-      w_address <= tail_node;
-      w_data <= {d_node, a_request_id, a_requester};
-    end
-  end
+  // An enqueue writes the old tail node at the end of cycle 5.
+  assign w_write = e_queue;
+  assign w_address = e_tail;
+  assign w_data = {e_node, e_request_id, e_requester};
 
 endmodule

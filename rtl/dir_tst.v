@@ -377,25 +377,31 @@ module dir_tst #(
   assign err_ack_inc = ack_valid & ~ack_inv & ~ack_handoff;
 
   // VICTIM RELEASE
-  // The slot is freed one cycle before the entry may retire, so a bounce that saw it still finds the entry.
+  // The slot is freed two cycles before the entry may retire, because a bank operation that still saw the
+  // slot reports its bounce at the end of its cycle 5 and the entry must still be valid when it is applied.
   reg       release1;
   reg [4:0] release1_id;
   reg       release2;
   reg [4:0] release2_id;
+  reg       release3;
+  reg [4:0] release3_id;
 
   always @(posedge clk) begin
     if (rst) begin
       release1 <= 1'b0;
       release2 <= 1'b0;
+      release3 <= 1'b0;
     end else begin
       release1 <= ack_last & victim[ack_id];
       release2 <= release1;
+      release3 <= release2;
     end
   end
 
   always @(posedge clk) begin
     release1_id <= ack_id;
     release2_id <= release1_id;
+    release3_id <= release2_id;
   end
 
   assign release_valid = release1;
@@ -497,7 +503,7 @@ module dir_tst #(
   wire [31:0] link0 = accept0 ? primary0 : 32'd0;
   wire [31:0] link1 = accept1 ? primary1 : 32'd0;
   wire [31:0] acked = ack_valid ? (32'd1 << ack_id) : 32'd0;
-  wire [31:0] released = release2 ? (32'd1 << release2_id) : 32'd0;
+  wire [31:0] released = release3 ? (32'd1 << release3_id) : 32'd0;
   reg  [31:0] update_grant;
   reg  [31:0] update_inv;
   reg  [31:0] update_victim;
