@@ -59,6 +59,7 @@ module auklet_dir #(
   // CLOCKS AND RESETS
   wire root_clk;
   wire cfg_clk;
+  wire core_reset_seen;
   wire core_rst;
   wire cfg_rst;
 
@@ -81,8 +82,20 @@ module auklet_dir #(
     .clk         (root_clk),
     .rst_n_async (core_rst_n),
     .test_mode   (test_mode),
-    .rst         (core_rst)
+    .rst         (core_reset_seen)
   );
+
+  // The core logic enters and leaves reset two cycles after the synchronizer output, so the AXI4-Lite slave,
+  // which sees the synchronizer output, has lowered its readies before any core register is cleared.
+  reg core_reset_delay1;
+  reg core_reset_delay2;
+
+  always @(posedge root_clk) begin
+    core_reset_delay1 <= core_reset_seen;
+    core_reset_delay2 <= core_reset_delay1;
+  end
+
+  assign core_rst = core_reset_delay2 & ~test_mode;
 
   reset_sync u_cfg_reset (
     .clk         (cfg_clk),
@@ -388,7 +401,7 @@ module auklet_dir #(
     .cfg_rresp       (cfg_rresp),
     .cfg_rvalid      (cfg_rvalid),
     .cfg_rready      (cfg_rready),
-    .core_busy_reset (core_rst | ~init_done),
+    .core_busy_reset (core_reset_seen | core_rst | ~init_done),
     .init_done       (init_done),
     .bist_running    (bist_running),
     .bist_done       (bist_done),
