@@ -18,6 +18,7 @@ const
   --   4 the handoff completion reads the freed head node instead of the entry
   --   5 port 0's head is always taken first, whatever the arrival order
   --   6 the last victim ack starts no victim release
+  --   7 victim release clears the entry flag in stage 2, a cycle before a late bounce arrives
   FAULT: 0;
 
   -- Experiments, 0 in the checked model, expected to pass.
@@ -108,6 +109,7 @@ type
     read_waiter: Cluster;
     read_next: Node;
     forward: boolean;          -- a forward queue entry to make visible
+    grant: boolean;            -- a grant queue entry to make visible
   end;
 
   UpdateRec: record
@@ -130,6 +132,7 @@ type
   end;
 
   GrantRec: record
+    visible: boolean;
     entry: Entry;
     dest: Cluster;
     line: Line;
@@ -214,6 +217,7 @@ var
   internal_out: PipeRec;       -- internal output register, at the bank queue a cycle later
   release1: PipeRec;           -- victim release, stage 1
   release2: PipeRec;           -- victim release, stage 2
+  release3: PipeRec;           -- victim release, stage 3
 
   -- bank
   new_queue: array[0..NEW_DEPTH-1] of Entry;
@@ -226,8 +230,10 @@ var
   stage3: StageRec;
   stage4: StageRec;
   stage5: Stage5Rec;
-  update4: UpdateRec;
-  update5: Update5Rec;
+  update4: UpdateRec;          -- outcome registered at the end of cycle 4
+  update5: Update5Rec;         -- waiter data registered at the end of cycle 5
+  update4_out: UpdateRec;      -- U4 on the update bus, registered at the end of cycle 5
+  update5_out: Update5Rec;     -- U5 on the update bus, a cycle later
   grant_queue: array[0..RESP_DEPTH-1] of GrantRec;
   grant_entries: 0..RESP_DEPTH;
   grant_reserved: 0..RESP_DEPTH;   -- entries plus reservations
@@ -267,9 +273,10 @@ function slice_idle(): boolean;
 begin
   return !port[0].valid & !port[1].valid & !ack_in.valid &
          (forall e: Entry do !tst[e].valid endforall) &
-         !internal_out.valid & !release1.valid & !release2.valid &
+         !internal_out.valid & !release1.valid & !release2.valid & !release3.valid &
          new_count = 0 & int_count = 0 & !new_credit_pulse & !int_credit_pulse & !dispatched &
          !stage3.valid & !stage4.valid & !stage5.valid & !update4.valid & !update5.valid &
+         !update4_out.valid & !update5_out.valid &
          grant_entries = 0 & forward_entries = 0 & !grant_out.valid & !forward_out.valid;
 end;
 
@@ -332,6 +339,7 @@ end;
 procedure push_grant(e: Entry; c: Cluster; l: Line; g: GrantType);
 begin
   assert grant_entries < RESP_DEPTH "grant queue overflow";
+  grant_queue[grant_entries].visible := false;
   grant_queue[grant_entries].entry := e;
   grant_queue[grant_entries].dest := c;
   grant_queue[grant_entries].line := l;
@@ -455,6 +463,7 @@ begin
   stage5.write := false;
   stage5.read := false;
   stage5.forward := false;
+  stage5.grant := false;
 
   hit := false;
   for v: Way do
@@ -647,24 +656,15 @@ begin
   cover "eviction" update4.victim;
   cover "two waiters queued" waiters_queued(l) = 2;
 
-  -- response queues: used reservations become entries, the rest are returned
+  -- response queues: entries are made visible in cycle 5, when unused reservations are returned
   if grant != GNT_NONE then
     push_grant(e, c, l, grant);
     update4.grant_due := true;
-  else
-    grant_reserved := grant_reserved - 1;
   end;
-  if !made_forward then
-    forward_reserved := forward_reserved - 1;
-  end;
-  if stage5.write | stage5.read | made_forward then
-    stage5.valid := true;
-    stage5.entry := e;
-    stage5.forward := made_forward;
-  else
-    undefine stage5;
-    stage5.valid := false;
-  end;
+  stage5.valid := true;
+  stage5.entry := e;
+  stage5.forward := made_forward;
+  stage5.grant := grant != GNT_NONE;
 end;
 
 
@@ -677,9 +677,12 @@ var old: array[Entry] of EntryRec;
     old_stage5: Stage5Rec;
     old_update4: UpdateRec;
     old_update5: Update5Rec;
+    old_update4_out: UpdateRec;
+    old_update5_out: Update5Rec;
     old_internal: PipeRec;
     old_release1: PipeRec;
     old_release2: PipeRec;
+    old_release3: PipeRec;
     old_dispatched: boolean;
     old_new_pulse: boolean;
     old_int_pulse: boolean;
@@ -712,9 +715,12 @@ begin
   old_stage5 := stage5;
   old_update4 := update4;
   old_update5 := update5;
+  old_update4_out := update4_out;
+  old_update5_out := update5_out;
   old_internal := internal_out;
   old_release1 := release1;
   old_release2 := release2;
+  old_release3 := release3;
   old_dispatched := dispatched;
   old_new_pulse := new_credit_pulse;
   old_int_pulse := int_credit_pulse;
@@ -762,7 +768,7 @@ begin
   -- load the output registers
   undefine grant_out;
   grant_out.valid := false;
-  if grant_entries > 0 & grant_credit then
+  if grant_entries > 0 & grant_credit & grant_queue[0].visible then
     grant_out.valid := true;
     grant_out.grant := grant_queue[0];
     for i: 0..RESP_DEPTH-2 do
@@ -799,15 +805,15 @@ begin
 
   -- TST: BANK UPDATES
 
-  if old_update4.valid then
-    e := old_update4.entry;
+  if old_update4_out.valid then
+    e := old_update4_out.entry;
     assert tst[e].valid & tst[e].state = ST_BANK "U4 for an entry not in BANK";
-    switch old_update4.bounce
+    switch old_update4_out.bounce
     case BOUNCE_BLOCKER:
-      assert tst[old_update4.blocker].valid "bounce names a free entry";
+      assert tst[old_update4_out.blocker].valid "bounce names a free entry";
       cover "victim table bounce" true;
       tst[e].state := ST_WAIT;
-      tst[e].wait_on := old_update4.blocker;
+      tst[e].wait_on := old_update4_out.blocker;
       undefine tst[e].op;
     case BOUNCE_FREE:
       error "a request met a way in T";
@@ -816,27 +822,37 @@ begin
     else
       tst[e].state := ST_HOLD;
       undefine tst[e].op;
-      tst[e].grant_due := old_update4.grant_due;
-      tst[e].inv_wait := old_update4.inv_wait;
-      tst[e].victim := old_update4.victim;
-      if old_update4.victim then
-        tst[e].victim_line := old_update4.victim_line;
+      tst[e].grant_due := old_update4_out.grant_due;
+      tst[e].inv_wait := old_update4_out.inv_wait;
+      tst[e].victim := old_update4_out.victim;
+      if old_update4_out.victim then
+        tst[e].victim_line := old_update4_out.victim_line;
       end;
-      tst[e].handoff_wait := old_update4.handoff_wait;
-      if old_update4.inv_wait | old_update4.victim then
+      tst[e].handoff_wait := old_update4_out.handoff_wait;
+      if old_update4_out.inv_wait | old_update4_out.victim then
         tst[e].ack_count := 0;
       end;
     end;
   end;
+  undefine update4_out;
+  update4_out.valid := false;
+  if old_update4.valid then
+    update4_out := old_update4;
+  end;
   undefine update4;
   update4.valid := false;
 
-  if old_update5.valid then
-    e := old_update5.entry;
+  if old_update5_out.valid then
+    e := old_update5_out.entry;
     assert tst[e].valid & tst[e].handoff_wait "U5 for an entry without a handoff";
     tst[e].aux_valid := true;
-    tst[e].aux_waiter := old_update5.waiter;
-    tst[e].aux_next := old_update5.next;
+    tst[e].aux_waiter := old_update5_out.waiter;
+    tst[e].aux_next := old_update5_out.next;
+  end;
+  undefine update5_out;
+  update5_out.valid := false;
+  if old_update5.valid then
+    update5_out := old_update5;
   end;
   undefine update5;
   update5.valid := false;
@@ -878,13 +894,23 @@ begin
     ack_in.valid := false;
   end;
 
-  -- victim release stage 2 clears the entry flag
+  -- victim release stage 3 clears the entry flag
+  undefine release3;
+  release3.valid := false;
+  if old_release3.valid then
+    tst[old_release3.entry].victim := false;
+    undefine tst[old_release3.entry].victim_line;
+  end;
+  if old_release2.valid then
+    if FAULT = 7 then
+      tst[old_release2.entry].victim := false;
+      undefine tst[old_release2.entry].victim_line;
+    else
+      release3 := old_release2;
+    end;
+  end;
   undefine release2;
   release2.valid := false;
-  if old_release2.valid then
-    tst[old_release2.entry].victim := false;
-    undefine tst[old_release2.entry].victim_line;
-  end;
   if old_release1.valid then
     release2 := old_release1;
   end;
@@ -1083,6 +1109,20 @@ begin
           end;
         end;
       end;
+    end;
+    if old_stage5.grant then
+      for i: 0..RESP_DEPTH-1 do
+        if i < grant_entries then
+          if grant_queue[i].entry = old_stage5.entry & !grant_queue[i].visible then
+            grant_queue[i].visible := true;
+          end;
+        end;
+      end;
+    else
+      grant_reserved := grant_reserved - 1;
+    end;
+    if !old_stage5.forward then
+      forward_reserved := forward_reserved - 1;
     end;
     if old_stage5.read then
       update5.valid := true;
@@ -1393,6 +1433,8 @@ begin
   release1.valid := false;
   undefine release2;
   release2.valid := false;
+  undefine release3;
+  release3.valid := false;
   undefine new_queue;
   new_count := 0;
   undefine int_queue;
@@ -1410,6 +1452,10 @@ begin
   update4.valid := false;
   undefine update5;
   update5.valid := false;
+  undefine update4_out;
+  update4_out.valid := false;
+  undefine update5_out;
+  update5_out.valid := false;
   undefine grant_queue;
   grant_entries := 0;
   grant_reserved := 0;
