@@ -40,23 +40,28 @@ its line and finds its bank idle runs as follows.
        request masks precomputed
    * - 4
      - bank
-     - tag compare, case select, write-back of tag and sharers, waiter SRAM read for a release, grant
-       written into the grant queue, first update (U4) and forward header registered
+     - tag compare, case select, write-back of tag and sharers, waiter SRAM read for a release, outcome and
+       selected way registered
    * - 5
-     - bank, egress
-     - waiter read data into the forward and into the second update (U5), waiter SRAM write for an enqueue,
-       forward queue entry made valid. The egress takes the grant into its output register. U4 is applied
-       in the TST
+     - bank
+     - grant and forward queue entries written from the registered outcome (a handoff forward with the
+       waiter read data), first update (U4) registered, victim slot and free bitmap written, waiter SRAM
+       write for an enqueue
    * - 6
      - egress
-     - grant valid at the grant port, forward taken into its output register
+     - grant and forward taken into their output registers. U4 is applied in the TST
    * - 7
      - egress
-     - forward or invalidation valid at the forward port
+     - grant valid at the grant port, forward or invalidation valid at the forward port
 
-A grant thus reaches its port in cycle 6 and a forward in cycle 7. Each of the following adds cycles and is
-the only way a request is delayed: a credit or TST stall at cycle 1, a wait behind another entry, a busy bank
-or a full response queue at cycle 2, a full output channel at cycle 5 or 6.
+A grant and a forward thus both reach their port in cycle 7, against the bound of 8. Each of the following
+adds cycles and is the only way a request is delayed: a credit or TST stall at cycle 1, a wait behind another
+entry, a busy bank or a full response queue at cycle 2, a full output channel at cycle 6.
+
+Cycle 4 starts from the SRAM read data, about 240 ps after the clock at the slow corner, and the tag compare
+and case select take most of what is left. So cycle 4 only writes the SRAMs back and registers the outcome,
+and everything that fans out to the queues, the TST and the 256-bit free bitmap is built in cycle 5 from
+flops.
 
 Ingress
 -------
@@ -217,8 +222,9 @@ requester and next pointer from ``aux``. The entry is in BANK from the cycle aft
 Bank updates
 ~~~~~~~~~~~~
 
-Every bank operation sends one update (U4), registered at the end of its cycle 4 and applied in the TST at
-the end of cycle 5. A release that hands off sends a second update (U5) one cycle later. Each bank has its
+Every bank operation sends one update (U4), registered at the end of its cycle 5 and applied in the TST at
+the end of cycle 6. A release that hands off sends a second update (U5) one cycle later, from the waiter
+data held for it at the end of cycle 5. Each bank has its
 own update bus of 22 bits (entry index, a 3-bit kind, 14 data bits), so the TST takes up to ``NUM_BANKS``
 updates a cycle. Only an entry's own bank ever updates it, so each entry selects the bus of its bank.
 
@@ -294,11 +300,13 @@ Ack buffers are never stalled.
 Victim release
 ~~~~~~~~~~~~~~
 
-The last victim ack for entry k, taken in cycle n, starts a two-stage pipe. Stage 1 (cycle n+1) is broadcast to
-every bank, and the bank that holds k's victim frees the slot at the end of n+1. Stage 2 (cycle n+2) clears
-``victim`` in entry k, which can then retire at the end of n+3 at the earliest. A bank operation that saw the
-slot compared it in cycle n+1 at the latest, so its bounce naming k is applied by the end of n+3, while k is
-still valid. The waiter wakes when k retires.
+The last victim ack for entry k, taken in cycle n, starts a three-stage pipe. Stage 1 (cycle n+1) is
+broadcast to every bank, and the bank that holds k's victim frees the slot at the end of n+1. Stage 3 (cycle
+n+3) clears ``victim`` in entry k, which can then retire at the end of n+4 at the earliest. A bank operation
+that saw the slot compared it in cycle n+1 at the latest, so its bounce naming k is applied by the end of
+n+4, while k is still valid. The waiter wakes when k retires. With a stage fewer, k could retire and its
+index be allocated again before the bounce is applied, and the bounced request would wait on an unrelated
+entry, possibly one that waits on it.
 
 Banks
 -----
@@ -421,7 +429,9 @@ finds S goes to the vector less the requester. With no other sharer, the acquire
 The tag write data is the read row with the selected way replaced, and the sharer write data is
 ``(read & keep) | set`` in the selected way's half, where ``keep`` and ``set`` are prepared in cycle 3 for the
 hit case and the miss case. Cycle 4 then only selects between them with the one-hot way and the case bits,
-ahead of the collar mux. This is the critical path from the SRAM clock back to the same SRAMs.
+ahead of the collar mux. The write enables are formed for each way from its own tag compare, state and owner
+field, so that neither the hit select nor the sharer population count lies on them. This is the critical
+path from the SRAM clock back to the same SRAMs.
 
 Waiter queue and free bitmap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,21 +441,24 @@ the waiter into the old tail node, links it to a fresh node and moves the tail, 
 read. The head node is the first waiter, and ``head = tail`` means no waiters.
 
 A 256-bit free bitmap per bank (1 = free) is reset to all free. In cycle 3 a priority encoder gives the lowest
-free node. In cycle 4 an acquire that takes E or queues allocates it, and a release frees its head node.
-Both updates land at the end of cycle 4, before the next operation's cycle 3.
+free node, in groups of 16 so that it stays shallow. In cycle 4 an acquire that takes E or queues allocates
+it, and a release frees its head node. Both are registered and written to the bitmap at the end of cycle 5,
+which is the next operation's cycle 3. That operation therefore searches the bitmap with the pending take
+and free applied (bypass), so it never gets a node that is taken and always sees one that was freed.
 
 The waiter SRAM is read at the end of cycle 4 with the head pointer taken from the sharer read data, and is
-written at the end of cycle 5 from registers. With one operation every two cycles, the read of operation n+1
+written at the end of cycle 5 from the registered outcome. With one operation every two cycles, the read of operation n+1
 (end of its cycle 4) follows the write of operation n (end of its cycle 5) by one cycle, so the two never
 collide.
 
 Victim table
 ~~~~~~~~~~~~
 
-Each bank keeps 4 slots of {valid, tag, set, evicting entry}. A slot is written at the end of cycle 4 by an
+Each bank keeps 4 slots of {valid, tag, set, evicting entry}. A slot is written at the end of cycle 5 by an
 eviction and freed by the victim release broadcast. Every request operation compares its line with the valid
-slots in cycle 3. Because a bank operation takes two cycles, a slot written by one operation is seen by the
-next one. The slots cover requests that passed the TST before the entry's ``victim`` bit was set, and are the
+slots in cycle 3. The next operation's cycle 3 is the evicting operation's cycle 5, so it also compares its
+line with the registered victim of that eviction and counts its slot as taken (bypass). A slot written by one
+operation is thus seen by the next one. The slots cover requests that passed the TST before the entry's ``victim`` bit was set, and are the
 reason why a line under eviction is never granted.
 
 Response queues
@@ -453,13 +466,13 @@ Response queues
 
 Each bank has a 2-entry grant queue (one grant slot and the entry index) and a 2-entry forward queue (one
 forward channel flit). A counter for each queue counts entries plus reservations. Every dispatch reserves one
-place in each queue. An operation that produces no grant returns its grant reservation at the end of cycle 4,
+place in each queue. An operation that produces no grant returns its grant reservation at the end of cycle 5,
 and one that produces no forward returns its forward reservation at the same time. A bank dispatches only when
 both counters are below 2, so a response never waits for queue space inside the pipeline.
 
-Grants enter the grant queue at the end of cycle 4. A forward's header (type, transaction ID, line, vector or
-destination) enters the forward queue at the end of cycle 4, and the entry becomes visible at the end of
-cycle 5, when a handoff forward also receives the waiter and its request ID from the waiter SRAM.
+Grants and forwards enter their queues at the end of cycle 5. A handoff forward takes the waiter and its
+request ID straight from the waiter SRAM's read data in that cycle. The forward queue's valid output is a
+register of its own, because it starts the egress arbitration.
 
 Egress
 ------
@@ -490,6 +503,31 @@ and free bitmaps, the egress credit counters, and the BIST controller. Each bank
 row of its tag SRAM, one a cycle for 256 cycles, and all banks finish together. The end of the walk raises
 ``init_done``, which opens the TST's request ports and starts the ingress credits. The sharer and waiter
 SRAMs are not cleared, because nothing reads a sharer half of a way in I or a waiter node before it is written.
+
+The AXI4-Lite slave must not take an access while the core domain is in reset. Its readies are driven from
+``cfg_clk`` registers only, because a core-clock signal may change in the middle of a ``cfg_clk`` cycle and
+would leave 3 ps of the 830 ps port budget. So the core logic's reset is held two core cycles behind the
+reset synchronizer's output, and the slave's busy flag samples that output directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core edge after ``core_rst_n`` falls
+     - event
+   * - 1, 2
+     - reset synchronizer stages set
+   * - 3 or 4
+     - first ``cfg_clk`` edge that samples the synchronizer output, readies low after it
+   * - 3, 4
+     - two delay flops set, the core logic's reset high after edge 4
+   * - 5
+     - first core register cleared
+
+The readies therefore fall at least one core edge before any core register is cleared, for either phase of
+``cfg_clk``. An access taken before that completes in the slave, and its effect on the core (a BIST start or a
+counter clear) is lost in the reset. The busy flag stays set through the walk, until ``init_done`` rises. The
+delay shifts both edges of the core reset by two cycles and leaves its length unchanged. The delay flops are
+on scan chains, so their output is gated with ``test_mode`` as the synchronizer's is.
 
 Memory BIST hold
 ----------------
@@ -527,7 +565,10 @@ Hazards and their cover
 - Bounce racing the evicting entry's retirement: the two-stage victim release pipe.
 - Grant leaving before U4 is applied: separate ``grant_due`` and ``grant_gone`` bits.
 - Ack before the ack count: impossible, because the count is written when the invalidation is at the port.
-- Handoff ack before U5: impossible, because U5 is applied at the end of cycle 6 and the forward reaches its
-  port in cycle 7 at the earliest.
+- Handoff ack before U5: impossible, because U5 is applied at the end of cycle 7 and the forward reaches its
+  port in cycle 7 at the earliest, so its ack is taken in cycle 9 at the earliest.
 - Waiter read and write of consecutive operations: one cycle apart by the two-cycle cadence.
-- Victim slot and free bitmap updates: at the end of cycle 4, before the next operation's cycle 3.
+- Victim slot and free bitmap updates: written at the end of cycle 5, during the next operation's cycle 3,
+  which sees them through the bypasses above.
+- Tag and sharer write-back: stays in cycle 4, so the next operation's SRAM read at the end of its cycle 3
+  always follows it and needs no bypass.
