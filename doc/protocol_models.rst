@@ -72,7 +72,7 @@ Sizes and results
 
 Both models run on 4 threads, with the verifier compiled with ``-O2 -mcx16``. Clusters and lines are
 scalarsets, and every field that a state does not use is undefined. The times below are for the search
-alone. All of ``make model``, with the eleven fault variants and the compilation, takes about 11 minutes.
+alone. All of ``make model``, with the twelve fault variants and the compilation, takes about 11 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -100,13 +100,13 @@ alone. All of ``make model``, with the eleven fault variants and the compilation
    * - ``pipe_a``
      - 3 clusters, 3 lines, 2 ways, 2 TST entries, 3 nodes, 2 victim slots, queues of 2, empty start,
        budget 4
-     - 4,662,939
-     - 66 s
+     - 5,714,643
+     - 82 s
      - pass
    * - ``pipe_b``
      - as ``pipe_a`` with 3 TST entries, starting from a full set (two lines in S), budget 3
-     - 11,553,676
-     - 146 s
+     - 14,538,774
+     - 214 s
      - pass
 
 Each model also has fault switches. ``make model`` runs every fault variant and requires an error trace from
@@ -152,6 +152,9 @@ table gives the one we saw first.
    * - ``pipe_fault6``
      - the last victim ack starts no victim release
      - deadlock
+   * - ``pipe_fault7``
+     - the victim release clears its flag in two stages, as before the cycle-5 responses
+     - bounce names a free entry
 
 Each of these counterexamples is written out as a directed bench case, cycle by cycle, in
 ``tests/cases/model_counterexamples.md``.

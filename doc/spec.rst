@@ -96,28 +96,29 @@ the output.
      - 3 and 4
      - 2
      - 2
-   * - waiter SRAM data into the forward
+   * - grant or forward built from the registered cycle-4 outcome, with the waiter SRAM data
      - 5
-     -
+     - 1
      - 1
    * - egress output register
-     - 5 (grant), 6 (forward)
+     - 6
      - 1
      - 1
    * - valid at the port
      -
-     - cycle 6
+     - cycle 7
      - cycle 7
    * - spare against the bound of 8
      -
-     - 2
+     - 1
      - 1
 
-The two spare cycles on a grant and the one on a forward are kept for the wire from the far banks. The
-forward's spare cycle is all the room there is for an added transport register.
+The spare cycle on each path is kept for the wire from the far banks, and is all the room there is for an
+added transport register.
 
 The critical path runs from the SRAM clock, through the tag compare and the next-state select, back into the
-same SRAMs' write data within cycle 4.
+same SRAMs' write data within cycle 4. Everything else that the read decides is registered at the end of cycle 4
+and built in cycle 5.
 
 .. list-table::
    :header-rows: 1
@@ -851,7 +852,7 @@ again on the routed netlist.
    * - uncertainty and derates
      - 25 ps setup, 8 ps hold, 5% OCV, 10% on the typical-only SRAM views
    * - latency
-     - grant in 6 cycles and forward in 7, against 8
+     - grant and forward in 7 cycles, against 8
    * - throughput
      - 2.0 requests a cycle offered, at least 1.5 sustained with 8 banks and 1.2 with 4
    * - BIST

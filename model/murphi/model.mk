@@ -68,3 +68,4 @@ model-pipe:
 	$(call model_fault,pipe_fault4,dir_pipe,$(PIPE_A) FAULT=4)
 	$(call model_fault,pipe_fault5,dir_pipe,$(PIPE_B) FAULT=5)
 	$(call model_fault,pipe_fault6,dir_pipe,$(PIPE_B) FAULT=6)
+	$(call model_fault,pipe_fault7,dir_pipe,$(PIPE_B) FAULT=7)
