@@ -510,6 +510,8 @@ module auklet_dir_tb;
   realtime     probe_changes[$];
   realtime     probe_last[8] = '{default: 0};
   int          probe_count = 0;
+  realtime     scan_only_from = -1;             // window in which only scan_clk may drive the root
+  realtime     scan_only_to = -1;
 
   always @(posedge core_clk) begin
     core_rises.push_back($realtime);
@@ -546,13 +548,18 @@ module auklet_dir_tb;
     while (probe_changes.size() != 0 && probe_changes[0] < $realtime - 2.0 * period_ns) begin
       realtime t = probe_changes.pop_front();
       bit found = 0;
-      foreach (core_rises[i])
-        if (t - core_rises[i] < 0.0015 && core_rises[i] - t < 0.0015)
-          found = 1;
+      bit scan_only = scan_only_from >= 0 && t >= scan_only_from && (scan_only_to < 0 || t < scan_only_to);
+      if (!scan_only)
+        foreach (core_rises[i])
+          if (t - core_rises[i] < 0.0015 && core_rises[i] - t < 0.0015)
+            found = 1;
       foreach (scan_rises[i])
         if (t - scan_rises[i] < 0.0015 && scan_rises[i] - t < 0.0015)
           found = 1;
-      if (!found)
+      if (!found && scan_only)
+        fail($sformatf("output changed at %0.3f ns, %0.3f ns after test_mode fell, on no rising edge of scan_clk",
+                       t, t - scan_only_from));
+      else if (!found)
         fail($sformatf("output changed at %0.3f ns, on no rising edge of core_clk or scan_clk", t));
     end
   endfunction
@@ -918,6 +925,57 @@ module auklet_dir_tb;
     cfg_bready = 0;
   endtask
 
+  // Write data sent ahead of its address. The slave must hold the data, take no more while it holds it,
+  // and complete the write once the address arrives.
+  task automatic axi_write_data_first(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                                      input int lead, output bit [1:0] resp);
+    int waited = 0;
+    cfg_drive_point();
+    cfg_wdata = data;
+    cfg_wstrb = strobe;
+    cfg_wvalid = 1;
+    cfg_bready = 1;
+    do begin
+      cfg_sample_point();
+      waited++;
+    end while (cfg_wready !== 1'b1 && waited < axi_stall_limit);
+    if (waited >= axi_stall_limit)
+      fail($sformatf("write data for 0x%03h never accepted", address));
+    @(negedge core_clk);
+    cfg_wvalid = 0;
+    cfg_wdata = ~data;
+    repeat (lead) begin
+      cfg_sample_point();
+      if (cfg_wready !== 1'b0)
+        fail($sformatf("wready high while the data for 0x%03h waits for its address", address));
+      if (cfg_bvalid !== 1'b0)
+        fail($sformatf("write of 0x%03h answered before its address", address));
+    end
+    cfg_drive_point();
+    cfg_awaddr = address;
+    cfg_awvalid = 1;
+    waited = 0;
+    do begin
+      cfg_sample_point();
+      waited++;
+    end while (cfg_awready !== 1'b1 && waited < axi_stall_limit);
+    if (waited >= axi_stall_limit)
+      fail($sformatf("write address 0x%03h never accepted", address));
+    axi_accept_edge = cycle + 1;
+    @(negedge core_clk);
+    cfg_awvalid = 0;
+    waited = 0;
+    do begin
+      cfg_sample_point();
+      waited++;
+    end while (cfg_bvalid !== 1'b1 && waited < axi_stall_limit);
+    if (waited >= axi_stall_limit)
+      fail($sformatf("write of 0x%03h never answered", address));
+    resp = cfg_bresp;
+    @(negedge core_clk);
+    cfg_bready = 0;
+  endtask
+
   task automatic read_expect(input bit [11:0] address, input bit [31:0] expect_data, input string what);
     bit [31:0] data;
     bit [1:0] resp;
@@ -1172,7 +1230,10 @@ module auklet_dir_tb;
     check_counters("after the latency run");
   endtask
 
-  // BIST with a full transient-state table and invalidations outstanding
+  // BIST with a full transient-state table and invalidations outstanding. In this run the macro model
+  // gives the tag macros of banks 1 and 3 a coupling fault that only the descending elements find.
+  localparam bit [31:0] BIST_FAULTS = (32'd1 << 4) | (32'd1 << 12);
+
   task automatic test_bist();
     bit [31:0] data;
     bit [1:0] resp;
@@ -1211,9 +1272,9 @@ module auklet_dir_tb;
     $display("FIGURE bist_cycles %0d", done_edge - start_edge);
     if (done_edge - start_edge >= BIST_LIMIT)
       fail($sformatf("BIST took %0d cycles", done_edge - start_edge));
-    if (data[3] || data[1] || !data[4])
-      fail($sformatf("STATUS after BIST 0x%02h, expected done, no fail, ports closed", data));
-    read_expect(12'h020, 32'h0, "BIST_FAIL");
+    if (!data[3] || data[1] || !data[4])
+      fail($sformatf("STATUS after BIST 0x%02h, expected done, a fail, ports closed", data));
+    read_expect(12'h020, BIST_FAULTS, "BIST_FAIL with the tag macros of banks 1 and 3 faulty");
     if (model.open_transactions() != 0 || ack_queue.size() != 0)
       fail("acks not drained by BIST");
 
@@ -1229,7 +1290,7 @@ module auklet_dir_tb;
       fail("request credits returned while the ports are closed");
     if (model.grants_seen != 0 && model.outstanding_count() == 0)
       fail("requests answered while the ports are closed");
-    read_expect(12'h004, 32'h15, "STATUS while closed");
+    read_expect(12'h004, 32'h1D, "STATUS while closed");
 
     // Core reset reopens the ports
     core_reset(CORE_RESET_CYCLES);
@@ -1328,6 +1389,55 @@ module auklet_dir_tb;
     check_counters("after the races");
   endtask
 
+  // Four victims outstanding in one bank. A fifth eviction gets a retry, and an acquire of each victim waits on
+  // the entry that evicted it. Each acquire evicts in turn, so a freed slot is taken again while the other
+  // acquires still wait.
+  task automatic victim_slots();
+    int b = 2;
+    int delay[4] = '{60, 160, 260, 360};
+    bit [37:0] victims[4];
+    longint answered[4] = '{default: -1};
+    longint start;
+    int retries_before;
+    for (int s = 0; s < 5; s++) begin
+      bit [37:0] first = line_in_set(b, 150 + s);
+      if (s < 4)
+        victims[s] = first;
+      fill_set('{first, line_in_set(b, 150 + s), line_in_set(b, 150 + s), line_in_set(b, 150 + s)},
+               '{20 + s, 19, 19, 19});
+    end
+    for (int v = 0; v < 4; v++)
+      ack_act_override[20 + v] = delay[v];
+    retries_before = model.retry_grants;
+    start = cycle;
+    for (int v = 0; v < 4; v++)
+      void'(issue(v % 2, REQ_READ, 1, line_in_set(b, 150 + v)));
+    wait_cycles(30);
+    void'(issue(0, REQ_READ, 2, line_in_set(b, 154)));
+    for (int v = 0; v < 4; v++)
+      void'(issue(v % 2, REQ_ACQUIRE, 30 + v, victims[v]));
+    while (cycle - start < 2000 && answered[3] < 0) begin
+      wait_cycles(1);
+      for (int v = 0; v < 4; v++)
+        if (answered[v] < 0 && owns(30 + v, victims[v]))
+          answered[v] = cycle - start;
+    end
+    wait_idle();
+    ack_act_override.delete();
+    $display("victim slots: acquires answered at %0d %0d %0d %0d cycles, acks due at %0d %0d %0d %0d", answered[0],
+             answered[1], answered[2], answered[3], delay[0], delay[1], delay[2], delay[3]);
+    for (int v = 0; v < 4; v++) begin
+      if (answered[v] < 0 || answered[v] > delay[v] + 60)
+        fail($sformatf("acquire of victim %0d answered at cycle %0d, its evicting entry ended near cycle %0d", v,
+                       answered[v], delay[v] + 20));
+      if (owns(30 + v, victims[v]))
+        void'(issue(v % 2, REQ_RELEASE, 30 + v, victims[v]));
+    end
+    if (model.retry_grants - retries_before != 1)
+      fail($sformatf("%0d retries with four victims outstanding, expected 1", model.retry_grants - retries_before));
+    wait_idle();
+  endtask
+
   // Evictions with a request for the victim in each cycle around them
   task automatic test_evict();
     for (int k = 0; k < 26; k++) begin
@@ -1363,6 +1473,7 @@ module auklet_dir_tb;
     end
     if (model.evictions < 40)
       fail($sformatf("only %0d evictions seen", model.evictions));
+    victim_slots();
 
     // A few crowded sets: evictions, retries and races together
     data_lines.delete();
@@ -1499,6 +1610,10 @@ module auklet_dir_tb;
     // Counters survive reads and are cleared by CONTROL[1]; a zero strobe changes nothing
     axi_write(12'h008, 32'h2, 4'h0, resp);
     check_counters("after a zero-strobe clear");
+    axi_write_data_first(12'h008, 32'h2, 4'h0, 4, resp);
+    if (resp != 0)
+      fail("zero-strobe CONTROL write with its data first not OKAY");
+    check_counters("after a zero-strobe clear with its data first");
     axi_write(12'h010, 32'h0, 4'hF, resp);
     if (resp != 0)
       fail("write to ERR_REQ not OKAY");
@@ -1536,6 +1651,15 @@ module auklet_dir_tb;
     if (errors_expected < 20)
       fail("too few error grants in the mixed traffic");
     check_counters("after mixed bad requests");
+
+    // A clear with its data three cycles ahead of the address
+    axi_write_data_first(12'h008, 32'h2, 4'hF, 3, resp);
+    if (resp != 0)
+      fail("CONTROL write with its data first not OKAY");
+    model.error_grants = 0;
+    model.dropped_acks = 0;
+    model.retry_grants = 0;
+    check_counters("after a clear with its data first");
   endtask
 
   // Resets alone and together, at their minimum lengths, on both cfg_clk phases
@@ -1653,8 +1777,15 @@ module auklet_dir_tb;
     end
     if (guard >= 10000)
       fail("no credit returned in test mode");
+
+    // The switch keeps scan_clk on the root until its scan side has closed, two scan_clk falling edges
+    // after test_mode falls. The credits still running must keep to scan_clk edges until then.
     #12ns;
     test_mode = 0;
+    scan_only_from = $realtime;
+    scan_only_to = -1;
+    repeat (2) @(negedge scan_clk);
+    scan_only_to = $realtime;
     wait_cycles(200);
     probe_on = 0;
     if (probe_count < 6)
@@ -2074,6 +2205,9 @@ module auklet_dir_tb;
       while (!data[2] && cycle - start_edge < BIST_LIMIT);
       if (!data[2])
         fail("MC12: BIST did not finish, so the TST did not drain");
+      if (data[3])
+        fail("MC12: BIST failed on fault-free macros");
+      read_expect(12'h020, 32'h0, "MC12: BIST_FAIL");
       core_reset(CORE_RESET_CYCLES);
       wait_ready();
       read_expect(12'h004, 32'h1, "MC12: STATUS after the core reset");
