@@ -80,6 +80,22 @@ def read_ports(netlist, top):
     return ports
 
 
+# Every scan flop of the netlist must be in exactly one chain of the file, so a stale file is caught.
+def check_members(netlist, chains):
+    flops = set()
+    with open(netlist) as source:
+        for text in source:
+            found = re.match(r"\s*SDF\w+\s+\\?(\S+)\s*\(", text)
+            if found:
+                flops.add(found.group(1))
+    listed = set(flop["instance"] for members in chains for flop in members)
+    missing = sorted(listed - flops)
+    extra = sorted(flops - listed)
+    if missing or extra:
+        fail("%d chain file flops are no scan flops of the netlist (%s), and %d scan flops are in no chain (%s)" %
+             (len(missing), " ".join(missing[:3]), len(extra), " ".join(extra[:3])))
+
+
 # BENCH
 
 def write_bench(path, top, ports, chains, patterns, total):
@@ -164,6 +180,7 @@ endmodule""" % len(chains))
 def generate(arguments):
     chains = read_chains(arguments.chains)
     ports = read_ports(arguments.netlist, arguments.top)
+    check_members(arguments.netlist, chains)
     expected = []
     for k, members in enumerate(chains):
         expected.append({"chain": k, "flops": len(members), "cycles": shift_cycles(members),
