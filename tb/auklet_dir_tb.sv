@@ -1389,11 +1389,11 @@ module auklet_dir_tb;
     check_counters("after the races");
   endtask
 
-  // Four victims outstanding in one bank. A fifth eviction gets a retry, and an acquire of each victim waits on
-  // the entry that evicted it. Each acquire evicts in turn, so a freed slot is taken again while the other
-  // acquires still wait.
-  task automatic victim_slots();
-    int b = 2;
+  // Four victims outstanding in one bank. A read and an acquire that each need a fifth victim get retries, and
+  // an acquire of each victim waits on the entry that evicted it, until that victim's ack and no longer. Each
+  // of these acquires evicts in turn, so a freed slot is taken again while the other acquires still wait, and
+  // a read of the second victim arrives after the first slot has been freed.
+  task automatic victim_slots(input int b);
     int delay[4] = '{60, 160, 260, 360};
     bit [37:0] victims[4];
     longint answered[4] = '{default: -1};
@@ -1414,27 +1414,33 @@ module auklet_dir_tb;
       void'(issue(v % 2, REQ_READ, 1, line_in_set(b, 150 + v)));
     wait_cycles(30);
     void'(issue(0, REQ_READ, 2, line_in_set(b, 154)));
+    void'(issue(1, REQ_ACQUIRE, 3, line_in_set(b, 154)));
     for (int v = 0; v < 4; v++)
       void'(issue(v % 2, REQ_ACQUIRE, 30 + v, victims[v]));
     while (cycle - start < 2000 && answered[3] < 0) begin
       wait_cycles(1);
       for (int v = 0; v < 4; v++)
-        if (answered[v] < 0 && owns(30 + v, victims[v]))
+        if (answered[v] < 0 && owns(30 + v, victims[v])) begin
           answered[v] = cycle - start;
+          // The first slot is free again, and a new request for the next victim must still wait
+          if (v == 0)
+            void'(issue(1, REQ_READ, 40, victims[1]));
+        end
     end
     wait_idle();
     ack_act_override.delete();
-    $display("victim slots: acquires answered at %0d %0d %0d %0d cycles, acks due at %0d %0d %0d %0d", answered[0],
-             answered[1], answered[2], answered[3], delay[0], delay[1], delay[2], delay[3]);
+    $display("victim slots of bank %0d: acquires answered at %0d %0d %0d %0d cycles, acks due at %0d %0d %0d %0d", b,
+             answered[0], answered[1], answered[2], answered[3], delay[0], delay[1], delay[2], delay[3]);
     for (int v = 0; v < 4; v++) begin
-      if (answered[v] < 0 || answered[v] > delay[v] + 60)
-        fail($sformatf("acquire of victim %0d answered at cycle %0d, its evicting entry ended near cycle %0d", v,
-                       answered[v], delay[v] + 20));
+      if (answered[v] < delay[v] || answered[v] > delay[v] + 60)
+        fail($sformatf("bank %0d: acquire of victim %0d answered at cycle %0d, its ack was due at cycle %0d", b, v,
+                       answered[v], delay[v]));
       if (owns(30 + v, victims[v]))
         void'(issue(v % 2, REQ_RELEASE, 30 + v, victims[v]));
     end
-    if (model.retry_grants - retries_before != 1)
-      fail($sformatf("%0d retries with four victims outstanding, expected 1", model.retry_grants - retries_before));
+    if (model.retry_grants - retries_before != 2)
+      fail($sformatf("bank %0d: %0d retries with four victims outstanding, expected 2", b,
+                     model.retry_grants - retries_before));
     wait_idle();
   endtask
 
@@ -1473,7 +1479,8 @@ module auklet_dir_tb;
     end
     if (model.evictions < 40)
       fail($sformatf("only %0d evictions seen", model.evictions));
-    victim_slots();
+    for (int b = 0; b < NUM_BANKS; b++)
+      victim_slots(b);
 
     // A few crowded sets: evictions, retries and races together
     data_lines.delete();
