@@ -26,12 +26,15 @@ def read_chains(path):
             line = text.strip()
             if line.startswith("#"):
                 continue
+            # the seventh field, the lockup latch ahead of the flop or "-", is optional
             fields = line.split()
-            if len(fields) != 6 or not (fields[0].isdigit() and fields[1].isdigit()
+            if len(fields) == 6:
+                fields.append("-")
+            if len(fields) != 7 or not (fields[0].isdigit() and fields[1].isdigit()
                                         and fields[5].isdigit()) \
                     or fields[3] not in ("core", "cfg") or fields[4] not in ("rise", "fall"):
                 fail("%s:%d: unparsed line '%s'" % (path, number, line))
-            chain, position, instance, branch, edge, inversions = fields
+            chain, position, instance, branch, edge, inversions, lockup = fields
             chain, position = int(chain), int(position)
             if instance in seen:
                 fail("%s:%d: %s is also in chain %d" % (path, number, instance, seen[instance]))
@@ -39,7 +42,8 @@ def read_chains(path):
             members = chains.setdefault(chain, [])
             if position != len(members):
                 fail("%s:%d: chain %d position %d follows %d flops" % (path, number, chain, position, len(members)))
-            members.append({"instance": instance, "branch": branch, "edge": edge, "inversions": int(inversions)})
+            members.append({"instance": instance, "branch": branch, "edge": edge, "inversions": int(inversions),
+                            "lockup": None if lockup == "-" else lockup})
     if not chains:
         fail("%s lists no scan flop" % path)
     if sorted(chains) != list(range(len(chains))):
@@ -80,15 +84,20 @@ def read_ports(netlist, top):
     return ports
 
 
-# Every scan flop of the netlist must be in exactly one chain of the file, so a stale file is caught.
+# Every scan flop of the netlist must be in exactly one chain of the file, so a stale file is caught. A
+# lockup latch is transparent while the launching clock is low, so it adds no cycle, but it must exist.
 def check_members(netlist, chains):
     flops = set()
+    latches = set()
     with open(netlist) as source:
         for text in source:
-            found = re.match(r"\s*SDF\w+\s+\\?(\S+)\s*\(", text)
+            found = re.match(r"\s*(SDF|DLL)\w+\s+\\?(\S+)\s*\(", text)
             if found:
-                flops.add(found.group(1))
+                (flops if found.group(1) == "SDF" else latches).add(found.group(2))
     listed = set(flop["instance"] for members in chains for flop in members)
+    lockups = set(flop["lockup"] for members in chains for flop in members if flop["lockup"])
+    if lockups - latches:
+        fail("lockup latches %s are not in the netlist" % " ".join(sorted(lockups - latches)[:3]))
     missing = sorted(listed - flops)
     extra = sorted(flops - listed)
     if missing or extra:
