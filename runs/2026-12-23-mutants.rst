@@ -112,26 +112,28 @@ test_mode is raised after a reset of the clock switch, and core_clk keeps runnin
 side shifts at the wrong rate. Each chain's scan_out must carry the pattern delayed by the chain's length in
 cycles and with its polarity, both taken from the chain file.
 
-On ``8_place.odb`` of 13:31 with its chain file, the whole check took 15 s, of which the simulation took 10 s:
+On ``8_place.odb`` of 13:31 with its chain file, the whole check took 15 s, of which the simulation took 10 s,
+and every chain passed (chains 0 and 1 with 979 flops, inverted, the others with 978, true). The placement was
+run again at 17:15 with the scan outputs gated by test_mode and the lockup latches named in a seventh column of
+the chain file. The check took 7 s on it:
 
 .. code-block:: text
 
-   scan_shift: 16 chains of 978 to 979 flops, 1075 shift cycles
-   chain  0: pass, 979 flops, 979 cycles, inverted
-   chain  1: pass, 979 flops, 979 cycles, inverted
-   chain  2: pass, 978 flops, 978 cycles, true
+   scan_shift: 16 chains of 1071 to 1072 flops, 1168 shift cycles
+   chain  0: pass, 1072 flops, 1072 cycles, true
+   chain 15: pass, 1071 flops, 1071 cycles, inverted
    scan_shift: PASS, 16 chains
 
-Chains 0 and 1 hold 979 flops, so their output is inverted, since every SDFH flop passes the shifted value
-through QN. Chains 7, 8 and 9 and 11 to 15 begin on the cfg_clk branch and pass a lockup latch into the
-core_clk branch, which adds no cycle, as expected.
+Every SDFH flop passes the shifted value through QN, so a chain of odd length is inverted. Chains 7, 8 and 9
+and 11 to 15 begin on the cfg_clk branch and pass a lockup latch into the core_clk branch, which adds no cycle,
+as expected.
 
-To see the check fail, the SI pin of position 499 of chain 5 was moved in a copy of the netlist from the QN of
-position 498 to the QN of position 497, so the chain skips one flop:
+To see the check fail, the SI pin of position 499 of chain 5 was moved in a copy of the 17:15 netlist from the
+QN of position 498 to the QN of position 497, so the chain skips one flop:
 
 .. code-block:: text
 
-   chain  5: FAIL, expected 978 cycles, true; seen 977 cycles, inverted; first mismatch at cycle 978 (0 for 1)
+   chain  5: FAIL, expected 1072 cycles, true; seen 1071 cycles, inverted; first mismatch at cycle 1072 (1 for 0)
    scan_shift: FAIL, 1 of 16 chains
 
 The script also exits with 1 on a missing layout, on an unparsed chain file line (``0 4 foo core``), and on the
@@ -141,7 +143,8 @@ BIST map
 --------
 
 ``scripts/bist_map.py`` writes ``doc/handoff/bist_map.rst`` from the DEF's macro and collar instances, the
-RTL's ``NUM_BANKS`` and collar wiring, and the bench's BIST figure (2708 cycles). On a DEF with one waiter macro
+RTL's ``NUM_BANKS`` and collar wiring, and the bench's BIST figure (2708 cycles). The committed file comes from
+the DEF of 17:15. On a DEF with one waiter macro
 removed it fails with ``31 macros in build/bad_map.def for 8 banks of 4``.
 
 Open
