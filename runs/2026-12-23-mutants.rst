@@ -144,8 +144,7 @@ BIST map
 
 ``scripts/bist_map.py`` writes ``doc/handoff/bist_map.rst`` from the DEF's macro and collar instances, the
 RTL's ``NUM_BANKS`` and collar wiring, and the bench's BIST figure (2708 cycles). The committed file comes from
-the DEF of 17:15. On a DEF with one waiter macro
-removed it fails with ``31 macros in build/bad_map.def for 8 banks of 4``.
+the DEF of 17:15. On a DEF with one waiter macro removed it fails with ``31 macros in build/bad_map.def for 8 banks of 4``.
 
 Open
 ----
