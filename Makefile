@@ -15,7 +15,7 @@ export INSTANCES_FILE ?= $(SYNTH_DIR)/instances.txt
 
 STAGE = flow/stage.sh
 
-.PHONY: reset_x ci synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
+.PHONY: reset_x scan_shift handoff ci synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
         place flow picture figures model clean
 
 # SYNTHESIS
@@ -76,6 +76,18 @@ include tools/equiv.mk
 
 reset_x:
 	tools/reset_x_check.sh
+
+# Shift through every chain of the last layout database, or of SCAN_LAYOUT
+SCAN_LAYOUT ?=
+scan_shift:
+	THREADS=$(THREADS) tools/scan_shift.sh $(SCAN_LAYOUT)
+
+# HAND-OFF NOTES
+HANDOFF_DEF ?= $(lastword $(wildcard $(FLOW_BUILD)/8_place.def $(FLOW_BUILD)/final.def))
+HANDOFF_FIGURES ?= build/signoff/auklet_dir/report.json
+handoff:
+	python3 scripts/bist_map.py --def $(HANDOFF_DEF) --figures $(HANDOFF_FIGURES)
+	python3 scripts/scan_chains.py
 
 ci:
 	scripts/ci.sh
