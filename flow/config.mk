@@ -50,3 +50,34 @@ export MAX_ROUTING_LAYER = M7
 export DONT_USE_CELLS   = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 export SCAN_CHAIN_FILE  = $(FLOW_BUILD)/scan_chains.txt
 export COLLAR_REACH     = 12.0
+
+# CLOCK TREE
+# LVT buffers only, so that hold and the tree do not depend on the SLVT share
+export ROUTE_SDC        = constraints/flow.sdc
+export ROUTE_THREADS    = 8
+export CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# in ps: skew within the port registers' window, slew under the 60 ps limit at the typical corner
+export CTS_MAX_SKEW     = 30
+export CTS_MAX_SLEW     = 50
+# SRAM clock pins ahead of their bank's registers at FF, 60 ps and 10 for routing
+export SRAM_CLOCK_LEAD  = 70
+# SRAM clock chains: one buffer every step (um) from the tree to the SRAMs
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_STEP  = 70
+# delay at the root ahead of the registers, so that the far banks' SRAMs can lead
+export ROOT_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export ROOT_DELAY_COUNT = 4
+export CTS_SETUP_PASSES = 2
+export HOLD_MARGIN      = 5
+
+# ROUTING
+export MIN_CLOCK_LAYER  = M4
+export ROUTE_ADJUSTMENT = 0.25
+export GRT_SETUP_PASSES = 1
+export DRT_END_ITERATION = 64
+
+# FINAL
+export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# the SRAMs ship no layout and stay black boxes in the GDS
+export GDS_ALLOW_EMPTY  = fakeram.*

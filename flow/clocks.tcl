@@ -1,0 +1,273 @@
+# Bank index from an instance or pin name, or -1 outside the banks
+proc bank_of {name} {
+    if {[regexp {^g_bank\\?\[([0-9]+)\\?\]} $name -> bank]} {
+        return $bank
+    }
+    return -1
+}
+
+# Clock pins of the registers, without the SRAMs'
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# SRAM clock pins in STA
+proc sram_clock_pins {} {
+    global block
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [get_pins [$inst getName]/clk]
+        }
+    }
+    return $pins
+}
+
+# Register clock pins grouped by bank, in bank_clock_pins(BANK)
+proc find_bank_clock_pins {} {
+    global bank_clock_pins
+    array unset bank_clock_pins
+    foreach pin [register_clock_pins] {
+        set bank [bank_of [get_full_name $pin]]
+        if {$bank >= 0} {
+            lappend bank_clock_pins($bank) $pin
+        }
+    }
+}
+
+proc mean_arrival {pins property} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin $property]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Clock nets from a register clock pin up to the root, each with the early
+# arrival at its driver, deepest first.
+proc clock_path_up {pin} {
+    global block
+    set path {}
+    set iterm [sta::sta_to_db_pin $pin]
+    while {1} {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set driver_pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+        lappend path [list $net [get_property $driver_pin arrival_min]]
+        set master [$inst getMaster]
+        set inputs {}
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs $input
+            }
+        }
+        if {![string match {BUF*} [$master getName]] || [llength $inputs] != 1} {
+            break
+        }
+        set iterm [lindex $inputs 0]
+    }
+    return $path
+}
+
+# Early (fast corner) lead of each bank's SRAM clock pins over the mean
+# arrival at the bank's registers, in sram_lead(BANK)
+proc measure_sram_leads {} {
+    global bank_clock_pins sram_lead
+    array unset sram_lead
+    foreach pin [sram_clock_pins] {
+        lappend macro_pins([bank_of [get_full_name $pin]]) $pin
+    }
+    foreach bank [array names macro_pins] {
+        set lead 1e9
+        set registers [mean_arrival $bank_clock_pins($bank) arrival_min]
+        foreach pin $macro_pins($bank) {
+            set lead [expr {min($lead, $registers - [get_property $pin arrival_min])}]
+        }
+        set sram_lead($bank) $lead
+    }
+}
+
+# Buffer chain from a tree net to the SRAM pins of a bank: a buffer beside
+# each SRAM's pin, fed from a chain with one buffer every step (um) on the
+# straight line from the net's driver to the pins' centre. Returns the
+# chain's cells.
+proc build_sram_chain {net iterms buffer step name} {
+    global block dbu
+    set x 0
+    set y 0
+    set chain {}
+    set loads {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] -> px py
+        incr x $px
+        incr y $py
+        $iterm connect $net
+        set pin [get_pins [[$iterm getInst] getName]/clk]
+        set inst [insert_buffer -buffer_cell $buffer -load_pins $pin \
+            -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+            -buffer_name ${name}_pin -net_name ${name}_pin]
+        lappend chain [$block findInst [get_full_name $inst]]
+        lappend loads [get_pins [get_full_name $inst]/A]
+    }
+    set x1 [expr {double($x) / [llength $iterms] / $dbu}]
+    set y1 [expr {double($y) / [llength $iterms] / $dbu}]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+    set x0 [expr {double($x0) / $dbu}]
+    set y0 [expr {double($y0) / $dbu}]
+    set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $step)))}]
+
+    for {set k 0} {$k < $count} {incr k} {
+        set share [expr {double($k) / $count}]
+        set location [list [expr {$x1 + ($x0 - $x1) * $share}] [expr {$y1 + ($y0 - $y1) * $share}]]
+        set inst [insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
+            -buffer_name ${name}_$k -net_name ${name}_$k]
+        lappend chain [$block findInst [get_full_name $inst]]
+        set loads [get_pins [get_full_name $inst]/A]
+    }
+    return $chain
+}
+
+# Delay at the root, ahead of the register tree and the clock gate. The SRAM
+# chains start above it, so that the far banks' SRAMs can lead their
+# registers. Returns the root net, which then drives the delay alone.
+proc insert_root_delay {root_net buffer count} {
+    global block dbu
+    set driver [[$root_net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set net $root_net
+    for {set k 0} {$k < $count} {incr k} {
+        set inst [insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_root_delay -net_name clock_root_delay]
+        set net [[[$block findInst [get_full_name $inst]] findITerm Y] getNet]
+    }
+    return $root_net
+}
+
+# Takes a chain out again and leaves its SRAM pins unconnected.
+proc remove_sram_chain {chain iterms} {
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    foreach inst $chain {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+# Each bank's SRAM clock pins get a buffer chain of their own, hung on the
+# deepest net of the bank's tree that still gives them the lead (ps) over
+# the bank's registers at the fast corner.
+proc connect_sram_clocks {pins buffer step lead} {
+    global block dbu bank_clock_pins sram_lead
+    find_bank_clock_pins
+    foreach iterm $pins {
+        lappend bank_pins([bank_of [[$iterm getInst] getName]]) $iterm
+    }
+    foreach bank [lsort -integer [array names bank_pins]] {
+        set x 0
+        set y 0
+        foreach iterm $bank_pins($bank) {
+            lassign [$iterm getAvgXY] -> px py
+            incr x $px
+            incr y $py
+        }
+        set count [llength $bank_pins($bank)]
+        set x [expr {double($x) / $count}]
+        set y [expr {double($y) / $count}]
+
+        # the branch of the bank register nearest the SRAMs, followed up
+        set nearest ""
+        set best 1e18
+        foreach pin $bank_clock_pins($bank) {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $pin
+            }
+        }
+        set levels [lrange [clock_path_up $nearest] 1 end]
+
+        set chain {}
+        foreach level $levels {
+            if {[llength $chain]} {
+                remove_sram_chain $chain $bank_pins($bank)
+            }
+            set net [lindex $level 0]
+            set chain [build_sram_chain $net $bank_pins($bank) $buffer $step sram_clk_bank$bank]
+            estimate_parasitics -placement
+            measure_sram_leads
+            puts [format "bank %d: SRAM clock from %s over %d buffers, lead %.1f ps" \
+                $bank [$net getName] [llength $chain] $sram_lead($bank)]
+            if {$sram_lead($bank) >= $lead} {
+                break
+            }
+        }
+        if {$sram_lead($bank) < $lead} {
+            puts [format "bank %d: lead %.1f ps even from the top of the tree" $bank $sram_lead($bank)]
+        }
+    }
+}
+
+# SRAM leads at the fast corner, and hold slack at the SRAM inputs there
+proc report_sram_leads {} {
+    global sram_lead
+    find_bank_clock_pins
+    measure_sram_leads
+    set ::sram_lead_min 1e9
+    foreach bank [lsort -integer [array names sram_lead]] {
+        puts [format "sram lead: bank %d %.1f ps" $bank $sram_lead($bank)]
+        set ::sram_lead_min [expr {min($::sram_lead_min, $sram_lead($bank))}]
+    }
+    set ::sram_hold 1e9
+    foreach pin [get_pins -of_objects [get_cells -of_objects [sram_clock_pins]] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack ne ""} {
+            set ::sram_hold [expr {min($::sram_hold, $slack)}]
+        }
+    }
+    puts [format "sram lead: least %.1f ps, least hold slack at SRAM inputs %.1f ps" $::sram_lead_min $::sram_hold]
+}
+
+# Early latency and skew at the fast corner, and the largest slew, at the
+# register clock pins of core_clk's tree. The clock switch and divider stages
+# stand ahead of the tree and are left out.
+proc clock_figures {} {
+    set early {}
+    set slew 0.0
+    foreach pin [register_clock_pins] {
+        set name [get_full_name $pin]
+        if {[get_full_name [get_property $pin clocks]] ne "core_clk" ||
+            [string match {u_clock_switch*} $name] || [string match {u_clock_divider*} $name]} {
+            continue
+        }
+        lappend early [get_property $pin arrival_min_rise]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set early [lsort -real $early]
+    set mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+    set ::hold_ff [sta::worst_slack -min]
+    set ::clock_line [format "latency_ff_ps %.1f skew_ff_ps %.1f clock_slew_ps %.1f sram_lead_ps %.1f sram_hold_ps %.1f" \
+        $mean [expr {[lindex $early end] - [lindex $early 0]}] $slew $::sram_lead_min $::sram_hold]
+    foreach corner {ss ff} {
+        report_clock_skew -corner $corner -digits 1
+        report_clock_latency -corner $corner -digits 1
+    }
+}

@@ -1,0 +1,76 @@
+set ::clock_tree_built 0
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# CLOCK GATE AT THE ROOT
+# The gate that makes cfg_clk stands beside the switch output, so that its
+# branch starts where the core branches do.
+set gate [get_cells -of_objects [get_property [get_clocks cfg_clk] sources]]
+set root_net [get_nets -of_objects [get_pins -of_objects $gate -filter "name == CLK"]]
+set root_driver [[[$block findNet [get_full_name $root_net]] getFirstOutput] getInst]
+set gate_inst [$block findInst [get_full_name $gate]]
+lassign [$root_driver getLocation] x y
+$gate_inst setLocation $x [expr {$y - [[$gate_inst getMaster] getHeight]}]
+$gate_inst setPlacementStatus PLACED
+puts "clock gate [$gate_inst getName] moved beside [$root_driver getName]"
+
+# SRAM CLOCK PINS
+# The SRAMs come off the tree while it is built and join it again, bank by
+# bank, at a level early enough for their hold.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_pins $pin
+        $pin disconnect
+    }
+}
+puts "[llength $sram_pins] SRAM clock pins taken off the root"
+
+# TREE
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+estimate_parasitics -placement
+
+# SRAM CLOCK BRANCHES
+insert_root_delay [$block findNet [get_full_name $root_net]] $::env(ROOT_DELAY_BUFFER) $::env(ROOT_DELAY_COUNT)
+estimate_parasitics -placement
+connect_sram_clocks $sram_pins $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_STEP) $::env(SRAM_CLOCK_LEAD)
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+set ::clock_tree_built 1
+read_sdc $::env(ROUTE_SDC)
+estimate_parasitics -placement
+report_sram_leads
+
+# REPAIR
+# Setup is repaired in functional mode, with scan_en held, and briefly: the
+# slow paths need the RTL change. Hold is repaired at both corners with the
+# shift paths timed.
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_timing -setup -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp
+read_sdc $::env(ROUTE_SDC)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
+report_sram_leads
+clock_figures
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1
+set ::figures_timing 1
+set ::figures_legal 1
+source $::env(FLOW_DIR)/figures.tcl
+puts [format "figures: %s hold_ff_ps %.1f %s" $line $::hold_ff $::clock_line]
+
+write_stage
