@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+import sys
+
+# Figure, pending key and the test that fails it
+CHECKS = [
+    ("router_drc", "router_drc", lambda value: value > 0),
+    ("wiring_faults", "router_drc", lambda value: value > 0),
+    ("wns_ps", "routed_setup", lambda value: value < 0),
+    ("hold_ff_ps", "routed_hold", lambda value: value < 0),
+]
+
+runs = sys.argv[1] if len(sys.argv) > 1 else "build/flow/runs.txt"
+pending_file = sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"
+
+# LAST ROUTED FIGURES
+figures = None
+try:
+    with open(runs) as runs_file:
+        for line in runs_file:
+            words = line.split()
+            if len(words) > 2 and words[2] == "detail_route":
+                figures = dict(zip(words[3::2], words[4::2]))
+except OSError as error:
+    sys.exit(f"check_route: {error}")
+if figures is None:
+    sys.exit(f"check_route: no detail_route figures in {runs}")
+
+pending = set()
+try:
+    with open(pending_file) as listed:
+        pending = {line.split()[0] for line in listed if line.strip()}
+except OSError:
+    pass
+
+# CHECK
+failed = 0
+for figure, key, fails in CHECKS:
+    if figure not in figures:
+        print(f"FAIL {figure}: not in the figures")
+        failed += 1
+        continue
+    value = float(figures[figure])
+    if not fails(value):
+        print(f"PASS {figure} {value:g}")
+    elif key in pending:
+        print(f"OPEN {figure} {value:g} (listed as {key})")
+    else:
+        print(f"FAIL {figure} {value:g} (not listed as {key})")
+        failed += 1
+sys.exit(1 if failed else 0)
