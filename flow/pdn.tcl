@@ -57,6 +57,48 @@ add_pdn_stripe -grid upper -layer M8 -width $m8_width -pitch [expr {2 * $m8_step
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
+# PINS CLEAR OF THE GRID
+# The outermost rails lie on the die's edge, and the stacked vias from the M9
+# straps to the north rail pass the M5 pins there, which the router takes as
+# fixed and never reports. Stacks, and their landing shapes, within reach (um)
+# of a signal pin are removed; the rail keeps its stacks further in. The
+# rails' own via rows, which span the core, stay.
+set reach [expr {round(0.1 * $dbu)}]
+set die [$block getDieArea]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+}
+set edge [expr {round(2.0 * $dbu)}]
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getDX] > $edge || [$box getDY] > $edge || ([$box xMin] > [$die xMin] + $edge && [$box xMax] < [$die xMax] - $edge &&
+                                  [$box yMin] > [$die yMin] + $edge && [$box yMax] < [$die yMax] - $edge)} {
+                continue
+            }
+            foreach pin $pin_boxes {
+                lassign $pin x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pins: $removed grid shapes removed beside the pins"
+
 # RC of the strap layers, which the platform leaves without resistance
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
