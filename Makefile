@@ -16,7 +16,7 @@ export INSTANCES_FILE ?= $(SYNTH_DIR)/instances.txt
 STAGE = flow/stage.sh
 
 .PHONY: reset_x scan_shift handoff ci synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
-        place flow picture figures model clean
+        place cts global_route detail_route final gds route flow picture figures model clean
 
 # SYNTHESIS
 synth:
@@ -53,7 +53,30 @@ $(eval $(call layout_stage,scan_stitch,7_scan_stitch,global_place,6_global_place
 $(eval $(call layout_stage,detail_place,8_place,scan_stitch,7_scan_stitch,flow/collars.tcl flow/figures.tcl,$(COMMON_SETTINGS) DONT_USE_CELLS NUM_BANKS COLLAR_REACH MACRO_HALO KEEPOUT_LAYERS))
 
 place: detail_place
-flow: place
+
+# CLOCK TREE, ROUTING AND FINAL
+# These stages set their own thread count, ROUTE_THREADS.
+ROUTE_SETTINGS = $(COMMON_SETTINGS) ROUTE_THREADS DONT_USE_CELLS ROUTE_SDC
+
+$(eval $(call layout_stage,cts,9_cts,detail_place,8_place,flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
+  $(ROUTE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SRAM_CLOCK_STEP \
+  ROOT_DELAY_BUFFER ROOT_DELAY_COUNT CTS_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
+$(eval $(call layout_stage,global_route,10_global_route,cts,9_cts,flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
+  $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT GRT_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
+$(eval $(call layout_stage,detail_route,11_detail_route,global_route,10_global_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl signoff/pending,\
+  $(ROUTE_SETTINGS) MIN_CLOCK_LAYER DRT_END_ITERATION KEEPOUT_LAYERS))
+$(eval $(call layout_stage,final,final,detail_route,11_detail_route,flow/corners.tcl flow/figures.tcl,\
+  $(ROUTE_SETTINGS) FILL_CELLS KEEPOUT_LAYERS))
+
+GDS_COMMAND ?= $(PYTHON_EXE)
+
+gds: final
+	@STAGE_OUTPUT=$(FLOW_BUILD)/final.gds $(STAGE) gds final "flow/gds.py $(FLOW_BUILD)/final.def" \
+	   "$(MACRO_MASTERS) $(GDS_ALLOW_EMPTY)" $(FLOW_BUILD)/logs/final_gds.log -- \
+	   $(GDS_COMMAND) flow/gds.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+
+route: gds
+flow: route
 
 # PICTURES AND FIGURES
 PICTURE_STAGE ?= 8_place
@@ -69,7 +92,8 @@ model:
 	@if [ -f model/murphi/model.mk ]; then $(MAKE) -f model/murphi/model.mk; else echo "model: no Murphi models yet"; fi
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD)/logs $(FLOW_BUILD)/keys $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD)/logs $(FLOW_BUILD)/keys $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def \
+	  $(FLOW_BUILD)/*.gds $(FLOW_BUILD)/final.v
 
 # CHECKS
 include tools/equiv.mk

@@ -78,6 +78,6 @@ export GRT_SETUP_PASSES = 1
 export DRT_END_ITERATION = 64
 
 # FINAL
-export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # the SRAMs ship no layout and stay black boxes in the GDS
 export GDS_ALLOW_EMPTY  = fakeram.*

@@ -11,7 +11,7 @@ check_placement -verbose
 # FINAL VIEWS
 # The netlist leaves out the fillers and taps, which have no logic.
 write_stage
-write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L] [file rootname $::env(STAGE_OUTPUT)].v
+write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL] [file rootname $::env(STAGE_OUTPUT)].v
 
 set ::figures_legal 1
 source $::env(FLOW_DIR)/figures.tcl
