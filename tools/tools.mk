@@ -11,3 +11,6 @@ PNR_COMMAND = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # picture of a DEF, in the open OpenROAD, which reads no database of the router
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# clock tree: the router's tree builder trades skew for timing unless bounded
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
