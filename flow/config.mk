@@ -60,8 +60,8 @@ export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # in ps: skew within the port registers' window, slew under the 60 ps limit at the typical corner
 export CTS_MAX_SKEW     = 30
 export CTS_MAX_SLEW     = 50
-# SRAM clock pins ahead of their bank's registers at FF, 60 ps and 10 for routing
-export SRAM_CLOCK_LEAD  = 70
+# SRAM clock pins ahead of their bank's registers at FF, 60 ps and 15 for routing
+export SRAM_CLOCK_LEAD  = 75
 # SRAM clock chains: one buffer every step (um) from the tree to the SRAMs
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_STEP  = 70

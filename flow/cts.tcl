@@ -31,8 +31,7 @@ foreach inst [$block getInsts] {
 puts "[llength $sram_pins] SRAM clock pins taken off the root"
 
 # TREE
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_TOOL_ARGS)
 estimate_parasitics -placement
 
 # SRAM CLOCK BRANCHES

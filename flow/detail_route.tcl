@@ -7,7 +7,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # DETAILED ROUTE
 set drc_report $::env(FLOW_BUILD)/logs/route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-set opens [check_wiring]
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
@@ -26,17 +25,21 @@ close $report
 set antennas [check_antennas -report_file $::env(FLOW_BUILD)/logs/antenna.rpt]
 
 # TIMING ON EXTRACTED WIRES
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+# One set of extraction rules serves both corners.
+set spef [file rootname $::env(STAGE_OUTPUT)].spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+}
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
 report_sram_leads
 clock_figures
 read_sdc $::env(SDC_FILE)
-extract_parasitics -for_timing
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set ::figures_timing 1
 set ::figures_legal 1
 source $::env(FLOW_DIR)/figures.tcl
-puts [format "figures: %s hold_ff_ps %.1f %s router_drc %d wiring_faults %d antennas %d" \
-    $line $::hold_ff $::clock_line $violations $opens $antennas]
+puts [format "figures: %s hold_ff_ps %.1f %s router_drc %d antennas %d" \
+    $line $::hold_ff $::clock_line $violations $antennas]

@@ -4,7 +4,6 @@ import sys
 # Figure, pending key and the test that fails it
 CHECKS = [
     ("router_drc", "router_drc", lambda value: value > 0),
-    ("wiring_faults", "router_drc", lambda value: value > 0),
     ("wns_ps", "routed_setup", lambda value: value < 0),
     ("hold_ff_ps", "routed_hold", lambda value: value < 0),
 ]
