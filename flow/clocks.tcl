@@ -271,3 +271,4 @@ proc clock_figures {} {
         report_clock_latency -corner $corner -digits 1
     }
 }
+

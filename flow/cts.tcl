@@ -5,6 +5,11 @@ source $::env(FLOW_DIR)/clocks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PORT BUFFERS
+# Placement leaves some ports wired straight to logic, and sign-off wants a
+# buffer at each.
+buffer_ports -inputs -outputs
+
 # CLOCK GATE AT THE ROOT
 # The gate that makes cfg_clk stands beside the switch output, so that its
 # branch starts where the core branches do.
