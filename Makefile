@@ -126,7 +126,7 @@ MODE_SDCS = constraints/common.sdc constraints/func.sdc constraints/bist.sdc con
 .PHONY: views views_ss views_ff
 
 define views_corner
-views_$(1): $(FLOW_BUILD)/final.odb
+views_$(1): final
 	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).lib VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
 	 VIEWS_SDC=constraints/views.sdc VIEW_CORNER=$(1) EARLY_VIEWS=$(EARLY_VIEWS) \
 	 $(STAGE) views_$(1) "" "flow/views.tcl $(FLOW_BUILD)/final.odb $(SDC_DEPS)" \
