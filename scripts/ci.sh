@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 PLACED_DEF=build/flow/8_place.def
+ROUTED_DEF=build/flow/final.def
 passed=0
 failed=0
 failures=""
@@ -37,25 +38,44 @@ signoff_step() {
   signoff run signoff/auklet_dir.toml "$@"
 }
 
+# A step started in the background, and its result taken later as a step of its own.
+background() {
+  local name=$1
+  shift
+  echo "=== $name (in the background): $*"
+  ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.rc" ) &
+}
+
+collect() {
+  wait
+  step "$1" sh -c "cat build/ci/$1.log; exit \$(cat build/ci/$1.rc)"
+}
+
 mkdir -p build/ci
 
 # FUNCTION
-step function signoff_step --only lock,design,bench,mutants --out build/signoff/ci_function
+# The bench, coverage and mutants run beside the layout flow, on 4 cores.
+background function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
 
-# LAYOUT TO PLACEMENT
-step flow make flow
-step early signoff_step --early "$PLACED_DEF" --out build/signoff/ci_early
+# LAYOUT TO GDS
+step flow make gds
+step check_route python3 scripts/check_route.py build/flow/runs.txt signoff/pending
+step early signoff_step --early "$PLACED_DEF" --out build/signoff/ci_early -j 4
 
 # OWN CHECKS
-step check_floorplan env CHECK_DEF="$PLACED_DEF" SCAN_CHAIN_FILE=build/flow/scan_chains.txt \
+step check_floorplan env CHECK_DEF="$ROUTED_DEF" SCAN_CHAIN_FILE=build/flow/scan_chains.txt \
   openroad -exit -no_init scripts/check_floorplan.tcl
-step check_macros env CHECK_DEF="$PLACED_DEF" openroad -exit -no_init scripts/check_macros.tcl
-step check_vt_mix python3 scripts/check_vt_mix.py "$PLACED_DEF"
-step check_collars env CHECK_DEF="$PLACED_DEF" openroad -exit -no_init scripts/check_collars.tcl
+step check_macros env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/check_macros.tcl
+step check_vt_mix python3 scripts/check_vt_mix.py "$ROUTED_DEF"
+step check_collars env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/check_collars.tcl
+step scan_shift make scan_shift
 step reset_x make reset_x
 
 # EQUIVALENCE
+# The routed netlist against the RTL
 step equiv make equiv
+
+collect function
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
