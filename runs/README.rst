@@ -2,7 +2,8 @@ Runs
 ====
 
 Every layout run of the full 8-bank design, at the slow corner with 5% OCV and 25 ps setup uncertainty.
-Hold, overflow and DRC stay empty until the clock tree and routing run. Cell area counts standard cells
+Hold is the flow's worst hold slack at FF, overflow the global router's last count of tracks over capacity,
+and DRC the router checker's markers. They stay empty until the clock tree and routing run. Cell area counts standard cells
 without taps.
 
 .. list-table::
@@ -78,6 +79,46 @@ without taps.
      -
      - 119,147
      - 63.17%
+   * - 15:56
+     - bank responses built in cycle 5 (commit 2b199a6)
+     - detailed placement
+     - +8.0
+     - 0.0
+     -
+     -
+     -
+     - 120,119
+     - 62.89%
+   * - 17:15
+     - as 15:56, with collars pulled to their macros and gated scan outputs
+     - detailed placement
+     - -27.5
+     - -0.05
+     -
+     -
+     -
+     - 120,275
+     - 62.89%
+   * - 17:57
+     - as 17:15, with the ports buffered
+     - detailed placement
+     - +6.2
+     - 0.0
+     -
+     -
+     -
+     - 119,864
+     - 62.86%
+   * - 18:01
+     - as 17:57, first clock tree and routing
+     - detailed routing
+     - -219.9 (flow constraints)
+     - -3.9
+     - +6.8
+     - 1,724
+     - 5,264
+     - 127,312
+     - 63.70%
 
 Records:
 
