@@ -43,7 +43,7 @@ COMMON_SETTINGS = PLATFORM_DIR MACRO_MASTERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 $(eval $(call layout_stage,floorplan,1_floorplan,synth,,flow/scan_cells.tcl,\
   $(COMMON_SETTINGS) CORE_UTILIZATION CORE_ASPECT KEEPOUT_SIZE KEEPOUT_X KEEPOUT_Y KEEPOUT_LAYERS TAP_DISTANCE CLOCK_MODULES))
 $(eval $(call layout_stage,macros,2_macros,floorplan,1_floorplan,flow/srams.tcl,\
-  $(COMMON_SETTINGS) KEEPOUT_STRIP CHANNEL_MIN MACRO_HALO NORTH_BAND_MIN TAP_DISTANCE NUM_BANKS))
+  $(COMMON_SETTINGS) KEEPOUT_STRIP CHANNEL_MIN MACRO_HALO MACRO_GAP NORTH_BAND_MIN TAP_DISTANCE NUM_BANKS))
 $(eval $(call layout_stage,pins,3_pins,macros,2_macros,,$(COMMON_SETTINGS) PIN_LAYER_NORTH PIN_LAYER_WEST))
 $(eval $(call layout_stage,pdn,4_pdn,pins,3_pins,,$(COMMON_SETTINGS) STRAP_WIDTH STRAP_PITCH))
 $(eval $(call layout_stage,scan_swap,5_scan_swap,pdn,4_pdn,flow/scan_cells.tcl $(INSTANCES_FILE),$(COMMON_SETTINGS) CLOCK_MODULES))

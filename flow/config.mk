@@ -30,6 +30,9 @@ export TAP_DISTANCE     = 25
 export KEEPOUT_STRIP    = 4.5
 export CHANNEL_MIN      = 6.0
 export MACRO_HALO       = 1.0
+# in um, between macros side by side: each SRAM's M4 obstruction reaches its
+# edge, and the technology LEF asks 72 nm from M4 wider than 25 nm to any M4
+export MACRO_GAP        = 0.072
 export NORTH_BAND_MIN   = 60
 
 # PINS

@@ -49,10 +49,12 @@ proc snap_down {value grid} {
     return [expr {int(floor(double($value) / $grid)) * $grid}]
 }
 
-# column widths rounded up to whole sites
+# Column widths with the gap to the next column, rounded up to whole sites.
+# Columns that stand back to back are apart by at least the gap.
+set macro_gap [expr {round($::env(MACRO_GAP) * $dbu)}]
 set column_width {}
 foreach column $row_pattern {
-    lappend column_width [snap_up [[$sram(0,[lindex $column 0]) getMaster] getWidth] $site_width]
+    lappend column_width [snap_up [expr {[[$sram(0,[lindex $column 0]) getMaster] getWidth] + $macro_gap}] $site_width]
 }
 
 # KEEP-OUT CHANNEL
