@@ -99,6 +99,111 @@ foreach net_name {VDD VSS} {
 }
 puts "pins: $removed grid shapes removed beside the pins"
 
+# GRID CLEAR OF THE KEEP-OUT
+# A rail that ends beside the keep-out can get a via stack whose landing on a
+# keep-out layer lies closer to the keep-out's obstruction than the layer's
+# spacing for its width. Removing the stack would cut off the short rail pieces
+# there, so the stack below the top via is moved along its rail, away from the
+# keep-out, as long as it stays under the strap.
+proc box_layers {box} {
+    if {![$box isVia]} {
+        return [list [$box getTechLayer]]
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+proc stack_shift {box ko spacing} {
+    set dy [expr {max(0, [$ko yMin] - [$box yMax], [$box yMin] - [$ko yMax])}]
+    if {$dy >= $spacing} {
+        return 0
+    }
+    set need [expr {int(ceil(sqrt($spacing * $spacing - $dy * $dy)))}]
+    set west [expr {min(0, [$ko xMin] - $need - [$box xMax])}]
+    set east [expr {max(0, [$ko xMax] + $need - [$box xMin])}]
+    if {$west == 0 || $east == 0} {
+        return 0
+    }
+    return [expr {-$west < $east ? $west : $east}]
+}
+set stacks {}
+foreach obstruction [$block getObstructions] {
+    set ko [$obstruction getBBox]
+    set ko_layer [$ko getTechLayer]
+    if {[$ko_layer getName] ni $::env(KEEPOUT_LAYERS)} {
+        continue
+    }
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getDX] > $edge || [$box getDY] > $edge || $ko_layer ni [box_layers $box]} {
+                    continue
+                }
+                set spacing [$ko_layer findV55Spacing [expr {min([$box getDX], [$box getDY])}] 0]
+                set shift [stack_shift $box $ko $spacing]
+                if {$shift != 0} {
+                    set key [list $swire [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                    if {![dict exists $stacks $key] || abs($shift) > abs([dict get $stacks $key])} {
+                        dict set stacks $key $shift
+                    }
+                }
+            }
+        }
+    }
+}
+set moved 0
+dict for {key shift} $stacks {
+    lassign $key swire x y
+    set parts {}
+    foreach box [$swire getWires] {
+        if {[$box getDX] <= $edge && [$box getDY] <= $edge && [$box xMin] <= $x && [$box xMax] >= $x && [$box yMin] <= $y && [$box yMax] >= $y} {
+            lappend parts $box
+        }
+    }
+    # The widest part is the top via, as wide as the strap, which stays. Its
+    # landing below is stretched to reach the moved stack.
+    set strap [lindex [lsort -command {apply {{a b} {expr {[$b getDX] - [$a getDX]}}}} $parts] 0]
+    set fits 1
+    foreach box $parts {
+        if {$box ne $strap && ([$box xMin] + $shift < [$strap xMin] || [$box xMax] + $shift > [$strap xMax])} {
+            set fits 0
+        }
+    }
+    if {!$fits} {
+        puts [format "keep-out: grid stack at (%.3f, %.3f) cannot move clear" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        continue
+    }
+    set strap_layer [lindex [box_layers $strap] 0]
+    foreach box $parts {
+        if {$box eq $strap} {
+            continue
+        }
+        set type [$box getWireShapeType]
+        if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lassign [$box getViaXY] via_x via_y
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y $type
+        } else {
+            set layer [$box getTechLayer]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2 $type
+            if {$layer eq $strap_layer} {
+                odb::dbSBox_create $swire $layer [expr {min($x1, $x1 + $shift)}] $y1 [expr {max($x2, $x2 + $shift)}] $y2 $type
+            }
+        }
+    }
+    incr moved
+    puts [format "keep-out: grid stack at (%.3f, %.3f) moved %.3f um" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($shift) / $dbu}]]
+}
+puts "keep-out: $moved grid stacks moved"
+
 # RC of the strap layers, which the platform leaves without resistance
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
