@@ -54,8 +54,8 @@ set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 # RESETS
 # Both reset pins are asynchronous and reach only reset synchronizers (core_rst_n also the switch's stages), so
 # the path to the first stage is bounded and has no hold check. 400 ps, about half a cycle, leaves the first stage
-# most of a cycle to settle.
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+# most of a cycle to settle. Both are referenced to core_clk: cfg_clk is generated behind the clock switch, and
+# its source latency would count into the input's arrival.
+set_input_delay 0 -clock core_clk [get_ports {core_rst_n cfg_rst_n}]
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] 400
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
