@@ -16,7 +16,7 @@ export INSTANCES_FILE ?= $(SYNTH_DIR)/instances.txt
 STAGE = flow/stage.sh
 
 .PHONY: reset_x scan_shift handoff ci synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
-        place cts global_route detail_route final gds route flow picture figures model clean
+        place cts shift_hold global_route detail_route final gds route flow picture figures model clean
 
 # SYNTHESIS
 synth:
@@ -61,7 +61,9 @@ ROUTE_SETTINGS = $(COMMON_SETTINGS) ROUTE_THREADS DONT_USE_CELLS ROUTE_SDC
 $(eval $(call layout_stage,cts,9_cts,detail_place,8_place,flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
   $(ROUTE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SRAM_CLOCK_STEP \
   ROOT_DELAY_BUFFER ROOT_DELAY_COUNT CTS_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
-$(eval $(call layout_stage,global_route,10_global_route,cts,9_cts,flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
+$(eval $(call layout_stage,shift_hold,9_shift_hold,cts,9_cts,flow/corners.tcl,\
+  $(ROUTE_SETTINGS) SHIFT_SDC HOLD_MARGIN KEEPOUT_LAYERS))
+$(eval $(call layout_stage,global_route,10_global_route,shift_hold,9_shift_hold,flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT GRT_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
 $(eval $(call layout_stage,detail_route,11_detail_route,global_route,10_global_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl signoff/pending,\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER DRT_END_ITERATION KEEPOUT_LAYERS))

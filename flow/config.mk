@@ -73,6 +73,8 @@ export ROOT_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export ROOT_DELAY_COUNT = 4
 export CTS_SETUP_PASSES = 2
 export HOLD_MARGIN      = 5
+# hold in shift mode, repaired in a session of its own after the tree
+export SHIFT_SDC        = constraints/shift.sdc
 
 # ROUTING
 export MIN_CLOCK_LAYER  = M4

@@ -26,10 +26,15 @@ set dbu [$block getDbUnitsPerMicron]
 # CONSTRAINTS
 # The layout constraints leave scan_en free, so that shift paths get hold repair.
 # Behind the tree the clocks are propagated and the port budgets follow it.
+# A session of another mode names its own file in ::mode_sdc, because constraints
+# read once stay in the session.
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(ROUTE_SDC)
+if {![info exists ::mode_sdc]} {
+    set ::mode_sdc $::env(ROUTE_SDC)
+}
+read_sdc $::mode_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
