@@ -272,3 +272,53 @@ proc clock_figures {} {
     }
 }
 
+
+# The tree builder balances the switch's core-side stages against the whole
+# tree behind the switch, with a long chain of buffers from the clock port.
+# Their clock pins are moved to the net that feeds the switch gates, and the
+# chain, left without loads, is removed. Returns the number of cells removed.
+proc shorten_switch_clock {port stages} {
+    global block
+    set port_net [[$block findBTerm $port] getNet]
+    set first [[lindex [$port_net getITerms] 0] getInst]
+    set top_net [[$first findITerm Y] getNet]
+    set chain_nets {}
+    foreach stage $stages {
+        set iterm [[$block findInst [get_full_name $stage]] findITerm CLK]
+        while {1} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {[string match clkbuf_* [$inst getName]]} {
+                if {[$iterm getNet] ne $top_net} {
+                    lappend chain_nets [$iterm getNet]
+                    $iterm disconnect
+                    $iterm connect $top_net
+                }
+                break
+            }
+            set iterm [$inst findITerm A]
+            if {$iterm eq "NULL"} {
+                break
+            }
+        }
+    }
+    set removed 0
+    while {[llength $chain_nets]} {
+        set chain_nets [lassign $chain_nets net]
+        if {[llength [$net getITerms]] != 1} {
+            continue
+        }
+        set inst [[$net getFirstOutput] getInst]
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne $top_net} {
+            lappend chain_nets $input
+        }
+    }
+    return $removed
+}

@@ -37,6 +37,20 @@ puts "[llength $sram_pins] SRAM clock pins taken off the root"
 
 # TREE
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_TOOL_ARGS)
+
+# The gate is a clock cell, LVT like the tree. The tree builder sizes it, so
+# it is swapped back to the LVT cell of that size, and repair leaves it alone.
+set gate_master [[$gate_inst getMaster] getName]
+regsub {_ASAP7_75t_(SL|R)$} $gate_master {_ASAP7_75t_L} lvt_master
+if {$lvt_master ne $gate_master} {
+    $gate_inst swapMaster [[ord::get_db] findMaster $lvt_master]
+    puts "clock gate [$gate_inst getName] swapped from $gate_master to $lvt_master"
+}
+set_dont_touch $gate
+
+# SWITCH STAGES
+set removed [shorten_switch_clock core_clk $switch_core_stages]
+puts "switch stages clocked from the port buffer, $removed chain buffers removed"
 estimate_parasitics -placement
 
 # SRAM CLOCK BRANCHES
