@@ -403,6 +403,20 @@ side's clock, and it changes an enable only while that enable's clock is low. ``
 - the SRAM clock pins, which lead their bank's registers by at least 60 ps at FF (about 105 ps at SS)
 - the ICG that makes ``cfg_clk``, placed at the root so that ``cfg_clk`` has the core tree's latency.
 
+The SRAM clock pins are left out while the tree is built. Each bank's pins then get a chain of BUFx12
+buffers, one every 70 um from the tap to the pins, hung on the deepest net of the bank's register tree that
+still gives them 75 ps of lead at FF (the 60 ps above and 15 ps for routing). Only banks 1 and 2, nearest
+the root, get that lead from within the tree. For the others a chain from the root itself is nearly as slow
+as the register tree, and leads by 30 to 75 ps. Four BUFx2 cells are therefore placed at the root, ahead of
+the register tree and the ICG, and the chains of those banks start above them. They add about 220 ps to
+every register's latency at SS, where it comes to 550 to 610 ps, and the port budgets follow it. Delaying
+only the register branches of the far banks would spare banks 1 and 2, but it needs a tree built bank by
+bank, so we keep the single root delay.
+
+The switch's core-side stages are clocked from the first buffer after the ``core_clk`` port. The tree
+builder would otherwise balance them against the registers behind the switch, which delays their enables
+by about 400 ps and breaks the clock gating check at the switch.
+
 The divider is one flop without reset that registers ``cfg_clk_phase`` on every core edge. Its output
 enables the ICG, so ``cfg_clk`` rises on the core edge that follows the edge capturing ``cfg_clk_phase``
 high. Every ``cfg_clk`` edge is thus a core edge, and paths between the two domains are ordinary
