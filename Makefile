@@ -15,7 +15,7 @@ export INSTANCES_FILE ?= $(SYNTH_DIR)/instances.txt
 
 STAGE = flow/stage.sh
 
-.PHONY: reset_x scan_shift handoff ci synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
+.PHONY: reset_x scan_shift bench_4bank handoff ci signoff synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
         place cts shift_hold global_route detail_route final gds route flow picture figures model clean
 
 # SYNTHESIS
@@ -108,6 +108,10 @@ SCAN_LAYOUT ?=
 scan_shift:
 	THREADS=$(THREADS) tools/scan_shift.sh $(SCAN_LAYOUT)
 
+# 4-bank throughput, outside sign-off
+bench_4bank:
+	tools/bench_4bank.sh
+
 # HAND-OFF NOTES
 HANDOFF_DEF ?= $(lastword $(wildcard $(FLOW_BUILD)/8_place.def $(FLOW_BUILD)/final.def))
 HANDOFF_FIGURES ?= build/signoff/auklet_dir/report.json
@@ -117,6 +121,10 @@ handoff:
 
 ci:
 	scripts/ci.sh
+
+# Everything from a clean build to GDS, the sign-off command and the own checks
+signoff:
+	scripts/signoff.sh
 
 # HAND-OFF VIEWS
 # Each corner's views come from a session of their own, with that corner's

@@ -1,0 +1,16 @@
+# The project's own checks on the routed layout, for the CI run and the full sign-off run.
+ROUTED_DEF=build/flow/final.def
+
+step check_route python3 scripts/check_route.py build/flow/runs.txt signoff/pending
+step check_floorplan env CHECK_DEF="$ROUTED_DEF" SCAN_CHAIN_FILE=build/flow/scan_chains.txt \
+  openroad -exit -no_init scripts/check_floorplan.tcl
+step check_macros env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/check_macros.tcl
+step check_vt_mix python3 scripts/check_vt_mix.py "$ROUTED_DEF"
+step check_collars env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/check_collars.tcl
+step scan_shift make scan_shift
+step reset_x make reset_x
+step bench_4bank make bench_4bank
+
+# EQUIVALENCE
+# The routed netlist against the RTL
+step equiv make equiv
