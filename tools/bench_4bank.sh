@@ -17,3 +17,12 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps 
 
 "$out/obj/Vauklet_dir_tb" +test=workload +period_ns=0.8333 | tee "$out/workload.log"
 test "$(grep -v "^- " "$out/workload.log" | tail -n 1)" = "BENCH PASS"
+
+# throughput against the 4-bank bound
+minimum=${BENCH_4BANK_MIN:-1.2}
+figure=$(awk '$1 == "FIGURE" && $2 == "requests_per_cycle" {print $3}' "$out/workload.log")
+[ -n "$figure" ] || { echo "bench_4bank: no requests_per_cycle figure"; exit 1; }
+awk -v f="$figure" -v m="$minimum" 'BEGIN {
+    printf "bench_4bank: %s requests per cycle, at least %s: %s\n", f, m, (f >= m ? "PASS" : "FAIL")
+    exit !(f >= m)
+}'
