@@ -9,10 +9,11 @@ foreach macro $::env(MACRO_MASTERS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros over the outline, with the keep-out; supply wires only on request
+# cells and macros over the outline, with the keep-out; supply and clock wires only on request
 set power [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
+set clock [expr {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)}]
 set options {}
-foreach {control value} [list Nets/Power $power Nets/Ground $power Nets/Signal false Nets/Clock false \
+foreach {control value} [list Nets/Power $power Nets/Ground $power Nets/Signal false Nets/Clock $clock \
                              Misc/Instances/Names false Blockages/Placement true] {
     lappend options -display_option [list $control $value]
 }
