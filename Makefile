@@ -56,14 +56,14 @@ place: detail_place
 
 # CLOCK TREE, ROUTING AND FINAL
 # These stages set their own thread count, ROUTE_THREADS.
-ROUTE_SETTINGS = $(COMMON_SETTINGS) ROUTE_THREADS DONT_USE_CELLS ROUTE_SDC
+ROUTE_SETTINGS = $(COMMON_SETTINGS) ROUTE_THREADS DONT_USE_CELLS ROUTE_SDC COLLAR_REACH MACRO_HALO
 
-$(eval $(call layout_stage,cts,9_cts,detail_place,8_place,flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
+$(eval $(call layout_stage,cts,9_cts,detail_place,8_place,flow/collars.tcl flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
   $(ROUTE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SRAM_CLOCK_STEP \
   ROOT_DELAY_BUFFER ROOT_DELAY_COUNT CTS_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
-$(eval $(call layout_stage,shift_hold,9_shift_hold,cts,9_cts,flow/corners.tcl,\
+$(eval $(call layout_stage,shift_hold,9_shift_hold,cts,9_cts,flow/collars.tcl flow/corners.tcl,\
   $(ROUTE_SETTINGS) SHIFT_SDC HOLD_MARGIN KEEPOUT_LAYERS))
-$(eval $(call layout_stage,global_route,10_global_route,shift_hold,9_shift_hold,flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
+$(eval $(call layout_stage,global_route,10_global_route,shift_hold,9_shift_hold,flow/collars.tcl flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT GRT_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
 $(eval $(call layout_stage,detail_route,11_detail_route,global_route,10_global_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl signoff/pending,\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER DRT_END_ITERATION KEEPOUT_LAYERS))

@@ -168,6 +168,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        in its initialisation walk.
      - Bench run covering resets (an AXI4-Lite access in each cycle around a core reset and in the first
        cycle after its walk).
-     - open: the readies are registered on ``cfg_clk`` and fall up to two ``cfg_clk`` cycles after the core
-       domain enters reset, so an access in that window still reaches logic in reset. Gating them with the
-       core's reset state missed the 830 ps port budget
+     - open: the core logic's reset now lags the reset synchronizer by two flops, and the AXI4-Lite slave
+       watches the synchronizer, so the readies are low before the first core register is cleared. An access
+       taken just before they fall completes in the slave, and its effect on the core is lost in the reset.
+       The bench's resets run passes, but its monitor allows four cycles of slack and does not yet check
+       this ordering.

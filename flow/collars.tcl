@@ -48,7 +48,7 @@ proc collar_feeds_only {inst cells} {
 #   - the drivers of the macro's inputs, back through buffers and inverters to the
 #     first logic cell, which is the last stage of a mux that synthesis has merged
 #     with the functional logic
-#   - the logic that serves its registers alone, back to the next register or macro
+#   - the logic that serves its registers alone, back to the next register or macro, scan inputs aside
 # A cell that two collars share belongs to the bank and is left out.
 # Returns a dict: path -> {select INST macro INST cells LIST}.
 proc collar_find {block} {
@@ -155,6 +155,10 @@ proc collar_find {block} {
             set pending [lassign $pending inst]
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                # The scan path into a collar register (port and hold buffers) is not BIST logic.
+                if {[[$iterm getMTerm] getName] in {SI SE}} {
                     continue
                 }
                 foreach driver [[$iterm getNet] getITerms] {

@@ -1,5 +1,6 @@
 set ::clock_tree_built 0
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/collars.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -75,6 +76,8 @@ repair_timing -setup -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp
 read_sdc $::env(ROUTE_SDC)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Collar cells that repair moved or resized go back beside their SRAM.
+collar_pull [collar_find $block] $::env(COLLAR_REACH) $::env(MACRO_HALO)
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/collars.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -23,6 +24,8 @@ repair_timing -setup -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
 read_sdc $::env(ROUTE_SDC)
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Collar cells that repair moved or resized go back beside their SRAM.
+collar_pull [collar_find $block] $::env(COLLAR_REACH) $::env(MACRO_HALO)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/logs/congestion_repair.rpt
