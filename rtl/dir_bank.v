@@ -140,7 +140,7 @@ module dir_bank (
   reg        new_credit_q;
   reg        int_credit_q;
 
-  wire can_dispatch = ~walking & ~dispatched & (gnt_reserved != 2'd2) & (fwd_reserved != 2'd2);
+  wire can_dispatch = ~walking & ~dispatched & (gnt_reserved != 2'd3) & (fwd_reserved != 2'd2);
   assign take_int = can_dispatch & (int_fill != 2'd0);
   assign take_new = can_dispatch & (int_fill == 2'd0) & (new_fill != 3'd0);
   wire dispatch = take_int | take_new;
@@ -638,9 +638,11 @@ module dir_bank (
   wire [119:0] forward_entry = {forward_vector, forward_waiter, e_handoff ? e_requester : 6'd0, forward_line, e_id, e_handoff};
 
   // GRANT QUEUE
-  reg [65:0] grant_slots [0:1];
-  reg        grant_write_ptr;
-  reg        grant_read_ptr;
+  // Three entries, because a grant leaves in cycle 6 at the earliest and its reservation is held from
+  // dispatch until then. With two, a bank dispatching every other cycle stalls on every third operation.
+  reg [65:0] grant_slots [0:2];
+  reg [1:0]  grant_write_ptr;
+  reg [1:0]  grant_read_ptr;
   reg [1:0]  grant_fill;
 
   always @(posedge clk) begin
@@ -651,15 +653,15 @@ module dir_bank (
 
   always @(posedge clk) begin
     if (rst) begin
-      grant_write_ptr <= 1'b0;
-      grant_read_ptr <= 1'b0;
+      grant_write_ptr <= 2'd0;
+      grant_read_ptr <= 2'd0;
       grant_fill <= 2'd0;
     end else begin
       if (e_grant) begin
-        grant_write_ptr <= ~grant_write_ptr;
+        grant_write_ptr <= (grant_write_ptr == 2'd2) ? 2'd0 : grant_write_ptr + 2'd1;
       end
       if (gnt_pop) begin
-        grant_read_ptr <= ~grant_read_ptr;
+        grant_read_ptr <= (grant_read_ptr == 2'd2) ? 2'd0 : grant_read_ptr + 2'd1;
       end
       grant_fill <= grant_fill + {1'b0, e_grant} - {1'b0, gnt_pop};
     end
