@@ -342,10 +342,10 @@ TST keeps one credit counter for each queue of each bank, and the bank returns a
 when it dispatches from that queue.
 
 A bank dispatches in cycle 2 when all of these hold: the initialisation walk is over, it did not dispatch in
-the previous cycle, and both response counters are below 2. It takes the internal queue head if there is one,
-else the new queue head. The TST picks ack completions ahead of replays, so the order at a bank is ack
-completions, then replays, then new requests, except that a replay already queued goes ahead of a completion
-that arrives after it. Order among a bank's queued operations does not affect correctness, because each line
+the previous cycle, the grant counter is below 3 and the forward counter is below 2. It takes the internal
+queue head if there is one, else the new queue head. The TST picks ack completions ahead of replays, so the
+order at a bank is ack completions, then replays, then new requests, except that a replay already queued goes
+ahead of a completion that arrives after it. Order among a bank's queued operations does not affect correctness, because each line
 has at most one operation in the bank queues at a time.
 
 Operations (cycle 4)
@@ -464,11 +464,18 @@ reason why a line under eviction is never granted.
 Response queues
 ~~~~~~~~~~~~~~~
 
-Each bank has a 2-entry grant queue (one grant slot and the entry index) and a 2-entry forward queue (one
+Each bank has a 3-entry grant queue (one grant slot and the entry index) and a 2-entry forward queue (one
 forward channel flit). A counter for each queue counts entries plus reservations. Every dispatch reserves one
 place in each queue. An operation that produces no grant returns its grant reservation at the end of cycle 5,
 and one that produces no forward returns its forward reservation at the same time. A bank dispatches only when
-both counters are below 2, so a response never waits for queue space inside the pipeline.
+each counter is below its queue's depth, so a response never waits for queue space inside the pipeline.
+
+The grant queue depth follows from the dispatch rate. A grant reservation is held from the end of cycle 2
+until the grant leaves the queue in cycle 6 at the earliest, and is counted down at the end of that cycle. A
+bank that dispatches every other cycle (cycles 2, 4 and 6) therefore still holds the first operation's
+reservation when it dispatches the third, so it needs 3 places. With 2, every third dispatch waits a cycle,
+which cost the 4-bank slice about 12% of its sustained rate. Most operations produce no forward and return
+that reservation at the end of cycle 5, in time for the dispatch two cycles later, so 2 forward places suffice.
 
 Grants and forwards enter their queues at the end of cycle 5. A handoff forward takes the waiter and its
 request ID straight from the waiter SRAM's read data in that cycle. The forward queue's valid output is a
