@@ -211,6 +211,9 @@ What they leave out
   full set), so it has queues of at most 2 waiters. Longer waiter queues are covered by ``msg_b`` and the
   bench. A run with 3 TST entries from an empty set and a budget of 4 explores about 18 million states and
   does not finish in five minutes, so it was cut to the two runs above.
+- The third grant queue entry. The pipeline model gives both response queues 2 places, while the RTL's grant
+  queue has 3, so the model covers a bank that dispatches at most every other cycle on grants. The bench's
+  workload and 4-bank runs cover the third entry.
 - Liveness in the pipeline model. Its proof step is too slow at 3 million states and more, so the pipeline
   model relies on the budget and the deadlock check. A request held forever by a fair but unlucky schedule
   (such as a high-index replay that the internal picker keeps passing over) is not an error there.
