@@ -32,30 +32,80 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # SRAM SUPPLY PINS
 # Their supply pins are M4 stripes across the whole macro; the M9 straps above
-# drop to them through stacked vias.
+# drop to them through stacked vias. SRAMs in a row stand 0.072 um apart, so a
+# halo at their sides would cover the neighbour's edge. A strap over such a gap
+# then got no via to either SRAM, and the grid builder dropped it over both SRAM
+# rows. The halo is therefore kept above and below only.
 define_pdn_grid -name srams -macro -cells $::env(MACRO_MASTERS) -voltage_domains CORE \
-    -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
+    -halo "0 $::env(MACRO_HALO) 0 $::env(MACRO_HALO)"
 add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114
 
 pdngen -failed_via_report $::env(FLOW_BUILD)/logs/pdn_failed_vias.rpt
 
 # M8 STRAPS
-# Horizontal M8 straps run parallel to the rails, so they are narrow and centred
-# on rails of their own net, between the stacked vias of the other net. Rails
-# alternate VDD (odd row boundaries) and VSS (even ones): 21 rows between straps
-# alternate the nets, and the pattern repeats every 42 rows. They are a second
-# grid, built after the first, because the grid builder would otherwise look for
-# the rails' vias on M8.
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-set m8_width 0.24
-set m8_step [expr {21 * $row_height}]
-define_pdn_grid -name upper -voltage_domains CORE
-add_pdn_stripe -grid upper -layer M9 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4.0}]
-add_pdn_stripe -grid upper -layer M8 -width $m8_width -pitch [expr {2 * $m8_step}] -offset [expr {19 * $row_height}] \
-    -spacing [expr {$m8_step - $m8_width}] -starts_with POWER
-add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
-pdngen
+# Horizontal M8 straps lie on rails of their own net, where they take the M8
+# landings of that rail's stacked vias and so meet every M9 strap of the net.
+# The grid builder takes those landings for obstructions and breaks such straps
+# into pieces, so they are drawn here. Rails alternate VDD (odd row boundaries)
+# and VSS (even ones). Over the SRAMs, stacks of the other net within a strap's
+# spacing are removed whole, and the SRAM's other supply pins keep theirs.
+proc box_layers {box} {
+    if {![$box isVia]} {
+        return [list [$box getTechLayer]]
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+set m8_layer [[ord::get_db_tech] findLayer M8]
+set m8_width [expr {round(0.32 * $dbu)}]
+set m8_rows 12
+set m8_clear [expr {$m8_width / 2 + [$m8_layer findV55Spacing $m8_width 0]}]
+set core [$block getCoreArea]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set m8_straps {}
+for {set row 1} {$row * $row_step < [$core yMax]} {incr row $m8_rows} {
+    lappend m8_straps VDD [expr {[$core yMin] + $row * $row_step}]
+    set ground [expr {$row + $m8_rows / 2 + 1 - ($m8_rows / 2) % 2}]
+    if {$ground * $row_step < [$core yMax]} {
+        lappend m8_straps VSS [expr {[$core yMin] + $ground * $row_step}]
+    }
+}
+
+set edge [expr {round(2.0 * $dbu)}]
+set cleared 0
+foreach {net_name y} $m8_straps {
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    foreach swire [[$block findNet $other] getSWires] {
+        set stacks {}
+        set parts {}
+        foreach box [$swire getWires] {
+            if {[$box getDX] > $edge || [$box getDY] > $edge || [$box yMax] <= $y - 2 * $m8_clear || [$box yMin] >= $y + 2 * $m8_clear} {
+                continue
+            }
+            set key [list [expr {([$box xMin] + [$box xMax]) / 20}] [expr {([$box yMin] + [$box yMax]) / 20}]]
+            lappend parts $key $box
+            set levels [lmap layer [box_layers $box] {$layer getRoutingLevel}]
+            if {8 in $levels && [$box yMax] > $y - $m8_clear && [$box yMin] < $y + $m8_clear} {
+                dict set stacks $key 1
+            }
+        }
+        foreach {key box} $parts {
+            if {[dict exists $stacks $key]} {
+                odb::dbSBox_destroy $box
+                incr cleared
+            }
+        }
+    }
+}
+
+foreach {net_name y} $m8_straps {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    odb::dbSBox_create $swire $m8_layer [$core xMin] [expr {$y - $m8_width / 2}] [$core xMax] [expr {$y + $m8_width / 2}] STRIPE
+}
+puts "M8: [expr {[llength $m8_straps] / 2}] straps, $cleared stack shapes of the other net removed"
 
 # PINS CLEAR OF THE GRID
 # The outermost rails lie on the die's edge, and the stacked vias from the M9
@@ -77,7 +127,6 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set edge [expr {round(2.0 * $dbu)}]
 set removed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -105,16 +154,6 @@ puts "pins: $removed grid shapes removed beside the pins"
 # spacing for its width. Removing the stack would cut off the short rail pieces
 # there, so the stack below the top via is moved along its rail, away from the
 # keep-out, as long as it stays under the strap.
-proc box_layers {box} {
-    if {![$box isVia]} {
-        return [list [$box getTechLayer]]
-    }
-    set via [$box getTechVia]
-    if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-    }
-    return [list [$via getBottomLayer] [$via getTopLayer]]
-}
 proc stack_shift {box ko spacing} {
     set dy [expr {max(0, [$ko yMin] - [$box yMax], [$box yMin] - [$ko yMax])}]
     if {$dy >= $spacing} {
