@@ -32,7 +32,9 @@ with open(sys.argv[1]) as def_file:
             if wire and net in straps:
                 points = re.findall(r"\(\s*(\S+)\s+(\S+)", wire[2])
                 if len(points) == 2 and points[1][0] in ("*", points[0][0]):
-                    straps[net].append(float(points[0][0]) / units)
+                    x = float(points[0][0]) / units
+                    y_ends = sorted(float(point[1]) / units for point in points if point[1] != "*")
+                    straps[net].append((x, y_ends[0], y_ends[-1]))
 
 if die is None:
     sys.exit(f"power_sources: no DIEAREA in {sys.argv[1]}")
@@ -41,7 +43,7 @@ for name, xs in straps.items():
         sys.exit(f"power_sources: no vertical M9 strap of {name} in {sys.argv[1]}")
 
 # FEED POINTS
-# A bump feeds the nearest M9 strap of its rail, at the bump's height.
+# A bump feeds the nearest M9 strap of its rail that runs under it, at the bump's height.
 x_min, y_min, x_max, y_max = die
 lines = []
 counts = []
@@ -51,7 +53,10 @@ for name, first in (("VDD", VDD_FIRST), ("VSS", VDD_FIRST + VSS_OFFSET)):
     while y < y_max:
         x = x_min + first
         while x < x_max:
-            strap = min(straps[name], key=lambda strap_x: abs(strap_x - x))
+            under = [strap_x for strap_x, bottom, top in straps[name] if bottom <= y <= top]
+            if not under:
+                sys.exit(f"power_sources: no M9 strap of {name} at y = {y:.3f} in {sys.argv[1]}")
+            strap = min(under, key=lambda strap_x: abs(strap_x - x))
             points.append(f'["M9", {strap:.3f}, {y:.3f}]')
             x += BUMP_PITCH
         y += BUMP_PITCH
