@@ -47,8 +47,10 @@ pdngen -failed_via_report $::env(FLOW_BUILD)/logs/pdn_failed_vias.rpt
 # landings of that rail's stacked vias and so meet every M9 strap of the net.
 # The grid builder takes those landings for obstructions and breaks such straps
 # into pieces, so they are drawn here. Rails alternate VDD (odd row boundaries)
-# and VSS (even ones). Over the SRAMs, stacks of the other net within a strap's
-# spacing are removed whole, and the SRAM's other supply pins keep theirs.
+# and VSS (even ones). Over the SRAMs, a stack whose M8 landing comes within a
+# strap's spacing, or reaches past its edge, is removed whole: the other net's
+# would short, and the own net's leaves a notch that breaks M8 spacing. The
+# SRAM's other supply pins keep their stacks.
 proc box_layers {box} {
     if {![$box isVia]} {
         return [list [$box getTechLayer]]
@@ -77,25 +79,31 @@ for {set row 1} {$row * $row_step < [$core yMax]} {incr row $m8_rows} {
 set edge [expr {round(2.0 * $dbu)}]
 set cleared 0
 foreach {net_name y} $m8_straps {
-    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
-    foreach swire [[$block findNet $other] getSWires] {
-        set stacks {}
-        set parts {}
-        foreach box [$swire getWires] {
-            if {[$box getDX] > $edge || [$box getDY] > $edge || [$box yMax] <= $y - 2 * $m8_clear || [$box yMin] >= $y + 2 * $m8_clear} {
-                continue
+    set top [expr {$y + $m8_width / 2}]
+    set bottom [expr {$y - $m8_width / 2}]
+    foreach stack_net {VDD VSS} {
+        foreach swire [[$block findNet $stack_net] getSWires] {
+            set stacks {}
+            set parts {}
+            foreach box [$swire getWires] {
+                if {[$box getDX] > $edge || [$box getDY] > $edge || [$box yMax] <= $y - 2 * $m8_clear || [$box yMin] >= $y + 2 * $m8_clear} {
+                    continue
+                }
+                set key [list [expr {([$box xMin] + [$box xMax]) / 20}] [expr {([$box yMin] + [$box yMax]) / 20}]]
+                lappend parts $key $box
+                set levels [lmap layer [box_layers $box] {$layer getRoutingLevel}]
+                if {8 ni $levels || [$box yMax] <= $y - $m8_clear || [$box yMin] >= $y + $m8_clear} {
+                    continue
+                }
+                if {$stack_net ne $net_name || [$box yMin] < $bottom || [$box yMax] > $top} {
+                    dict set stacks $key 1
+                }
             }
-            set key [list [expr {([$box xMin] + [$box xMax]) / 20}] [expr {([$box yMin] + [$box yMax]) / 20}]]
-            lappend parts $key $box
-            set levels [lmap layer [box_layers $box] {$layer getRoutingLevel}]
-            if {8 in $levels && [$box yMax] > $y - $m8_clear && [$box yMin] < $y + $m8_clear} {
-                dict set stacks $key 1
-            }
-        }
-        foreach {key box} $parts {
-            if {[dict exists $stacks $key]} {
-                odb::dbSBox_destroy $box
-                incr cleared
+            foreach {key box} $parts {
+                if {[dict exists $stacks $key]} {
+                    odb::dbSBox_destroy $box
+                    incr cleared
+                }
             }
         }
     }
@@ -105,7 +113,7 @@ foreach {net_name y} $m8_straps {
     set swire [lindex [[$block findNet $net_name] getSWires] 0]
     odb::dbSBox_create $swire $m8_layer [$core xMin] [expr {$y - $m8_width / 2}] [$core xMax] [expr {$y + $m8_width / 2}] STRIPE
 }
-puts "M8: [expr {[llength $m8_straps] / 2}] straps, $cleared stack shapes of the other net removed"
+puts "M8: [expr {[llength $m8_straps] / 2}] straps, $cleared stack shapes removed beside them"
 
 # PINS CLEAR OF THE GRID
 # The outermost rails lie on the die's edge, and the stacked vias from the M9
