@@ -70,7 +70,7 @@ $(eval $(call layout_stage,detail_route,11_detail_route,global_route,10_global_r
 $(eval $(call layout_stage,final,final,detail_route,11_detail_route,flow/corners.tcl flow/figures.tcl,\
   $(ROUTE_SETTINGS) FILL_CELLS KEEPOUT_LAYERS))
 
-GDS_COMMAND ?= $(PYTHON_EXE)
+GDS_COMMAND ?= $(or $(PYTHON_EXE),python3)
 
 gds: final
 	@STAGE_OUTPUT=$(FLOW_BUILD)/final.gds $(STAGE) gds final "flow/gds.py $(FLOW_BUILD)/final.def" \
