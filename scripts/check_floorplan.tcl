@@ -269,12 +269,31 @@ result [expr {[llength $rails] == 0}] "[llength $rails] supply shapes on M1 to M
 # Stitched once scan_in[0] reaches a scan flop. The chain file then gives each chain's flops.
 set stitched 0
 set scan_in [$block findBTerm {scan_in[0]}]
+# Port and hold buffers may stand between the port and the first flop.
+set nets {}
 if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
-    foreach iterm [[$scan_in getNet] getITerms] {
-        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            set stitched 1
+    set nets [list [$scan_in getNet]]
+}
+for {set level 0} {$level < 8 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match SDF* [$master getName]]} {
+                set stitched 1
+            } elseif {[string match BUF* [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
         }
     }
+    set nets $next
 }
 if {!$stitched} {
     puts "--   scan chains not stitched yet"
