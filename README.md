@@ -7,53 +7,71 @@ released lock line straight from its releaser to the next waiter. It is one flat
 
 ![Placed Auklet-DIR: two macro rows in facing pairs, the keep-out in the upper row, logic in the north band](doc/images/placed.png)
 
-The design is **not signed off**. It is synthesized and placed at full size. Clock tree, routing, GDS and
-the whole sign-off run are the next work.
+The routed clock tree of the 19:25 layout, over the macros and the keep-out, is in `doc/images/clock_tree.png`.
+
+The design is **not signed off**. It is synthesized, placed, clocked, routed and streamed to GDS at full
+size, and one routed GDS has been through every check of the sign-off command in the `func`, `bist` and
+`shift` modes at the slow, typical and fast corners. What failed there, and what is open since, is listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, made on the RTL and flow of commit `910a2f7` (the later commits change only documents and checks).
+Two layouts give the figures. The whole sign-off run (`signoff run signoff/auklet_dir.toml -j 4`, 19:26 to
+about 21:15) read the layout of commit `ca3f252` (flow run of 19:25). Later commits changed the RTL (a third
+grant queue entry for the 4-bank throughput), the collar placement after repair and the power grid; the flow
+figures and own checks marked "20:49" come from the layout of those commits (flow run of 20:49), which has not
+had a whole sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| requests per cycle, 8 banks | at least 1.5 | 1.802 | bench `+test=workload`, sign-off function run |
-| requests per cycle, 4 banks | at least 1.2 | 1.343 | `tools/bench_4bank.sh` |
-| request to grant or forward, uncontended | at most 8 cycles | 6 | bench `+test=latency` |
-| BIST, March C- on all 32 macros | under 40,000 cycles | 2,708 | bench `+test=bist` |
-| instances (synthesized, 8 banks) | about 85,000 (estimate) | 98,055 | `make synth` |
-| SLVT share of instances | at most 28% | 12.7% (placed), 19.0% (synthesized) | `scripts/check_vt_mix.py` |
-| utilization | 62% | 63.2% (placed) | `scripts/check_floorplan.tcl` |
-| outline | 5:4 | 322.5 x 258.1 um die, 1.2496 | `scripts/check_floorplan.tcl` |
-| keep-out 30 x 30 um | no cells, no M1-M4 | clear (placement) | `scripts/check_floorplan.tcl` |
-| scan chains | 16, longest within 110% of the mean | 16, 973 to 974 flops | `scripts/check_floorplan.tcl` |
-| BIST logic within 15 um of its macro | every collar | 11 of 32 within, farthest beyond (open) | `scripts/check_collars.tcl` |
-| setup at SS, 833 ps, placed | no negative slack | -205.8 ps, TNS -112.6 ns (open) | `make place` |
-| setup and hold, every mode, SS and FF | no negative slack | not run (no clock tree yet) | |
-| static IR drop | at most 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| coverage | 90% lines and branches | passed (3 of 3 items) | sign-off function run |
-| mutants | 26 of 30, 14 of 20 | passed, 5 survivors | sign-off function run |
+| requests per cycle, 8 banks | at least 1.5 | 1.802 | bench `+test=workload` (sign-off bench on the RTL of `36aac1f`) |
+| requests per cycle, 4 banks | at least 1.2 | 1.357 | `make bench_4bank`, RTL of `36aac1f` |
+| request to grant or forward, uncontended | at most 8 cycles | 7 at the port (bench figure 6, counted from acceptance) | bench `+test=latency` |
+| BIST, March C- on all 32 macros | under 40,000 cycles | 2,716 | bench `+test=bist` |
+| instances (synthesized, 8 banks) | about 85,000 (estimate) | 100,551 (13,670 um2 of cells) | `make synth`, RTL of `36aac1f` |
+| SLVT share of instances | at most 28% | 11.5% synthesized, 16.1% routed | `scripts/check_vt_mix.py`, 20:49 |
+| utilization | 62% | 63.8% (routed, taps and macros in) | `scripts/check_floorplan.tcl`, 20:49 |
+| outline | 5:4 | 325.1 x 260.3 um die | `scripts/check_floorplan.tcl` |
+| keep-out 30 x 30 um | no cells, no M1 to M4 wires | clear | `scripts/check_floorplan.tcl`, 20:49 |
+| scan chains | 16, longest within 110% of the mean | 16 chains of 1,105 to 1,106 flops, 7 lockup latches | `scripts/check_floorplan.tcl`, `make scan_shift` (all 16 shift), 20:49 |
+| BIST logic within 15 um of its macro | every collar | 32 of 32, farthest cell 11.95 um | `scripts/check_collars.tcl`, 20:49 |
+| setup and hold, every mode, SS/TT/FF | no negative slack | all 72 slack items pass | whole sign-off run, 19:25 layout |
+| setup at SS after routing (flow) | no negative slack | -0.8 ps, one endpoint (open) | flow, 20:49 |
+| hold at FF after routing (flow) | no negative slack | +7.9 ps | flow, 20:49 |
+| SRAM clock lead at FF (R10) | at least 60 ps | 68.4 ps least | flow, 20:49 |
+| clock slew | at most 60 ps | 49.6 ps (flow, SS) | flow, 20:49 |
+| router check | no marker | 0 | flow, 20:49 |
+| static IR drop | at most 3% per rail | 7.22% VDD, 6.09% VSS (open) | `--only grid,ir` on the M8 mesh layout of 20:05 |
+| LVS, placement, grid, parasitics, corners | pass | pass | whole sign-off run, 19:25 layout |
+| equivalence of the routed netlist to the RTL | proof | proved | whole sign-off run (equiv, rtl), `make equiv` on 20:49 |
+| bench on the netlists | pass | 24 of 24 | whole sign-off run (gatesim) |
+| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `runs/2026-12-23-mutants.rst` (RTL before `36aac1f`) |
 
-SRAM timing uses the kit's typical-only views with a 10% derate, so every SRAM figure is an estimate.
+SRAM timing and power use the kit's typical-only views (10% derate on timing), so every SRAM figure, and the
+power and IR figures, are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), two protocol models (`make model`), the complete RTL at
-8 banks (4 accepted), a self-checking testbench of 12 runs that passes on it, constraints for the `func`,
-`bist` and `shift` modes, synthesis, floorplan, macro and pin placement, power grid, scan swap and stitching,
-and placement at full size.
+Closed: specification, interface and integration notes (`doc/`), two protocol models (`make model`), the RTL
+at 8 banks (4 accepted), a 12-run self-checking testbench with no surviving mutant, constraints for the three
+modes, and a flow from RTL to GDS in about 15 minutes: synthesis, floorplan, macros, pins, power grid, scan
+swap, placement, 16-chain stitch, clock tree with the SRAM clock lead of the design review, shift-mode hold
+repair, routing on M2 to M7, fill and the GDS merge. The hand-off views (`make views`: abstract LEF, SS and
+FF timing models, netlist, SPEF, SDC), the BIST map and the scan chain definition (`doc/handoff/`) are
+generated by make.
 
-Open, each in `signoff/pending` or below:
+Open, each in `signoff/pending`:
 
-- Placed setup slack (-205.8 ps against the -42 ps bound of the trial netlist). The worst paths are in the TST's cycle 1 and the bank's SRAM
-  read-modify-write cycle (see `runs/`).
-- 16 of 32 collars have cells beyond 15 um of their macro's pins.
-- The 16 scan outputs have no output delay in `func` and `bist`, because the chains end on functional flops.
-- The AXI4-Lite readies fall up to two `cfg_clk` cycles after the core domain enters reset, so an access in
-  that window can reach logic in reset.
-- Clock tree (with the SRAM clock offset of the design review), routing, GDS, IR drop, DRC and LVS, and the
-  scan shift simulation of the routed netlist.
-- Five surviving mutants need better tests (`runs/2026-12-23-function-signoff.rst`).
+- Static IR drop of 7.2% and 6.1% against 3%. The M8 mesh took the drop from 180% to these figures, and
+  64 macro supply stripes lost their grid via with it.
+- One setup endpoint at -0.8 ps after routing on the last layout; no ECO stage repairs it yet.
+- Four request flit ports meet logic without a port buffer.
+- The AXI4-Lite reset order holds in the RTL, but the bench does not check it tightly (design review R16).
+- The results of the whole run for drc, routing, clocks, sdc, constrained, exceptions and mutants are in
+  `runs/2026-12-23-full-signoff.rst`.
+
+RTL freeze is not declared: the last RTL change (`36aac1f`) has not been through a whole sign-off run.
 
 ## Using it
 
@@ -65,9 +83,15 @@ the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, macros, pins, power grid, scan swap, global placement, scan stitch and detailed placement into `build/flow/`, each stage restarting from the last one whose inputs changed |
+| `make gds` | the placement, then clock tree, shift-mode hold, global and detailed routing, final database and GDS |
+| `make views` | hand-off views of the final database in `build/flow/views/` |
+| `make scan_shift` | shifts a pattern through every chain of the last layout netlist |
+| `make bench_4bank` | the 4-bank workload, at least 1.2 requests a cycle |
+| `make handoff` | regenerates the BIST map and scan chain pages in `doc/handoff/` |
+| `make signoff` | everything from a clean build to GDS, the views, the sign-off command and the own checks |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`; outside CI) |
 | `make reset_x` | four-state reset check of the top |
-| `make equiv` | equivalence of the last layout netlist with the RTL |
+| `make equiv` | equivalence of the last layout netlist (the routed one after `make gds`) with the RTL |
 | `make ci` | the test command: everything CI runs (`.ci/run`) |
 | `signoff run signoff/auklet_dir.toml` | sign-off |
 
