@@ -119,9 +119,35 @@ without taps.
      - 5,264
      - 127,312
      - 63.70%
+   * - 19:25
+     - cycle-5 responses, macro gap, shift hold, switch stages (whole sign-off run)
+     - GDS
+     - +8.4
+     - 0.0
+     - +4.5
+     -
+     - 0
+     - 126,968
+     - 63.83%
+   * - 20:49
+     - 3-entry grant queue, collars held after repair, M8 mesh
+     - GDS
+     - -0.8
+     - -0.0008
+     - +7.9
+     -
+     - 0
+     - 128,185
+     - 63.77%
 
 Records:
 
 - First synthesis and the bank count: ``2026-12-23-first-synthesis.rst``
 - Function sign-off on the first complete RTL: ``2026-12-23-function-signoff.rst``
 - The TST's cycle 1 and the placed slack: ``2026-12-23-tst-cycle1.rst``
+- Cycle-5 responses and the placed slack: ``2026-12-23-cycle5-split.rst``
+- Mutant survivors and the scan shift check: ``2026-12-23-mutants.rst``
+- Router check, shift-mode hold and the clock switch: ``2026-12-23-route-drc.rst``
+- 4-bank throughput: ``2026-12-23-four-bank-throughput.rst``
+- Power grid and IR drop: ``2026-12-23-power-grid.rst``
+- Whole sign-off run on the 19:25 layout: ``2026-12-23-full-signoff.rst``
