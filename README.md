@@ -71,7 +71,13 @@ Open, each in `signoff/pending`:
 - The results of the whole run for drc, routing, clocks, sdc, constrained, exceptions and mutants are in
   `runs/2026-12-23-full-signoff.rst`.
 
-RTL freeze is not declared: the last RTL change (`36aac1f`) has not been through a whole sign-off run.
+## RTL freeze
+
+The RTL is frozen at commit `36aac1f`. Its synthesis has 100,551 instances (100,519 cells, 13,670 um2 of
+standard cells, 11.5% SLVT) and the outline is fixed at 325.134 x 260.280 um. The whole sign-off run
+called for no RTL change: its failures are in the power grid, the port buffers and the grid's via landings,
+and its mutant survivors need better tests. A later RTL change needs a reason from a report, a review or a
+failing test, recorded in `runs/`. The frozen RTL has not yet had a whole sign-off run of its own.
 
 ## Using it
 
