@@ -115,7 +115,9 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - The SRAM clocks lead their bank's registers by at least 60 ps at FF (about 105 ps at SS), and the
        register-to-SRAM paths are budgeted for that.
      - Hold at FF after the tree (SRAM inputs).
-     - open
+     - closed: the SRAM clock branches lead their bank's registers by at least 60 ps at FF, and hold passes
+       at FF in every mode in the whole sign-off run on the routed layout (an estimate, since the SRAM
+       views are typical only)
    * - R11
      - At 4 banks the outline is about 235 x 188 um, and the two macro rows leave a north band of 20 um.
      - low
