@@ -27,7 +27,7 @@ had a whole sign-off run.
 | requests per cycle, 8 banks | at least 1.5 | 1.802 | bench `+test=workload` (sign-off bench on the RTL of `36aac1f`) |
 | requests per cycle, 4 banks | at least 1.2 | 1.357 | `make bench_4bank`, RTL of `36aac1f` |
 | request to grant or forward, uncontended | at most 8 cycles | 7 at the port (bench figure 6, counted from acceptance) | bench `+test=latency` |
-| BIST, March C- on all 32 macros | under 40,000 cycles | 2,716 | bench `+test=bist` |
+| BIST, March C- on all 32 macros | under 40,000 cycles | 2,716, every pass/fail bit read | bench `+test=bist` on the frozen RTL |
 | instances (synthesized, 8 banks) | about 85,000 (estimate) | 100,551 (13,670 um2 of cells) | `make synth`, RTL of `36aac1f` |
 | SLVT share of instances | at most 28% | 11.5% synthesized, 16.1% routed | `scripts/check_vt_mix.py`, 20:49 |
 | utilization | 62% | 63.8% (routed, taps and macros in) | `scripts/check_floorplan.tcl`, 20:49 |
@@ -46,7 +46,7 @@ had a whole sign-off run.
 | equivalence of the routed netlist to the RTL | proof | proved | whole sign-off run (equiv, rtl), `make equiv` on 20:49 |
 | bench on the netlists | pass | 24 of 24 | whole sign-off run (gatesim) |
 | coverage | 90% lines and branches | 99.4% lines, 98.7% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `runs/2026-12-23-mutants.rst` (RTL before `36aac1f`) |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (survivors 20, 105, 106 in `dir_bank`) | sign-off mutants on the frozen RTL (clean-clone CI run, 21:30) |
 
 SRAM timing and power use the kit's typical-only views (10% derate on timing), so every SRAM figure, and the
 power and IR figures, are estimates.
@@ -68,6 +68,10 @@ Open, each in `signoff/pending`:
 - One setup endpoint at -0.8 ps after routing on the last layout; no ECO stage repairs it yet.
 - Four request flit ports meet logic without a port buffer.
 - The AXI4-Lite reset order holds in the RTL, but the bench does not check it tightly (design review R16).
+- Three mutant survivors in `dir_bank` (free-node mask bit, `d_node_ok` and `way_shared` in the sharer hit
+  change) need better tests; the bars are met.
+- `make signoff` has not yet been run end to end; its parts (flow, views, the sign-off command, own checks)
+  have each been run.
 - The results of the whole run for drc, routing, clocks, sdc, constrained, exceptions and mutants are in
   `runs/2026-12-23-full-signoff.rst`.
 
