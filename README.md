@@ -33,7 +33,7 @@ had a whole sign-off run.
 | utilization | 62% | 63.8% (routed, taps and macros in) | `scripts/check_floorplan.tcl`, 20:49 |
 | outline | 5:4 | 325.1 x 260.3 um die | `scripts/check_floorplan.tcl` |
 | keep-out 30 x 30 um | no cells, no M1 to M4 wires | clear | `scripts/check_floorplan.tcl`, 20:49 |
-| scan chains | 16, longest within 110% of the mean | 16 chains of 1,105 to 1,106 flops, 7 lockup latches | `scripts/check_floorplan.tcl`, `make scan_shift` (all 16 shift), 20:49 |
+| scan chains | 16, longest within 110% of the mean | 16 chains of 1,105 to 1,106 flops, 11 lockup latches | `scripts/check_floorplan.tcl`, `make scan_shift` (all 16 shift), 20:49 |
 | BIST logic within 15 um of its macro | every collar | 32 of 32, farthest cell 11.95 um | `scripts/check_collars.tcl`, 20:49 |
 | setup and hold, every mode, SS/TT/FF | no negative slack | all 72 slack items pass | whole sign-off run, 19:25 layout |
 | setup at SS after routing (flow) | no negative slack | -0.8 ps, one endpoint (open) | flow, 20:49 |
