@@ -75,6 +75,9 @@ Open, each in `signoff/pending`:
 - The results of the whole run for drc, routing, clocks, sdc, constrained, exceptions and mutants are in
   `runs/2026-12-23-full-signoff.rst`.
 
+A clean clone of commit `989b785` ran the CI steps (`make ci`) with an empty HOME in 44 minutes: 12 passed,
+0 failed, with `check_macros` open as listed.
+
 ## RTL freeze
 
 The RTL is frozen at commit `36aac1f`. Its synthesis has 100,551 instances (100,519 cells, 13,670 um2 of
