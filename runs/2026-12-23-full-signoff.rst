@@ -56,7 +56,11 @@ What failed, and what followed:
   differs from the earlier run's because the RTL changed.
 
 The checks ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing``, ``goals`` and ``record`` had not
-reported when this record was written; the router's own check on this layout counted 0 markers.
+reported when the session ended at 22:15, after 2 hours 50 minutes. The constraint audit sessions of
+``func`` and ``bist`` at SS had run for over 75 minutes on the routed layout without ending, and the routing
+check had not started. So these checks have no figure on a routed layout yet. On the placed DEF of the last
+layout the early run passed ``sdc`` (30 of 30), ``constrained`` (26 of 26) and ``exceptions`` (3 of 3) in the
+clean-clone CI run, and the router's own check on this layout counted 0 markers.
 
 The layout of the last commits (flow run of 20:49: the 3-entry grant queue, collars held after repair and the
 M8 mesh) has not had a whole run. Its flow figures are -0.8 ps setup at SS on one endpoint, +7.9 ps hold at FF,
