@@ -45,7 +45,7 @@ $(eval $(call layout_stage,floorplan,1_floorplan,synth,,flow/scan_cells.tcl,\
 $(eval $(call layout_stage,macros,2_macros,floorplan,1_floorplan,flow/srams.tcl,\
   $(COMMON_SETTINGS) KEEPOUT_STRIP CHANNEL_MIN MACRO_HALO MACRO_GAP NORTH_BAND_MIN TAP_DISTANCE NUM_BANKS))
 $(eval $(call layout_stage,pins,3_pins,macros,2_macros,,$(COMMON_SETTINGS) PIN_LAYER_NORTH PIN_LAYER_WEST))
-$(eval $(call layout_stage,pdn,4_pdn,pins,3_pins,,$(COMMON_SETTINGS) STRAP_WIDTH STRAP_PITCH))
+$(eval $(call layout_stage,pdn,4_pdn,pins,3_pins,,$(COMMON_SETTINGS) M7_STRAP_WIDTH M7_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH))
 $(eval $(call layout_stage,scan_swap,5_scan_swap,pdn,4_pdn,flow/scan_cells.tcl $(INSTANCES_FILE),$(COMMON_SETTINGS) CLOCK_MODULES))
 $(eval $(call layout_stage,global_place,6_global_place,scan_swap,5_scan_swap,flow/figures.tcl flow/collars.tcl,$(COMMON_SETTINGS) PLACE_DENSITY PLACE_SEED DONT_USE_CELLS COLLAR_REACH MACRO_HALO NUM_BANKS KEEPOUT_LAYERS))
 $(eval $(call layout_stage,scan_stitch,7_scan_stitch,global_place,6_global_place,flow/scan_cells.tcl $(INSTANCES_FILE),\

@@ -17,8 +17,8 @@ Placement
   edge.
 - The keep-out for the tile's process and thermal monitor is 30 x 30 um, centred at 40% of the block's width
   and 55% of its height from its southwest corner. The block has no cells and no M1 to M4 wires there. Its
-  signal wires on M5 to M7 and its power straps on M8 and M9 do cross it, and the monitor must allow for them.
-- Signals use M1 to M7 and power uses M8 and M9.
+  signal wires and power straps on M5 to M9 do cross it, and the monitor must allow for them.
+- Signals use M1 to M7. Power uses the rails on M1 and M2, narrow straps on M7 and the grid on M8 and M9.
 
 Mesh stop
 ---------

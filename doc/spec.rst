@@ -809,14 +809,18 @@ synthesis selects it, and then the floorplan is redrawn.
 Power grid and IR drop
 ----------------------
 
-Signals route on M1 to M7 and power on M8 and M9. The grid has the platform's rails on M1 and M2, straps of
-1.6 um every 10 um for each supply on M9 (vertical) and M8 (horizontal), and stacked vias from M9 down to the
-rails and to the macros' M4 supply stripes. The rails are cut around the keep-out, and the straps pass over
-it.
+Signals route on M1 to M7 and power on M8 and M9. The grid has the platform's rails on M1 and M2, narrow
+vertical M7 straps (0.16 um every 5 um for each supply), horizontal M8 straps (0.48 um, 0.06 um apart, so
+that M8 is 89% covered) and vertical M9 straps (1.8 um every 5.6 um for each supply). The rails and the
+macros' M4 supply stripes reach the M7 straps through stacked vias, and each strap layer meets the next at
+every crossing of its own supply. The M7 straps lie on the columns that the rails' via stacks block in any
+case, so they take no signal tracks beyond those. The rails are cut around the keep-out, and the straps pass
+over it.
 
 We model the feed as the package's bumps over the block, a VDD and a VSS bump every 50 um in x and y with
-the two supplies offset by 25 um. Each bump is a feed point on the M9 strap under it, 30 points for each
-supply on the estimated outline.
+the two supplies offset by 25 um, the first VDD bump 25 um from the southwest corner in x and y. Each bump
+is a feed point on the nearest M9 strap of its supply, which runs under the bump. On the final outline that
+gives 35 VDD points (the easternmost column 0.13 um inside the east edge) and 30 VSS points.
 
 .. list-table::
    :header-rows: 1

@@ -40,8 +40,12 @@ export PIN_LAYER_NORTH  = M5
 export PIN_LAYER_WEST   = M4
 
 # POWER GRID
-export STRAP_WIDTH      = 1.2
-export STRAP_PITCH      = 5.0
+export M7_STRAP_WIDTH   = 0.16
+export M7_STRAP_PITCH   = 5.0
+export M8_STRAP_WIDTH   = 0.48
+export M8_STRAP_PITCH   = 1.08
+export M9_STRAP_WIDTH   = 1.8
+export M9_STRAP_PITCH   = 5.6
 
 # PLACEMENT
 export PLACE_DENSITY    = 0.60

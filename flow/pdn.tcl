@@ -1,14 +1,15 @@
 source $::env(FLOW_DIR)/load.tcl
 
-set strap_width $::env(STRAP_WIDTH)
-set strap_pitch $::env(STRAP_PITCH)
+# Each SRAM needs an M7 strap of both nets across it, since its M4 supply
+# stripes reach the grid only through them.
+set m7_width $::env(M7_STRAP_WIDTH)
+set m7_pitch $::env(M7_STRAP_PITCH)
 foreach master $::env(MACRO_MASTERS) {
     set width [expr {double([[[ord::get_db] findMaster $master] getWidth]) / $dbu}]
-    if {$strap_pitch + $strap_width > $width} {
-        error "M9 straps at $strap_pitch um may miss a net over $master ($width um wide)"
+    if {$m7_pitch + $m7_width > $width} {
+        error "M7 straps at $m7_pitch um may miss a net over $master ($width um wide)"
     }
 }
-set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -16,41 +17,40 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# RAILS AND M9 STRAPS
-# Signals route on M1 to M7, so the platform rails on M1 and M2 reach the vertical
-# M9 straps through stacked vias. The default via arrays above M6 break the cut
-# spacing rules (V6 and V8), so the cuts are spread to 0.114 um, which passes both.
-# A stack is two cuts wide, so that it blocks few vertical tracks below M9. The
-# strap pitch is under the narrowest SRAM's width less a strap, so every SRAM has
-# a strap of each net across it.
+# RAILS AND STRAPS
+# The rails on M1 and M2 reach narrow vertical M7 straps through stacked vias
+# two cuts wide. The straps lie on the columns that the stacks block anyway,
+# so they take no extra signal tracks, and they free M8 from via landings.
+# M8 then carries dense horizontal straps, which spread the current sideways,
+# and wide M9 straps carry it from the bumps. The default via arrays above M6
+# break the cut spacing rules (V6 and V8), so the cuts are spread to 0.114 um.
+# M8 straps stay under 0.5 um wide, where their spacing is 0.04 um; M9 straps
+# wider than 1 um need 1 um between nets.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4.0}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4.0}]
+add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -pitch $::env(M8_STRAP_PITCH) \
+    -spacing [expr {$::env(M8_STRAP_PITCH) / 2.0 - $::env(M8_STRAP_WIDTH)}] -offset 0.1
+add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -pitch $::env(M9_STRAP_PITCH) \
+    -spacing [expr {$::env(M9_STRAP_PITCH) / 2.0 - $::env(M9_STRAP_WIDTH)}] -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM SUPPLY PINS
-# Their supply pins are M4 stripes across the whole macro; the M9 straps above
+# Their supply pins are M4 stripes across the whole macro; the M7 straps above
 # drop to them through stacked vias. SRAMs in a row stand 0.072 um apart, so a
-# halo at their sides would cover the neighbour's edge. A strap over such a gap
-# then got no via to either SRAM, and the grid builder dropped it over both SRAM
-# rows. The halo is therefore kept above and below only.
+# halo at their sides would cover the neighbour's edge and obstruct the vias
+# of a strap over the gap. The halo is therefore kept above and below only.
 define_pdn_grid -name srams -macro -cells $::env(MACRO_MASTERS) -voltage_domains CORE \
     -halo "0 $::env(MACRO_HALO) 0 $::env(MACRO_HALO)"
-add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch 0.114
 
 pdngen -failed_via_report $::env(FLOW_BUILD)/logs/pdn_failed_vias.rpt
 
-# M8 STRAPS
-# Horizontal M8 straps lie on rails of their own net, where they take the M8
-# landings of that rail's stacked vias and so meet every M9 strap of the net.
-# The grid builder takes those landings for obstructions and breaks such straps
-# into pieces, so they are drawn here. Rails alternate VDD (odd row boundaries)
-# and VSS (even ones). Over the SRAMs, a stack whose M8 landing comes within a
-# strap's spacing, or reaches past its edge, is removed whole: the other net's
-# would short, and the own net's leaves a notch that breaks M8 spacing. The
-# SRAM's other supply pins keep their stacks.
+set edge [expr {round(2.0 * $dbu)}]
 proc box_layers {box} {
     if {![$box isVia]} {
         return [list [$box getTechLayer]]
@@ -61,59 +61,6 @@ proc box_layers {box} {
     }
     return [list [$via getBottomLayer] [$via getTopLayer]]
 }
-set m8_layer [[ord::get_db_tech] findLayer M8]
-set m8_width [expr {round(0.32 * $dbu)}]
-set m8_rows 12
-set m8_clear [expr {$m8_width / 2 + [$m8_layer findV55Spacing $m8_width 0]}]
-set core [$block getCoreArea]
-set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
-set m8_straps {}
-for {set row 1} {$row * $row_step < [$core yMax]} {incr row $m8_rows} {
-    lappend m8_straps VDD [expr {[$core yMin] + $row * $row_step}]
-    set ground [expr {$row + $m8_rows / 2 + 1 - ($m8_rows / 2) % 2}]
-    if {$ground * $row_step < [$core yMax]} {
-        lappend m8_straps VSS [expr {[$core yMin] + $ground * $row_step}]
-    }
-}
-
-set edge [expr {round(2.0 * $dbu)}]
-set cleared 0
-foreach {net_name y} $m8_straps {
-    set top [expr {$y + $m8_width / 2}]
-    set bottom [expr {$y - $m8_width / 2}]
-    foreach stack_net {VDD VSS} {
-        foreach swire [[$block findNet $stack_net] getSWires] {
-            set stacks {}
-            set parts {}
-            foreach box [$swire getWires] {
-                if {[$box getDX] > $edge || [$box getDY] > $edge || [$box yMax] <= $y - 2 * $m8_clear || [$box yMin] >= $y + 2 * $m8_clear} {
-                    continue
-                }
-                set key [list [expr {([$box xMin] + [$box xMax]) / 20}] [expr {([$box yMin] + [$box yMax]) / 20}]]
-                lappend parts $key $box
-                set levels [lmap layer [box_layers $box] {$layer getRoutingLevel}]
-                if {8 ni $levels || [$box yMax] <= $y - $m8_clear || [$box yMin] >= $y + $m8_clear} {
-                    continue
-                }
-                if {$stack_net ne $net_name || [$box yMin] < $bottom || [$box yMax] > $top} {
-                    dict set stacks $key 1
-                }
-            }
-            foreach {key box} $parts {
-                if {[dict exists $stacks $key]} {
-                    odb::dbSBox_destroy $box
-                    incr cleared
-                }
-            }
-        }
-    }
-}
-
-foreach {net_name y} $m8_straps {
-    set swire [lindex [[$block findNet $net_name] getSWires] 0]
-    odb::dbSBox_create $swire $m8_layer [$core xMin] [expr {$y - $m8_width / 2}] [$core xMax] [expr {$y + $m8_width / 2}] STRIPE
-}
-puts "M8: [expr {[llength $m8_straps] / 2}] straps, $cleared stack shapes removed beside them"
 
 # PINS CLEAR OF THE GRID
 # The outermost rails lie on the die's edge, and the stacked vias from the M9

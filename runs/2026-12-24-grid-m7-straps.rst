@@ -1,0 +1,79 @@
+Power grid with M7 straps and dense M8
+======================================
+
+On the routed layout of the frozen RTL (the layout of 20:49 rebuilt from commit ``68be8e3``), static IR drop
+read 9.69% on VDD and 7.08% on VSS, against 3%. The average drop was already 19 mV on VDD, so the fault lay
+in the whole grid and not only at the edges:
+
+::
+
+    fail drop/VDD: 9.6903 % (at most 3), 67.8 mV at g_bank[7].u_bank.u_sharer0.g_wide.u_sram.u_macro (316.7, 41.904)
+    fail drop/VSS: 7.0847 % (at most 3), 49.6 mV at g_bank[4].u_bank.u_tag.g_wide.u_sram.u_macro (8.36, 41.904)
+
+Cause
+-----
+
+Sign-off gives M8 and M9 0.401 ohm a square, and a via 6 to 17 ohm a cut. The only horizontal path on the
+upper layers was the M8 straps, 0.32 um wide every 3.24 um for each supply, or 4 ohm a square in effect.
+They could not be wider, since the rails' via stacks of the other supply rise through M8 one row away. Over
+the SRAMs, stacks next to an M8 strap were removed, which also left 64 macro supply stripes without a via.
+
+Fix
+---
+
+The rails and the macro stripes now stop at narrow vertical M7 straps (0.16 um every 5 um for each supply),
+which lie on the columns that the stacks blocked before. No via stack passes through M8 any more, so the grid
+builder draws M8 as plain straps: 0.48 um wide and 0.06 um apart, under the 0.5 um width at which their
+spacing rises to 0.5 um. M9 straps widen from 1.2 to 1.8 um, 1 um apart, every 5.6 um. M7 meets M8, and M8
+meets M9, at every crossing of the same supply. The grid script lost its own M8 drawing and the stack
+removal beside it.
+
+The feed points were written again by ``scripts/power_sources.py`` from the new grid. On the final outline
+(325.134 um wide) the bump grid has a seventh VDD column at x = 325 um, 0.13 um inside the east edge, which
+the committed list, written on an earlier outline, did not have.
+
+Results
+-------
+
+Layout of 23:39 (flow from the grid change on, with the same RTL), sign-off ``--only ir``, ``--only drc,lvs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - before (rebuilt 20:49 layout)
+     - after (23:39 layout)
+   * - static IR drop, VDD
+     - 9.69% (67.8 mV)
+     - 2.09% (14.6 mV)
+   * - static IR drop, VSS
+     - 7.08% (49.6 mV)
+     - 2.01% (14.1 mV)
+   * - average drop, VDD
+     - 19.0 mV
+     - 4.0 mV
+   * - sign-off power (typical, workload)
+     - 269 mW
+     - 270 mW
+   * - macro supply stripes without a grid via
+     - 64 of 6,136
+     - 0 of 6,136
+   * - router check markers
+     - 0
+     - 0
+   * - flow setup WNS after routing (SS)
+     - -0.8 ps
+     - -19.6 ps
+   * - flow hold WNS after routing (FF)
+     - +7.9 ps
+     - +6.2 ps
+   * - LVS
+     - pass
+     - pass
+
+The power of the sign-off workload is 270 mW, about twice the plan's estimate of 138 mW, because the logic
+takes 162 mW where 30 mW were estimated. The drop figures rest on the typical-only SRAM power figures of the
+specification and are estimates.
+
+Every stage after the grid ran again, so placement and the tree differ from the earlier layout. The worst
+setup path after routing goes from a bank register to an SRAM's write data, whose clock leads by 74 ps.
