@@ -1565,7 +1565,97 @@ module auklet_dir_tb;
     end
     check_counters("with the nodes exhausted");
     drain(6000);
+    node_pool();
     check_counters("after the capacity run");
+  endtask
+
+  // Every bank holds exactly 256 waiter nodes, and an acquire answered with an error or a retry leaves the
+  // tag and sharer half of its way unchanged. Four owned lines fill set 251 and four shared lines set 250 of
+  // each bank, so every way is tried. A filler line takes node 0 first, because the free-node encoder gives
+  // node 0 when none is free, and a tail rewritten to it must differ from the owned lines' heads.
+  task automatic node_pool();
+    bit [37:0] owned[NUM_BANKS][4];
+    bit [37:0] shared[NUM_BANKS][4];
+    bit [37:0] fill_lines[$];
+    int        fill_owners[$];
+    int        retries_before;
+    int        missing = 0;
+
+    // Node 0 of every bank
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      fill_lines.push_back(line_in_set(b, 252));
+      fill_owners.push_back(32 + b);
+      void'(issue(b % 2, REQ_ACQUIRE, 32 + b, fill_lines[b]));
+    end
+    wait_idle();
+
+    // Owned and shared ways
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = 0; w < 4; w++) begin
+        owned[b][w] = line_in_set(b, 251);
+        shared[b][w] = line_in_set(b, 250);
+        void'(issue(w % 2, REQ_ACQUIRE, 1 + w, owned[b][w]));
+        void'(issue(1 - w % 2, REQ_READ, 10, shared[b][w]));
+        void'(issue(w % 2, REQ_READ, 11, shared[b][w]));
+      end
+    wait_idle();
+
+    // The owner's own acquire is an error, with a free node at hand
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = 0; w < 4; w++)
+        void'(issue(w % 2, REQ_ACQUIRE, 1 + w, owned[b][w], 1));
+    wait_idle();
+
+    // The other 251 nodes of every bank, one owned line a set
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int s = 0; s < 254; s++)
+        if (s < 250 || s == 253) begin
+          fill_lines.push_back(line_in_set(b, s));
+          fill_owners.push_back(32 + (s + b) % 32);
+          void'(issue(s % 2, REQ_ACQUIRE, fill_owners[$], fill_lines[$]));
+        end
+    wait_idle(20000);
+    foreach (fill_lines[i])
+      if (!owns(fill_owners[i], fill_lines[i]))
+        missing++;
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = 0; w < 4; w++)
+        if (!owns(1 + w, owned[b][w]))
+          missing++;
+    if (missing != 0)
+      fail($sformatf("%0d of %0d lines not owned with 256 nodes a bank in use", missing, 256 * NUM_BANKS));
+
+    // A 257th line in each bank, and acquires of owned and shared ways, need a node that no bank has
+    retries_before = model.retry_grants;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      void'(issue(b % 2, REQ_ACQUIRE, 5, line_in_set(b, 254)));
+      for (int w = 0; w < 4; w++) begin
+        void'(issue(w % 2, REQ_ACQUIRE, 20, owned[b][w]));
+        void'(issue(1 - w % 2, REQ_ACQUIRE, 12, shared[b][w]));
+        void'(issue(w % 2, REQ_ACQUIRE, 10, shared[b][w]));
+      end
+    end
+    wait_idle();
+    if (model.retry_grants - retries_before != 13 * NUM_BANKS)
+      fail($sformatf("with every node in use: %0d retries, expected %0d", model.retry_grants - retries_before,
+                     13 * NUM_BANKS));
+
+    // With the nodes back, an owned way must release without a handoff, and a shared way must invalidate
+    // exactly its two readers
+    foreach (fill_lines[i])
+      void'(issue(i % 2, REQ_RELEASE, fill_owners[i], fill_lines[i]));
+    wait_idle(20000);
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = 0; w < 4; w++) begin
+        void'(issue(w % 2, REQ_RELEASE, 1 + w, owned[b][w]));
+        void'(issue(1 - w % 2, REQ_ACQUIRE, 12, shared[b][w]));
+      end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = 0; w < 4; w++)
+        if (!owns(12, shared[b][w]))
+          fail($sformatf("acquire of shared line %h after the retries not granted", shared[b][w]));
+    drain(6000);
   endtask
 
   // Every unexpected message, then the registers
