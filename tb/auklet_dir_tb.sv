@@ -992,17 +992,26 @@ module auklet_dir_tb;
   longint cfg_reset_fall = -1000;
   longint cfg_reset_rise = -1000;
 
+  // The core logic's reset lags the edge that first samples core_rst_n by the two synchronizer stages and the
+  // two delay flops, so it is high from the third cycle after that edge. The walk follows its release.
+  localparam int CORE_RESET_LAG = 3;
+
+  function automatic bit core_logic_busy();
+    if (cycle < reset_fall_edge + CORE_RESET_LAG)
+      return 0;
+    return reset_rise_edge <= reset_fall_edge || cycle < reset_rise_edge + CORE_RESET_LAG + WALK_CYCLES;
+  endfunction
+
+  // Readies are checked in every core cycle, whether or not a valid is offered.
   always @(negedge core_clk) begin
-    bit core_busy;
     bit cfg_busy;
-    if (bench_phase_q && model != null && !test_mode) begin
-      core_busy = cycle >= reset_fall_edge + 4 && cycle < reset_rise_edge + WALK_CYCLES;
+    if (model != null && !test_mode) begin
+      if (core_logic_busy() && (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0))
+        fail($sformatf("AXI4-Lite ready high in core cycle %0d of a core reset (pin sampled low at %0d, high at %0d)",
+                       cycle, reset_fall_edge, reset_rise_edge));
       cfg_busy = !cfg_rst_n && cycle >= cfg_reset_fall + 6;
-      if (core_busy && ((cfg_awvalid && cfg_awready === 1'b1) || (cfg_wvalid && cfg_wready === 1'b1) ||
-                        (cfg_arvalid && cfg_arready === 1'b1)))
-        fail("AXI4-Lite transfer taken while the core domain is in reset");
-      if (cfg_busy && (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0 ||
-                       cfg_bvalid !== 1'b0 || cfg_rvalid !== 1'b0))
+      if (bench_phase_q && cfg_busy && (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0 ||
+                                         cfg_bvalid !== 1'b0 || cfg_rvalid !== 1'b0))
         fail("AXI4-Lite ready or valid high while cfg_rst_n is low");
     end
   end
@@ -2335,7 +2344,7 @@ module auklet_dir_tb;
     #0.1ns;
     core_rst_n = 0;
     cfg_rst_n = 0;
-    reset_fall_edge = 0;
+    reset_fall_edge = 1;
     cfg_reset_fall = 0;
     mesh_reset();
     core_release_at = CORE_RESET_CYCLES;
