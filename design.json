@@ -63,7 +63,7 @@
       "+test=capacity",
       "+test=errors +seed=5",
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=testmode",
+      "+test=testmode +verilator+rand+reset+2 +verilator+seed+9",
       "+test=footprint",
       "+test=random +seed=7",
       "+test=cases"

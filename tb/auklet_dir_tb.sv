@@ -1861,9 +1861,11 @@ module auklet_dir_tb;
     check_counters("after the reset run");
   endtask
 
-  // test_mode entry and exit with scan_clk running
+  // test_mode entry and exit with scan_clk running. The run starts from a random state with scan_clk idle,
+  // so the first reset, the walk and the first traffic run on core_clk alone.
   task automatic test_testmode();
     int guard = 0;
+    scan_running = 1;
     make_footprint(64, 16);
     generate_on = 1;
     wait_cycles(300);
@@ -2336,8 +2338,6 @@ module auklet_dir_tb;
     void'($urandom(seed));
     for (int c = 0; c < 64; c++)
       next_id[c] = c * 4;
-    if (test_name == "testmode")
-      scan_running = 1;
 
     // Both resets from the first cycle at their minimum lengths. The pins fall after time zero, so the
     // asynchronous reset of the clock switch sees an edge from any start state.
