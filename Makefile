@@ -15,7 +15,7 @@ export INSTANCES_FILE ?= $(SYNTH_DIR)/instances.txt
 
 STAGE = flow/stage.sh
 
-.PHONY: reset_x scan_shift bench_4bank handoff ci signoff synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
+.PHONY: reset_x clock_switch scan_shift bench_4bank handoff ci signoff synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
         place cts shift_hold global_route detail_route final gds route flow picture figures model clean
 
 # SYNTHESIS
@@ -102,6 +102,9 @@ include tools/equiv.mk
 
 reset_x:
 	tools/reset_x_check.sh
+
+clock_switch:
+	tools/clock_switch_check.sh
 
 # Shift through every chain of the last layout database, or of SCAN_LAYOUT
 SCAN_LAYOUT ?=

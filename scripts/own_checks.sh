@@ -9,6 +9,7 @@ step check_vt_mix python3 scripts/check_vt_mix.py "$ROUTED_DEF"
 step check_collars env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/check_collars.tcl
 step scan_shift make scan_shift
 step reset_x make reset_x
+step clock_switch make clock_switch
 step bench_4bank make bench_4bank
 
 # EQUIVALENCE

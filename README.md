@@ -104,6 +104,7 @@ the `signoff` command, which is the project's sign-off.
 | `make signoff` | everything from a clean build to GDS, the views, the sign-off command and the own checks |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`; outside CI) |
 | `make reset_x` | four-state reset check of the top |
+| `make clock_switch` | root pulse check of the clock switch from random start states |
 | `make equiv` | equivalence of the last layout netlist (the routed one after `make gds`) with the RTL |
 | `make ci` | the test command: everything CI runs (`.ci/run`) |
 | `signoff run signoff/auklet_dir.toml` | sign-off |
