@@ -167,11 +167,14 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        write could be lost and a counter read could return a value being cleared.
      - medium
      - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` stay low while the core domain is in reset or
-       in its initialisation walk.
+       in its initialisation walk. The core logic's reset lags its synchronizer by two flops, and the
+       slave's busy flag samples the synchronizer, so the readies are low before the first core register is
+       cleared. An access taken before they fall completes in the slave, and its effect on the core may be
+       lost in the reset.
      - Bench run covering resets (an AXI4-Lite access in each cycle around a core reset and in the first
-       cycle after its walk).
-     - open: the core logic's reset now lags the reset synchronizer by two flops, and the AXI4-Lite slave
-       watches the synchronizer, so the readies are low before the first core register is cleared. An access
-       taken just before they fall completes in the slave, and its effect on the core is lost in the reset.
-       The bench's resets run passes, but its monitor allows four cycles of slack and does not yet check
-       this ordering.
+       cycle after its walk). The resets monitor of every bench run (the three readies low in every core
+       cycle from the start of the core logic's reset, two flops behind its synchronizer, to the end of the
+       walk).
+     - closed: every bench run passed the monitor in the function sign-off of the run record "Bench checks
+       on the frozen RTL" (``--only bench,coverage,mutants``). Readies that follow the core logic's reset
+       instead of the synchronizer failed it in every run

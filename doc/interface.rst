@@ -463,9 +463,12 @@ Resets
 - A core reset loses every request in flight. The mesh stop clears its own credit counters and buffers for
   this slice with it, and every cluster must be reset, or drop every line and lock homed in this slice,
   before the slice returns its first request credit.
-- While the core domain is in reset (from ``core_rst_n`` low until the walk has ended), the AXI4-Lite slave
-  holds ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low, so no access is taken to logic in reset.
-  Responses already accepted complete.
+- While the core domain is in reset or walking, the AXI4-Lite slave holds ``cfg_awready``, ``cfg_wready``
+  and ``cfg_arready`` low, so no access is taken to logic in reset. The core logic's reset follows
+  ``core_rst_n`` by four core edges at both ends (counting the edge that samples the pin), and the walk takes
+  the 256 cycles after it. The readies are low from the fourth core edge after the pin falls, before any core
+  register is cleared, until the walk has ended. An access accepted before that completes, and its effect on
+  the core may be lost in the reset. Responses already accepted complete.
 - While ``cfg_rst_n`` is low, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
   ``cfg_rvalid`` are low.
 - ``cfg_clk`` runs through both resets, because its divider has no reset.

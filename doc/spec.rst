@@ -532,17 +532,22 @@ reset value. We count in cycles of the reset's own clock.
    * - two synchronizer stages
      - 2
      - 2
+   * - two delay flops that hold the core logic's reset behind its synchronizer, so the AXI4-Lite readies
+       fall first
+     - 2
+     - 0
    * - deepest synchronous clear. Every control register, the BIST bus repeaters included, has a reset and
        clears on the first edge of the reset. Data registers without one are qualified by a cleared valid bit
      - 1
      - 1
    * - assertion, from the pin's fall to every register cleared
-     - 5
+     - 7
      - 5
 
 The pin must stay low until the clear has finished, which is the count above. The synchronizer's delay at
-the release adds nothing, because the reset stays asserted for two edges after the pin rises. The specified
-minimums of 16 core cycles and 8 ``cfg_clk`` cycles leave 11 core cycles and 3 ``cfg_clk`` cycles of margin.
+the release adds nothing, because the reset stays asserted for two edges after the pin rises (four for the
+core logic). The specified minimums of 16 core cycles and 8 ``cfg_clk`` cycles leave 9 core cycles and 3
+``cfg_clk`` cycles of margin.
 The core margin also covers a reset net that has to be registered once in each bank to close timing across
 the block, which would add one edge.
 
