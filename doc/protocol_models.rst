@@ -39,8 +39,9 @@ Pipeline model
 ``dir_pipe.m`` has one bank with one set of two ways, the TST with its entry fields and states (WAIT,
 READY, BANK, HOLD, wait chains, ``has_next``, first and second match address, ack count, grant flags,
 ``aux``), the bank's new and internal queues with their credits, the victim table, the free bitmap, the
-waiter SRAM, the grant and forward queues with their reservations, the two output registers and both request
-ports and the ack port. One rule is one clock cycle, and every register takes its value at the end of it:
+waiter SRAM, the grant queue of 3 places and the forward queue of 2 with their reservations, the two output
+registers and both request ports and the ack port. One rule is one clock cycle, and every register takes its
+value at the end of it:
 
 - cycle 1: match of both port heads, allocation and new queue write, taking the heads in arrival order (port 0
   first in a cycle) and a younger head only with the older one and to another bank;
@@ -64,15 +65,15 @@ arrival order (a ghost ticket), a forward and a handoff completion naming the he
 operation a line, no overflow of any queue, response reservations covering the queues, U4 only for an entry in
 BANK, U5 only for a handoff, acks and grant reports only for entries that expect them, and no request meeting
 a way in T. Covers of the races (victim table bounce, secondary match, victim release, both completions,
-retry, full TST, response queues full, a grant used once, a line handed over before its handoff ack) must
-each be hit, or the run fails.
+retry, full TST, response queues full, three grants queued, a grant used once, a line handed over before its
+handoff ack) must each be hit, or the run fails.
 
 Sizes and results
 -----------------
 
 Both models run on 4 threads, with the verifier compiled with ``-O2 -mcx16``. Clusters and lines are
 scalarsets, and every field that a state does not use is undefined. The times below are for the search
-alone. All of ``make model``, with the twelve fault variants and the compilation, takes about 11 minutes.
+alone, from one ``make model`` that took 10 minutes with the twelve fault variants and the compilation.
 
 .. list-table::
    :header-rows: 1
@@ -85,28 +86,28 @@ alone. All of ``make model``, with the twelve fault variants and the compilation
    * - ``msg_a``
      - 3 clusters, 2 lines, 1 way, 3 TST entries, 3 nodes, 2 victim slots, 1 request a cluster
      - 1,173,440
-     - 64 s
+     - 51 s
      - pass
    * - ``msg_b``
      - 4 clusters, 1 line, 3 TST entries, 4 nodes (a queue of 3 waiters)
      - 262,180
-     - 13 s
+     - 10 s
      - pass
    * - ``msg_c``
      - 2 clusters, 2 lines, 1 way, 2 TST entries, 2 nodes, 2 victim slots, 2 requests a cluster
      - 382,624
-     - 12 s
+     - 8 s
      - pass
    * - ``pipe_a``
-     - 3 clusters, 3 lines, 2 ways, 2 TST entries, 3 nodes, 2 victim slots, queues of 2, empty start,
-       budget 4
+     - 3 clusters, 3 lines, 2 ways, 2 TST entries, 3 nodes, 2 victim slots, bank queues of 2, grant queue of
+       3, forward queue of 2, empty start, budget 4
      - 5,714,643
-     - 82 s
+     - 71 s
      - pass
    * - ``pipe_b``
      - as ``pipe_a`` with 3 TST entries, starting from a full set (two lines in S), budget 3
-     - 14,538,774
-     - 214 s
+     - 14,761,594
+     - 193 s
      - pass
 
 Each model also has fault switches. ``make model`` runs every fault variant and requires an error trace from
@@ -211,9 +212,13 @@ What they leave out
   full set), so it has queues of at most 2 waiters. Longer waiter queues are covered by ``msg_b`` and the
   bench. A run with 3 TST entries from an empty set and a budget of 4 explores about 18 million states and
   does not finish in five minutes, so it was cut to the two runs above.
-- The third grant queue entry. The pipeline model gives both response queues 2 places, while the RTL's grant
-  queue has 3, so the model covers a bank that dispatches at most every other cycle on grants. The bench's
-  workload and 4-bank runs cover the third entry.
+- A bank held by a full grant queue. With at most 3 TST entries a bank never has more than 3 operations
+  holding grant reservations, so the third place is used (the cover "three grants queued" in ``pipe_b``) but
+  the grant limit never holds a dispatch at these sizes. The forward queue's limit does. A variant that
+  dispatches past the grant limit explores the same states as ``pipe_b`` and finds no error. Reaching the
+  limit needs 4 TST entries and 4 requests, more than the 3-entry run above that already exceeds five
+  minutes. The bench holds the grant channel in its random and resets runs, which fills the banks' grant
+  queues.
 - Liveness in the pipeline model. Its proof step is too slow at 3 million states and more, so the pipeline
   model relies on the budget and the deadlock check. A request held forever by a fair but unlucky schedule
   (such as a high-index replay that the internal picker keeps passing over) is not an error there.

@@ -7,7 +7,8 @@ const
   NUM_VICTIMS: 2;              -- victim table slots
   NEW_DEPTH: 2;                -- bank new queue
   INT_DEPTH: 2;                -- bank internal queue
-  RESP_DEPTH: 2;               -- grant queue and forward queue
+  GRANT_DEPTH: 3;              -- grant queue
+  FORWARD_DEPTH: 2;            -- forward queue
   REQUEST_BUDGET: 4;           -- requests the clusters may send in one run
   PRELOAD: 0;                  -- 1: start with the set full, line i in S at cluster i
 
@@ -234,12 +235,12 @@ var
   update5: Update5Rec;         -- waiter data registered at the end of cycle 5
   update4_out: UpdateRec;      -- U4 on the update bus, registered at the end of cycle 5
   update5_out: Update5Rec;     -- U5 on the update bus, a cycle later
-  grant_queue: array[0..RESP_DEPTH-1] of GrantRec;
-  grant_entries: 0..RESP_DEPTH;
-  grant_reserved: 0..RESP_DEPTH;   -- entries plus reservations
-  forward_queue: array[0..RESP_DEPTH-1] of ForwardRec;
-  forward_entries: 0..RESP_DEPTH;
-  forward_reserved: 0..RESP_DEPTH;
+  grant_queue: array[0..GRANT_DEPTH-1] of GrantRec;
+  grant_entries: 0..GRANT_DEPTH;
+  grant_reserved: 0..GRANT_DEPTH;   -- entries plus reservations
+  forward_queue: array[0..FORWARD_DEPTH-1] of ForwardRec;
+  forward_entries: 0..FORWARD_DEPTH;
+  forward_reserved: 0..FORWARD_DEPTH;
 
   -- egress
   grant_out: GrantOut;
@@ -338,7 +339,7 @@ end;
 
 procedure push_grant(e: Entry; c: Cluster; l: Line; g: GrantType);
 begin
-  assert grant_entries < RESP_DEPTH "grant queue overflow";
+  assert grant_entries < GRANT_DEPTH "grant queue overflow";
   grant_queue[grant_entries].visible := false;
   grant_queue[grant_entries].entry := e;
   grant_queue[grant_entries].dest := c;
@@ -349,7 +350,7 @@ end;
 
 procedure push_inv(e: Entry; l: Line; v: ClusterSet);
 begin
-  assert forward_entries < RESP_DEPTH "forward queue overflow";
+  assert forward_entries < FORWARD_DEPTH "forward queue overflow";
   undefine forward_queue[forward_entries];
   forward_queue[forward_entries].visible := false;
   forward_queue[forward_entries].is_inv := true;
@@ -361,7 +362,7 @@ end;
 
 procedure push_forward(e: Entry; l: Line; c: Cluster);
 begin
-  assert forward_entries < RESP_DEPTH "forward queue overflow";
+  assert forward_entries < FORWARD_DEPTH "forward queue overflow";
   undefine forward_queue[forward_entries];
   forward_queue[forward_entries].visible := false;
   forward_queue[forward_entries].is_inv := false;
@@ -771,14 +772,14 @@ begin
   if grant_entries > 0 & grant_credit & grant_queue[0].visible then
     grant_out.valid := true;
     grant_out.grant := grant_queue[0];
-    for i: 0..RESP_DEPTH-2 do
+    for i: 0..GRANT_DEPTH-2 do
       if i + 1 < grant_entries then
         grant_queue[i] := grant_queue[i+1];
       else
         undefine grant_queue[i];
       end;
     end;
-    undefine grant_queue[RESP_DEPTH-1];
+    undefine grant_queue[GRANT_DEPTH-1];
     grant_entries := grant_entries - 1;
     grant_reserved := grant_reserved - 1;
     grant_credit := false;
@@ -789,14 +790,14 @@ begin
     if forward_queue[0].visible then
       forward_out.valid := true;
       forward_out.flit := forward_queue[0];
-      for i: 0..RESP_DEPTH-2 do
+      for i: 0..FORWARD_DEPTH-2 do
         if i + 1 < forward_entries then
           forward_queue[i] := forward_queue[i+1];
         else
           undefine forward_queue[i];
         end;
       end;
-      undefine forward_queue[RESP_DEPTH-1];
+      undefine forward_queue[FORWARD_DEPTH-1];
       forward_entries := forward_entries - 1;
       forward_reserved := forward_reserved - 1;
       forward_credit := false;
@@ -1010,7 +1011,8 @@ begin
   cover "dispatch held by the response queues"
     NUM_ENTRIES < 3 |
     ((old_int_count > 0 | old_new_count > 0) & !old_dispatched &
-     (grant_reserved = RESP_DEPTH | forward_reserved = RESP_DEPTH));
+     (grant_reserved = GRANT_DEPTH | forward_reserved = FORWARD_DEPTH));
+  cover "three grants queued" NUM_ENTRIES < 3 | grant_entries = GRANT_DEPTH;
 
   for p: Port do
     if accept[p] then
@@ -1097,7 +1099,7 @@ begin
       nodes[old_stage5.write_node].next := old_stage5.write_next;
     end;
     if old_stage5.forward then
-      for i: 0..RESP_DEPTH-1 do
+      for i: 0..FORWARD_DEPTH-1 do
         if i < forward_entries then
           if forward_queue[i].tid = old_stage5.entry & !forward_queue[i].visible then
             forward_queue[i].visible := true;
@@ -1111,7 +1113,7 @@ begin
       end;
     end;
     if old_stage5.grant then
-      for i: 0..RESP_DEPTH-1 do
+      for i: 0..GRANT_DEPTH-1 do
         if i < grant_entries then
           if grant_queue[i].entry = old_stage5.entry & !grant_queue[i].visible then
             grant_queue[i].visible := true;
@@ -1199,7 +1201,7 @@ begin
   new_credit_pulse := false;
   int_credit_pulse := false;
   dispatched := false;
-  if !old_dispatched & grant_reserved < RESP_DEPTH & forward_reserved < RESP_DEPTH &
+  if !old_dispatched & grant_reserved < GRANT_DEPTH & forward_reserved < FORWARD_DEPTH &
      (old_int_count > 0 | old_new_count > 0) then
     dispatched := true;
     grant_reserved := grant_reserved + 1;
@@ -1539,7 +1541,7 @@ invariant "shared copy covered by the directory"
           endexists) |
          inv[c][l].valid |
          (forward_out.valid & forward_out.flit.is_inv & forward_out.flit.line = l & forward_out.flit.vector[c]) |
-         (exists i: 0..RESP_DEPTH-1 do
+         (exists i: 0..FORWARD_DEPTH-1 do
             i < forward_entries & forward_queue[i].is_inv & forward_queue[i].line = l & forward_queue[i].vector[c]
           endexists))
     endforall
