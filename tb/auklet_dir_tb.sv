@@ -632,7 +632,8 @@ module auklet_dir_tb;
 
   // Quiet outputs while the core is in reset and walking
   function automatic void reset_outputs_check();
-    if (cycle >= reset_fall_edge + 4 && first_credit_edge < 0 && walk_watch) begin
+    bit pin_low = reset_rise_edge <= reset_fall_edge;
+    if (cycle >= reset_fall_edge + 4 && (pin_low || (first_credit_edge < 0 && walk_watch))) begin
       if (mesh_fwd_valid !== 1'b0 || mesh_gnt_valid !== 1'b0)
         fail("flit valid while the core is in reset");
       if (mesh_req0_credit !== 1'b0 || mesh_req1_credit !== 1'b0 || mesh_ack_credit !== 1'b0) begin
