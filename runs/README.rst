@@ -151,3 +151,5 @@ Records:
 - 4-bank throughput: ``2026-12-23-four-bank-throughput.rst``
 - Power grid and IR drop: ``2026-12-23-power-grid.rst``
 - Whole sign-off run on the 19:25 layout: ``2026-12-23-full-signoff.rst``
+- Bench checks on the frozen RTL (mutant survivors, reset order, clock switch, pipeline model):
+  ``2026-12-24-bench-checks.rst``
