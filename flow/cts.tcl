@@ -11,6 +11,36 @@ set_dont_use $::env(DONT_USE_CELLS)
 # buffer at each.
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves out inputs under case analysis (test_mode), which
+# switch in shift mode, so these get a buffer here.
+set port_buffer BUFx2_ASAP7_75t_L
+foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] > 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+            -buffer_name port_buffer -net_name port_buffer
+        puts "[get_full_name $port]: buffered"
+    }
+}
+
+# Later repairs took the buffers off some input ports and hung hold buffers
+# on the port net. Every port net that a buffer serves is kept as it is, so
+# the buffer stays and can still be resized.
+set kept 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+        set_dont_touch [get_nets -of_objects $port]
+        incr kept
+    }
+}
+puts "$kept port nets kept with their buffers"
+
 # CLOCK GATE AT THE ROOT
 # The gate that makes cfg_clk stands beside the switch output, so that its
 # branch starts where the core branches do.

@@ -7,6 +7,7 @@ step check_floorplan env CHECK_DEF="$ROUTED_DEF" SCAN_CHAIN_FILE=build/flow/scan
 step check_macros env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/check_macros.tcl
 step check_vt_mix python3 scripts/check_vt_mix.py "$ROUTED_DEF"
 step check_collars env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/check_collars.tcl
+step check_port_buffers env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/check_port_buffers.tcl
 step scan_shift make scan_shift
 step reset_x make reset_x
 step clock_switch make clock_switch
