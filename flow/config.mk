@@ -86,6 +86,11 @@ export ROUTE_ADJUSTMENT = 0.25
 export GRT_SETUP_PASSES = 1
 export DRT_END_ITERATION = 64
 
+# ECO
+# in ps: slack that the repair on the routed wires keeps in hand for the nets it routes again
+export ECO_SETUP_MARGIN = 2
+export ECO_HOLD_MARGIN  = 2
+
 # FINAL
 export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # the SRAMs ship no layout and stay black boxes in the GDS

@@ -12,17 +12,21 @@ runs = sys.argv[1] if len(sys.argv) > 1 else "build/flow/runs.txt"
 pending_file = sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"
 
 # LAST ROUTED FIGURES
+# The ECO stage routes again after detailed routing, so its figures are the
+# routed ones once it has run.
 figures = None
 try:
     with open(runs) as runs_file:
         for line in runs_file:
             words = line.split()
-            if len(words) > 2 and words[2] == "detail_route":
+            if len(words) > 2 and words[2] in ("detail_route", "eco"):
+                stage = words[2]
                 figures = dict(zip(words[3::2], words[4::2]))
 except OSError as error:
     sys.exit(f"check_route: {error}")
 if figures is None:
-    sys.exit(f"check_route: no detail_route figures in {runs}")
+    sys.exit(f"check_route: no detail_route or eco figures in {runs}")
+print(f"figures of the {stage} stage")
 
 pending = set()
 try:
