@@ -139,6 +139,16 @@ without taps.
      - 0
      - 128,185
      - 63.77%
+   * - 23:14
+     - as 20:49, with the port nets kept and the ECO stage (commit 11d3146)
+     - GDS
+     - +19.7
+     - 0.0
+     - +7.7
+     -
+     - 0
+     - 127,569
+     - 63.67%
 
 Records:
 
@@ -153,3 +163,4 @@ Records:
 - Whole sign-off run on the 19:25 layout: ``2026-12-23-full-signoff.rst``
 - Bench checks on the frozen RTL (mutant survivors, reset order, clock switch, pipeline model):
   ``2026-12-24-bench-checks.rst``
+- ECO stage after routing, and port buffers: ``2026-12-24-eco.rst``
