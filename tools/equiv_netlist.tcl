@@ -22,10 +22,15 @@ write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)
 # COPY FOR THE CHECK
 # The scan outputs are tied off in the RTL and driven by the chains here, so
 # they leave both sides of the comparison. The database is not written back.
+# The layout keeps port nets dont_touch, which bars removing their ports, so
+# that mark is cleared first.
 set removed 0
 foreach bterm [$block getBTerms] {
     regsub {\[[0-9]+\]$} [$bterm getName] {} port
     if {$port in $::env(EQUIV_REMOVE_PORTS)} {
+        if {[$bterm getNet] ne "NULL"} {
+            [$bterm getNet] setDoNotTouch 0
+        }
         odb::dbBTerm_destroy $bterm
         incr removed
     }
