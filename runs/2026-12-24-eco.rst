@@ -118,6 +118,22 @@ stage failed as it should:
 
     Error: eco.tcl, 168 eco: 3894 router violations remain, see .../logs/eco_check.rpt
 
+Sign-off
+--------
+
+The sign-off command's electrical and slack checks ran on the final layout of the ``eco`` branch run
+(``signoff run signoff/auklet_dir.toml --only electrical,slack -j 2``, 23:27 to 00:09):
+
+::
+
+    FAIL  electrical   19 of 20 items passed, 2563 s
+            fail pending/port_buffers: nothing fails under the pending row auklet_dir:electrical:port_buffers: remove the row
+    PASS  slack        72 of 72 items passed, 2565 s
+    figures: period_ns=0.8333 setup_slack_ns=0.026256 hold_slack_ns=0.00775
+
+Every port now has its buffer, so the pending row is removed. Setup and hold pass in every mode at SS, TT
+and FF, with +26.3 ps of setup and +7.8 ps of hold.
+
 Not checked
 -----------
 
@@ -125,3 +141,5 @@ Not checked
   paths against ``core_clk``. BIST and shift mode are left to sign-off.
 - The ECO on the 23:08 layout ran outside make, on a copy of that database, and its layout had no final
   stage, GDS or sign-off run.
+- The other sign-off checks have not run on the ``eco`` branch layout. ``make equiv`` proved its ECO
+  database equal to the RTL, and ``make scan_shift`` shifted all 16 chains.

@@ -36,7 +36,7 @@ keeps the port buffers through repair and adds the ECO stage after detailed rout
 | keep-out 30 x 30 um | no cells, no M1 to M4 wires | clear | `scripts/check_floorplan.tcl`, 20:49 |
 | scan chains | 16, longest within 110% of the mean | 16 chains of 1,105 to 1,106 flops, 11 lockup latches | `scripts/check_floorplan.tcl`, `make scan_shift` (all 16 shift), 20:49 |
 | BIST logic within 15 um of its macro | every collar | 32 of 32, farthest cell 11.95 um | `scripts/check_collars.tcl`, 20:49 |
-| setup and hold, every mode, SS/TT/FF | no negative slack | all 72 slack items pass | whole sign-off run, 19:25 layout |
+| setup and hold, every mode, SS/TT/FF | no negative slack | all 72 slack items pass (+26.3 ps setup, +7.8 ps hold on the 23:14 layout) | whole sign-off run, 19:25 layout; `--only electrical,slack`, 23:14 layout |
 | setup at SS after routing (flow) | no negative slack | +19.7 ps after the ECO stage | flow, 23:14 |
 | hold at FF after routing (flow) | no negative slack | +7.7 ps after the ECO stage | flow, 23:14 |
 | SRAM clock lead at FF (R10) | at least 60 ps | 68.4 ps least | flow, 20:49 |
@@ -66,7 +66,6 @@ Open, each in `signoff/pending`:
 
 - Static IR drop of 7.2% and 6.1% against 3%. The M8 mesh took the drop from 180% to these figures, and
   64 macro supply stripes lost their grid via with it.
-- Four request flit ports meet logic without a port buffer.
 - `make signoff` has not yet been run end to end; its parts (flow, views, the sign-off command, own checks)
   have each been run.
 - The results of the whole run for drc, routing, clocks, sdc, constrained, exceptions and mutants are in
