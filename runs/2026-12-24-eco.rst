@@ -61,8 +61,10 @@ settings of ``flow/config.mk``), the failing path ran from ``g_bank[5].u_bank.a_
 The repair swapped ``_169760_`` from ``INVx1_ASAP7_75t_L`` to the SLVT cell and sized ``hold34583`` down from
 ``BUFx4`` to ``BUFx2``, which lightened the net ahead of it.
 
-With the port nets kept, the flow run of the ``eco`` branch (commit ``11d3146``) reached detailed routing
-with +19.7 ps at SS, so its ECO stage found nothing to repair and routed nothing again.
+With the port nets kept, the flow run of the ``eco`` branch (commit ``11d3146``, routing stages from 23:14)
+reached detailed routing with +19.7 ps at SS, so its ECO stage found nothing to repair and routed nothing
+again. A clean ``make gds`` of commit ``8f8fdfb`` (from 00:10) gave the same figures in 6 min 42 s, of which
+38 s were the ECO stage.
 
 .. list-table::
    :header-rows: 1
