@@ -120,6 +120,13 @@ stage failed as it should:
 
     Error: eco.tcl, 168 eco: 3894 router violations remain, see .../logs/eco_check.rpt
 
+A trial merge of this branch (``7dddbfa``) with the power grid commit ``9adf691`` of main, built at 00:16 from
+the power grid stage on and not committed, reached detailed routing at -18.1 ps (TNS -178.0 ps, 40 endpoints
+under the margin, worst in ``u_tst.same0``). Its ECO stage made 91 resizes, which left 85 cells changed,
+routed 178 nets again with no router marker in 34 s, and ended at -6.9 ps (TNS -8.5 ps). Every endpoint left
+is write data of bank 7's tag SRAM (``wd_in``). Neither buffering and pin swaps nor a setup repair with all
+its other moves gained on them (two trial runs of the stage), so they need a change before routing.
+
 Sign-off
 --------
 
