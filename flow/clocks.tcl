@@ -171,7 +171,7 @@ proc remove_sram_chain {chain iterms} {
 # Each bank's SRAM clock pins get a buffer chain of their own, hung on the
 # deepest net of the bank's tree that still gives them the lead (ps) over
 # the bank's registers at the fast corner.
-proc connect_sram_clocks {pins buffer step lead} {
+proc connect_sram_clocks {pins buffer step lead window} {
     global block dbu bank_clock_pins sram_lead
     find_bank_clock_pins
     foreach iterm $pins {
@@ -219,7 +219,37 @@ proc connect_sram_clocks {pins buffer step lead} {
         }
         if {$sram_lead($bank) < $lead} {
             puts [format "bank %d: lead %.1f ps even from the top of the tree" $bank $sram_lead($bank)]
+            continue
         }
+
+        # TRIM
+        # One tree level up adds up to 40 ps of lead, and the lead beyond the
+        # target comes off the register to SRAM paths at the slow corner. Delay
+        # buffers at the head of the chain take it back, one at a time, and the
+        # one that would bring the lead under the target is taken out again.
+        for {set trim 0} {$trim < 6 && $sram_lead($bank) > $lead + $window} {incr trim} {
+            set head [lindex $chain end]
+            lassign [$head getLocation] x y
+            set inst [insert_buffer -buffer_cell $::env(ROOT_DELAY_BUFFER) -load_pins [get_pins [$head getName]/A] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name sram_clk_bank${bank}_trim -net_name sram_clk_bank${bank}_trim]
+            set added [$block findInst [get_full_name $inst]]
+            estimate_parasitics -placement
+            measure_sram_leads
+            if {$sram_lead($bank) < $lead} {
+                set tap [[$added findITerm A] getNet]
+                set trimmed [[$added findITerm Y] getNet]
+                [$head findITerm A] disconnect
+                odb::dbInst_destroy $added
+                odb::dbNet_destroy $trimmed
+                [$head findITerm A] connect $tap
+                estimate_parasitics -placement
+                measure_sram_leads
+                break
+            }
+            lappend chain $added
+        }
+        puts [format "bank %d: lead %.1f ps after trimming" $bank $sram_lead($bank)]
     }
 }
 

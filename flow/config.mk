@@ -69,6 +69,8 @@ export CTS_MAX_SKEW     = 30
 export CTS_MAX_SLEW     = 50
 # SRAM clock pins ahead of their bank's registers at FF, 60 ps and 15 for routing
 export SRAM_CLOCK_LEAD  = 75
+# lead beyond the target that delay buffers at the chain head take back, in ps
+export SRAM_CLOCK_TRIM  = 10
 # SRAM clock chains: one buffer every step (um) from the tree to the SRAMs
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_STEP  = 70

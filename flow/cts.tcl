@@ -87,7 +87,8 @@ estimate_parasitics -placement
 # SRAM CLOCK BRANCHES
 insert_root_delay [$block findNet [get_full_name $root_net]] $::env(ROOT_DELAY_BUFFER) $::env(ROOT_DELAY_COUNT)
 estimate_parasitics -placement
-connect_sram_clocks $sram_pins $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_STEP) $::env(SRAM_CLOCK_LEAD)
+connect_sram_clocks $sram_pins $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_STEP) $::env(SRAM_CLOCK_LEAD) \
+    $::env(SRAM_CLOCK_TRIM)
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
