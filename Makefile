@@ -129,7 +129,7 @@ ci:
 
 # Everything from a clean build to GDS, the sign-off command and the own checks
 signoff:
-	scripts/signoff.sh
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
 
 # HAND-OFF VIEWS
 # Each corner's views come from a session of their own, with that corner's

@@ -6,7 +6,8 @@ source scripts/steps.sh
 
 step flow make gds
 step views make views
-step signoff signoff_step -j 4
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for the record check of later runs.
+step signoff signoff_step -j 4 ${SIGNOFF_ARGS:-}
 source scripts/own_checks.sh
 step handoff make handoff HANDOFF_FIGURES=build/signoff/auklet_dir/report.json
 finish
