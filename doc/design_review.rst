@@ -3,7 +3,8 @@ Auklet-DIR design review
 
 The plan was reviewed against the requirements before any design work. Every finding came with a concrete
 case that breaks the plan, and each was fixed in the plan before the units were written. Findings R1 to R11
-come from that review. R12 to R16 come from a second review of the plan with those fixes in place.
+come from that review. R12 to R16 come from a second review of the plan with those fixes in place. R17 comes from the sign-off IR
+analysis of the routed layout, and changed the plan's power grid.
 
 A finding is closed when the test or run named for it has passed. Until then it is open, and the row says
 so. The bench runs are named by the behaviour they cover. The protocol models run with ``make model``.
@@ -181,3 +182,14 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - closed: every bench run passed the monitor in the function sign-off of the run record "Bench checks
        on the frozen RTL" (``--only bench,coverage,mutants``). Readies that follow the core logic's reset
        instead of the synchronizer failed it in every run
+   * - R17
+     - With the plan's grid (rails stacked straight to the M9 straps, M8 straps between the other supply's
+       stacks), sign-off's 0.4 ohm a square on M8 and M9 and the plan's bump feed gave a static drop of
+       9.69% on VDD and 7.08% on VSS, with 19 mV on average. The M8 straps could only be 0.32 um wide every
+       3.24 um for each supply.
+     - high
+     - The rails and the macro stripes stop at 0.16 um M7 straps on the columns the stacks blocked before.
+       M8 becomes 0.48 um straps 0.06 um apart, M9 1.8 um straps every 5.6 um.
+     - Sign-off ir on the routed layout.
+     - closed: 2.09% on VDD and 2.01% on VSS (run record "Power grid with M7 straps and dense M8"), and
+       2.29% on VDD without the bump column at the east edge

@@ -71,9 +71,56 @@ Layout of 23:39 (flow from the grid change on, with the same RTL), sign-off ``--
      - pass
      - pass
 
+The same layout with the seventh VDD column left out of the feed points (a scratch copy of the configuration,
+``--only ir``) read 2.29% on VDD, so the figure does not rest on that column. ``--only drc,lvs`` on the same
+layout passed both (179 of the die's 891 windows drawn by the deck), with no M7 shape over 640 nm: the
+1,538 M7.W.2 markers of the whole run of 19:25, at the old 1.2 um stack landings, are gone.
+
 The power of the sign-off workload is 270 mW, about twice the plan's estimate of 138 mW, because the logic
 takes 162 mW where 30 mW were estimated. The drop figures rest on the typical-only SRAM power figures of the
 specification and are estimates.
 
 Every stage after the grid ran again, so placement and the tree differ from the earlier layout. The worst
 setup path after routing goes from a bank register to an SRAM's write data, whose clock leads by 74 ps.
+
+SRAM clock lead trim
+--------------------
+
+Each bank's SRAM clock chain is hung on the deepest tree net that gives its SRAMs a lead of 75 ps over the
+bank's registers at FF. One level up adds up to 40 ps, so banks 0, 4 and 7 led by 94 to 113 ps after
+routing, and the lead beyond the target is lost to the register to SRAM write paths at SS. Those paths
+failed by up to 19.6 ps on the 23:38 layout, all at the write data of bank 7's tag SRAM, and the ECO stage
+left them at -6.9 ps in a trial on the same layout.
+
+The tree stage now adds delay buffers (BUFx2) at the head of a chain, one at a time, while the lead stays
+more than 10 ps over its target (``SRAM_CLOCK_TRIM``). A buffer that would take the lead under the target
+is taken out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 23:38 layout
+     - 00:36 layout (trim)
+   * - leads after the tree, FF
+     - 74.0 to 113.1 ps after routing
+     - 77.1 to 84.4 ps after the tree, 66.1 to 102.5 ps after routing
+   * - setup WNS at SS after the tree
+     - -20.6 ps
+     - +13.0 ps
+   * - setup WNS at SS after routing
+     - -19.6 ps (TNS -54.2 ps)
+     - +8.7 ps (TNS 0)
+   * - hold WNS at FF after routing
+     - +6.2 ps
+     - +6.5 ps
+   * - ECO stage changes
+     - not run
+     - none needed (0 cells)
+   * - router check markers
+     - 0
+     - 0
+
+The least lead after routing, 66.1 ps in bank 7, keeps design review R10's 60 ps at FF. Routing took 18 ps
+off that bank's lead (84.0 to 66.1 ps), more than the 15 ps that the target allows for it, so the margin
+to R10 is thinner than planned.

@@ -149,6 +149,26 @@ without taps.
      - 0
      - 127,569
      - 63.67%
+   * - 23:38
+     - power grid with M7 straps, dense M8 and wider M9 (commit 9adf691)
+     - GDS
+     - -19.6
+     - -0.054
+     - +6.2
+     -
+     - 0
+     - 129,167
+     - 63.83%
+   * - 00:36 (24th)
+     - SRAM clock lead trimmed, port nets kept, ECO stage (commit 8bf6929; whole sign-off run)
+     - GDS
+     - +8.7
+     - 0.0
+     - +6.5
+     -
+     - 0
+     - 127,285
+     - 63.69%
 
 Records:
 
@@ -164,3 +184,4 @@ Records:
 - Bench checks on the frozen RTL (mutant survivors, reset order, clock switch, pipeline model):
   ``2026-12-24-bench-checks.rst``
 - ECO stage after routing, and port buffers: ``2026-12-24-eco.rst``
+- Power grid with M7 straps, and the SRAM clock lead trim: ``2026-12-24-grid-m7-straps.rst``
