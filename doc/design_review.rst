@@ -38,12 +38,15 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - ``core_rst_n``, held off in test mode, sets the core-side stages and clears the scan-side stages, so
        ``core_clk`` reaches the root through any reset. ``scan_clk`` must run for a few cycles around every
        change of ``test_mode``, which the integration notes require.
-     - Clock switch testbench (reset from a random start with ``scan_clk`` idle, and 40 ``test_mode``
-       entries and exits with every root pulse checked against half a source period). Bench run covering
-       the clock switch (random start, ``scan_clk`` idle through the first core reset and walk).
-     - closed: ``make clock_switch`` passed on 8 seeds, and the test-mode bench run passed in the function
-       sign-off of the run record "Bench checks on the frozen RTL" (``--only bench,coverage,mutants``). A
-       switch that changes its select at once failed on every seed
+     - Clock switch testbench (reset from a random start with ``scan_clk`` idle, 40 ``test_mode``
+       entries and exits, and 60 core resets at every step of an entry or exit with ``scan_clk`` running
+       or stopped, with every root pulse checked against half a source period), on the RTL and on the
+       switch's cells with random delays. Bench run covering the clock switch (random start, ``scan_clk``
+       idle through the first core reset and walk).
+     - closed: ``make clock_switch`` passed on 8 RTL seeds and 8 seeds with cell delays, and the test-mode
+       bench run passed in the function sign-off of the run record "Bench checks on the frozen RTL"
+       (``--only bench,coverage,mutants``). A switch that changes its select at once, or whose reset opens
+       both sides, failed on every seed
    * - R3
      - A release with waiters writes the sharer SRAM in cycle 4 but reads the head waiter node in cycle 5.
        The operation that completes the handoff therefore had no data to make the head waiter the owner

@@ -172,6 +172,102 @@ root clocks no flop early in a simulation without delays, so only a check on the
    * - reset leaves the scan side alone
      - fail on 3 of 4 seeds tried. Seed 3 started with the scan side closed, which is why several seeds run
 
+Clock switch in resets and with cell delays (R2)
+------------------------------------------------
+
+The switch's testbench asserted ``core_rst_n`` only at its start, and it ran without delays, so an enable
+changed in the same time step as the clock edge that set it. The specification's reset count says that the pin
+sets the core-side stages and clears the scan-side stages at once, so the root carries ``core_clk``, and that
+the first pulse after the set can be short. The switch sees ``core_rst_n`` ORed with ``test_mode``, so the
+reset is held off in test mode, and the integration notes count its length from the later of its fall and the
+fall of ``test_mode``. ``cfg_rst_n`` does not reach the switch. The testbench now holds the RTL to that.
+
+- After the 40 plain switches, 60 rounds assert ``core_rst_n`` in four kinds in turn: during an exit with
+  ``scan_clk`` running, after ``scan_clk`` stopped too early in an exit (the root is then stuck until the
+  reset), during an entry (held off, then released in test mode, or still low when ``test_mode`` falls, with
+  ``scan_clk`` running or idle), and before an entry, whose rise then releases the switch.
+- Each round aims at one of five steps of the handshake: the two stage edges of the closing side, the two of
+  the opening side, and a finished switch. A seed fails unless every step met a reset in an exit and in an
+  entry.
+- From the set to the first ``core_clk`` rise after it reaches the root, only the set and ``core_clk`` edges
+  may move the root, and the pulse under way is not timed. Every other pulse is checked as before. In and after each reset
+  the root must carry every ``core_clk`` pulse, and after an entry that released the reset it must follow
+  ``scan_clk``.
+
+The RTL has no specify paths, so the simulator's SDF annotation has nothing to act on there. The runner
+therefore also synthesizes the switch alone (13 cells: four set/reset flops on inverted clocks and an OAI22
+at the output) and runs the same testbench on that netlist. Each seed draws 10 to 25 ps for every cell arc and
+0 to 4 ps for every wire. Wires are kept below the shortest arc on purpose, because a clock pin of the output
+gate that lags a flop's clock by more than the flop's clock-to-output delay breaks the clock gating check,
+which timing analysis covers at the switch. A root edge may then trail its source edge by up to the longest
+path from a clock pin to the root (46 to 53 ps). The widths get the same tolerance, so a core pulse must last
+at least 362 ps with the longest delay, against 415 ps on the RTL.
+
+``make clock_switch`` on commit ``1d21479``, 7.8 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seeds
+     - root rises checked (core, scan, either)
+     - resets during switches that cut a root pulse
+   * - RTL, random two-state start
+     - 8 of 8 pass
+     - 107,671, 7,835, 21
+     - 19 to 29 of 60 a seed
+   * - cells with random delays, random start
+     - 8 of 8 pass
+     - 107,247, 7,362, 918
+     - 19 to 27 of 60 a seed
+
+Every seed has 100 entries and exits and 60 resets, 9, 9, 3, 3 and 6 of the exit resets in the five steps and
+3 in each step of an entry, and 16 to 22 resets with ``scan_clk`` idle. The "either" rises have a source edge
+of each kind within the delay window. A longer run of 64 seeds of each kind also passed, in 50 s.
+
+Scratch copies of the switch, through the whole check, against the testbench before this change (``main``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - testbench before (8 seeds)
+     - testbench after (8 RTL and 8 cell seeds)
+   * - reset opens both sides
+     - fail 8 of 8
+     - fail 16 of 16 (``root falls in a reset on no core_clk edge`` among others)
+   * - reset clears all four stages
+     - fail 8 of 8
+     - fail 16 of 16
+   * - reset leaves the scan side alone
+     - fail 7 of 8
+     - fail 16 of 16
+   * - reset leaves the first scan stage alone
+     - fail 4 of 8
+     - fail 16 of 16
+   * - scan side cleared on ``clk_b`` edges only
+     - fail 7 of 8
+     - fail 16 of 16
+   * - reset clears the first core stage, so the root loses a pulse at the release
+     - missed
+     - fail 16 of 16 (``after a reset during an exit: root does not follow core_clk``)
+   * - select changed at once
+     - fail 8 of 8
+     - fail 16 of 16
+
+The checks of the cell runs were each seen to fail on a bad input:
+
+- The clock pins of the output gate made 80 ps late in each seed's SDF failed 8 of 8 seeds (``root rises on
+  no source edge`` and a high pulse of 67 ps). Wires of 0 to 60 ps failed 1 of 8.
+- An SDF with one instance renamed passes the testbench, and the runner fails it on the annotation line.
+- The netlist of the switch that leaves its scan side alone, started unknown instead of random, gives ``root
+  is unknown`` from the first checked edge.
+- 8 rounds instead of 60 (``-GRESET_ROUNDS=8``) give ``no reset in step 2 of an exit or an entry``.
+
+A reset that falls while the switch is not settled on ``core_clk`` cuts a root pulse, as the specification
+allows. That happens only after test mode, when the integration notes require a reset anyway, but the cut
+pulse reaches the registers, the SRAM clock pins and the ``cfg_clk`` gate before any synchronous reset acts.
+
 Pipeline model with 3 grant places
 ----------------------------------
 
@@ -218,5 +314,6 @@ Not run
 - The 4-bank bench runs only the workload, so the node pool check runs at 8 banks only.
 - The bench cannot see the core logic's reset and takes its lag from the microarchitecture note. An RTL whose
   core logic entered reset earlier than the note gives, with the readies unchanged, would pass.
-- The clock switch testbench has no gate delays or metastability, and asserts ``core_rst_n`` only at its
-  start, never during a switch, which the integration notes exclude.
+- The clock switch testbench models no metastability. Timing checks are off in its cell runs, so a flop
+  that samples an input changing at its clock edge takes one value or the other. Its cell delays are drawn,
+  not taken from the layout.
