@@ -81,7 +81,8 @@ Notes of the command worth keeping in mind:
 
 - ``rtl``: 290 of 57,141 compare points (the TST's ack counters) rest on 20,000 random cycles and are not
   proved; ``make equiv`` and sign-off's ``equiv`` compare the routed netlist with scan_en low only.
-- ``drc`` reads a fifth of the die's windows; another draw needs ``--seed``.
+- ``drc`` reads a fifth of the die's windows. A second draw (``--only drc --seed 2`` on the same GDS, 1,306 s)
+  passed on another 179 windows, with 122,835 stock markers.
 - ``record`` wrote 18 figures to ``runs/signoff.csv``, which later runs compare within 2%. The file is
   written by ``signoff run --record`` and is committed as written.
 - ``levels``, ``faults``, ``rebuilt`` and ``frozen`` had nothing to judge, and the kit has no antenna rules.
@@ -90,3 +91,4 @@ All 15 steps of ``make signoff`` passed: the flow, the views, the sign-off comma
 figures, floorplan and scan, macros and supplies, Vt mix, collars, port buffers, scan shift of 16 chains,
 four-state reset, clock switch, 4-bank throughput, equivalence) and the hand-off pages. The CI steps on a
 clean clone of commit ``4173c21`` (empty HOME) passed 14 of 14 in 21 minutes.
+A clean clone of commit ``c45a7ee``, with this run's record, passed them again, 14 of 14, in 18 minutes.
