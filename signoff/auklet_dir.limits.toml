@@ -75,3 +75,8 @@ max = 8
 [[goal]]
 figure = "bench_bist_cycles"
 max = 39999
+
+[[goal]]
+figure = "die_area_um2"
+min = 84625
+max = 84627
