@@ -82,17 +82,24 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+proc edge_shape {box} {
+    global edge die
+    return [expr {[$box getDX] <= $edge && [$box getDY] <= $edge && ([$box xMin] <= [$die xMin] + $edge ||
+        [$box xMax] >= [$die xMax] - $edge || [$box yMin] <= [$die yMin] + $edge || [$box yMax] >= [$die yMax] - $edge)}]
+}
+
 set removed 0
+set cleared {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box getDX] > $edge || [$box getDY] > $edge || ([$box xMin] > [$die xMin] + $edge && [$box xMax] < [$die xMax] - $edge &&
-                                  [$box yMin] > [$die yMin] + $edge && [$box yMax] < [$die yMax] - $edge)} {
+            if {![edge_shape $box]} {
                 continue
             }
             foreach pin $pin_boxes {
                 lassign $pin x0 y0 x1 y1
                 if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    lappend cleared [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                     odb::dbSBox_destroy $box
                     incr removed
                     break
@@ -100,6 +107,31 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+}
+
+# A stack loses only some levels to the reach above, and its other levels would
+# be left floating, so every edge shape that overlaps a removed one goes too.
+while {[llength $cleared] > 0} {
+    set next {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![edge_shape $box]} {
+                    continue
+                }
+                foreach area $cleared {
+                    lassign $area x0 y0 x1 y1
+                    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                        lappend next [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        odb::dbSBox_destroy $box
+                        incr removed
+                        break
+                    }
+                }
+            }
+        }
+    }
+    set cleared $next
 }
 puts "pins: $removed grid shapes removed beside the pins"
 
