@@ -7,8 +7,9 @@ set cfg_gate [get_cells -of_objects [get_fanout -from $phase_output -endpoints_o
 set cfg_gate_clock [get_pins -of_objects $cfg_gate -filter "direction == input && name == CLK"]
 set cfg_gate_output [get_pins -of_objects $cfg_gate -filter "direction == output"]
 
-# The registers that a clock port clocks directly, through buffers and inverters only. For core_clk and scan_clk
-# these are the clock switch's two enable stages of that side. Each side's stages hold 0 while it is closed.
+# The registers that a clock port clocks directly, through buffers and inverters only. For core_clk these are the
+# clock switch's two enable stages of that side, for scan_clk the two stages and the enable latch of the scan side.
+# Each side's stages and latch hold 0 while it is closed.
 proc clocked_from {port} {
     set registers {}
     set nets [get_nets $port]
@@ -26,7 +27,7 @@ proc clocked_from {port} {
     return $registers
 }
 
-# Holds a side of the switch closed: both stages at 0, as seen at their Q or QN outputs.
+# Holds a side of the switch closed: its stages and latch at 0, as seen at their Q or QN outputs.
 proc hold_switch_side {stages} {
     foreach pin [get_pins -of_objects $stages -filter "direction == output"] {
         # A cleared stage reads 1 at QN
@@ -36,8 +37,8 @@ proc hold_switch_side {stages} {
 
 set switch_core_stages [clocked_from core_clk]
 set switch_scan_stages [clocked_from scan_clk]
-if {[llength $switch_core_stages] != 2 || [llength $switch_scan_stages] != 2} {
-    error "the clock switch was not found: core_clk and scan_clk should each clock two enable stages"
+if {[llength $switch_core_stages] != 2 || [llength $switch_scan_stages] != 3} {
+    error "the clock switch was not found: core_clk should clock two enable stages, and scan_clk two stages and a latch"
 }
 
 # PORT ENVIRONMENT

@@ -23,10 +23,16 @@ set_case_analysis 0 [get_ports scan_en]
 # The scan inputs reach only the scan flops' test inputs, which scan_en deselects, so their value is of no concern.
 set_case_analysis 0 [get_ports scan_in*]
 
-# test_mode keeps the switch's scan side closed, with both its stages cleared, so scan_clk clocks only those stages
+# test_mode keeps the switch's scan side closed, with its stages and latch cleared, so scan_clk clocks only those
 # and never reaches the root. Before mapping (synthesis reads the RTL) the stages are no library cells yet, and
 # scan_clk is cut at its port instead.
-if {[get_lib_cells -quiet -of_objects $switch_scan_stages] ne ""} {
+set unmapped_stages 0
+foreach stage $switch_scan_stages {
+    if {[get_lib_cells -quiet -of_objects $stage] eq ""} {
+        incr unmapped_stages
+    }
+}
+if {$unmapped_stages == 0} {
     hold_switch_side $switch_scan_stages
 } else {
     set_disable_timing [get_ports scan_clk]

@@ -303,8 +303,8 @@ proc clock_figures {} {
 }
 
 
-# The tree builder balances the switch's core-side stages against the whole
-# tree behind the switch, with a long chain of buffers from the clock port.
+# The tree builder balances the switch's stages against the whole tree behind
+# the switch, with a long chain of buffers from the clock port.
 # Their clock pins are moved to the net that feeds the switch gates, and the
 # chain, left without loads, is removed. Returns the number of cells removed.
 proc shorten_switch_clock {port stages} {
@@ -336,6 +336,7 @@ proc shorten_switch_clock {port stages} {
         }
     }
     set removed 0
+    set chain_nets [lsort -unique $chain_nets]
     while {[llength $chain_nets]} {
         set chain_nets [lassign $chain_nets net]
         if {[llength [$net getITerms]] != 1} {
@@ -346,7 +347,7 @@ proc shorten_switch_clock {port stages} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         incr removed
-        if {$input ne $top_net} {
+        if {$input ne $top_net && [lsearch -exact $chain_nets $input] < 0} {
             lappend chain_nets $input
         }
     }

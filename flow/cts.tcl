@@ -80,8 +80,12 @@ if {$lvt_master ne $gate_master} {
 set_dont_touch $gate
 
 # SWITCH STAGES
-set removed [shorten_switch_clock core_clk $switch_core_stages]
-puts "switch stages clocked from the port buffer, $removed chain buffers removed"
+# The scan side's enable latch must close before its gate sees scan_clk rise,
+# so it hangs on the port buffer's net with the stages.
+foreach {port stages} [list core_clk $switch_core_stages scan_clk $switch_scan_stages] {
+    set removed [shorten_switch_clock $port $stages]
+    puts "$port: switch stages clocked from the port buffer, $removed chain buffers removed"
+}
 estimate_parasitics -placement
 
 # SRAM CLOCK BRANCHES

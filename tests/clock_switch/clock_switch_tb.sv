@@ -1,7 +1,7 @@
-// Root clock of the clock switch from a random start, through test_mode entries, exits and core resets.
+// Root clock of the clock switch from a random start, through test_mode changes, core resets and stopped clocks.
 `timescale 1ps/1ps
 module clock_switch_tb #(
-  parameter int RESET_ROUNDS = 60
+  parameter int RESET_ROUNDS = 90
 );
 
   localparam int CORE_HIGH = 417;
@@ -21,22 +21,21 @@ module clock_switch_tb #(
   wire switch_rst_n = core_rst_n | test_mode;
   int seed = 1;
   int source_delay = 0;                      // ps, source pin to root, in a run with cell delays
-  int set_delay = 0;                         // ps, reset pin to root
+
+  // core_clk pauses at its present level while core_running is low
+  reg core_running = 1'b1;
 
   initial begin
     int core_offset;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("source_delay=%d", source_delay));
-    void'($value$plusargs("set_delay=%d", set_delay));
     core_offset = $urandom(seed) % 833;
-    scan_clk = $urandom % 2;
     #(core_offset);
     forever begin
-      core_clk = 1'b1;
-      #(CORE_HIGH);
-      core_clk = 1'b0;
-      #(CORE_LOW);
+      if (core_running)
+        core_clk = ~core_clk;
+      #(core_clk ? CORE_HIGH : CORE_LOW);
     end
   end
 
@@ -83,8 +82,9 @@ module clock_switch_tb #(
   // is recorded. A high pulse must rise and fall with one source and last its half period. A low pulse must
   // last at least half the period of the source whose rising edge ends it. Where both sources have an edge at
   // the same time, either may be the one. With cell delays a source edge may lead the root edge by up to
-  // source_delay, and the widths get the same tolerance.
+  // source_delay, and the widths get the same tolerance. Every pulse counts from the first core reset on.
   int    failures = 0;
+  int    short_pulses = 0;
   int    core_root_rises = 0;
   int    scan_root_rises = 0;
   int    both_root_rises = 0;
@@ -94,16 +94,6 @@ module clock_switch_tb #(
   bit [1:0] high_sources = 0;
   time   edge_times[$];
   logic  edge_levels[$];
-
-  // A reset that falls during a switch may cut the pulse under way, and the root may carry a short pulse
-  // until the first core_clk rise after the set has reached the root. Only the set itself and core_clk edges
-  // may move the root then, and that rise ends the last pulse left untimed.
-  bit    set_exempt = 0;
-  time   set_start = 0;
-  time   set_end = 0;
-  bit    set_open = 0;
-  bit    set_cut = 0;
-  int    cut_resets = 0;
 
   function automatic void report(string text, time at, time width);
     failures++;
@@ -118,7 +108,6 @@ module clock_switch_tb #(
     bit [1:0] sources;
     bit [1:0] common;
     bit long_enough = 0;
-    bit in_set;
     if (level)
       sources = {caused_by(scan_rises, edge_time), caused_by(core_rises, edge_time)};
     else
@@ -131,35 +120,20 @@ module clock_switch_tb #(
       if ((common[0] && width + tolerance >= CORE_HIGH) || (common[1] && width + tolerance >= SCAN_HALF))
         long_enough = 1;
     end
-    in_set = set_open && edge_time >= set_start && (set_end == 0 || edge_time < set_end);
-    if (edge_time >= check_from && $isunknown(level_value)) begin
-      report("root is unknown", edge_time, width);
-    end else if (in_set) begin
-      if (edge_time > set_start + set_delay && !sources[0])
-        report(level ? "root rises in a reset on no core_clk edge" : "root falls in a reset on no core_clk edge",
-               edge_time, width);
-      if (!long_enough && !set_cut) begin
-        cut_resets++;
-        set_cut = 1;
-      end
-      width_skip = 1;
-    end else if (edge_time >= check_from) begin
-      // the pulse under way at the set ends here at the latest
-      if (set_open && set_end != 0 && edge_time >= set_start && edge_time <= set_end + source_delay) begin
-        if (!long_enough && !set_cut) begin
-          cut_resets++;
-          set_cut = 1;
-        end
-        width_skip = 1;
-      end
-      if (sources == 0)
+    if (edge_time >= check_from) begin
+      if ($isunknown(level_value)) begin
+        report("root is unknown", edge_time, width);
+      end else if (sources == 0) begin
         report(level ? "root rises on no source edge" : "root falls on no source edge", edge_time, width);
-      else if (level && !width_skip && !long_enough)
+      end else if (level && !width_skip && !long_enough) begin
+        short_pulses++;
         report("short low pulse on the root", edge_time, width);
-      else if (!level && common == 0)
+      end else if (!level && common == 0) begin
         report("high pulse on the root rises and falls with different sources", edge_time, width);
-      else if (!level && !long_enough)
+      end else if (!level && !long_enough) begin
+        short_pulses++;
         report("short high pulse on the root", edge_time, width);
+      end
       width_skip = 0;
     end
     if (level) begin
@@ -177,18 +151,6 @@ module clock_switch_tb #(
   always @(root_clk) begin
     edge_times.push_back($time);
     edge_levels.push_back(root_clk);
-  end
-
-  always @(negedge switch_rst_n) begin
-    if (set_exempt) begin
-      set_start = $time;
-      set_end = 0;
-      set_open = 1;
-      set_cut = 0;
-      #(set_delay);
-      @(posedge core_clk);
-      set_end = $time;
-    end
   end
 
   initial forever begin
@@ -222,7 +184,10 @@ module clock_switch_tb #(
   int step = 4;
   int exit_resets[5] = '{0, 0, 0, 0, 0};
   int entry_resets[5] = '{0, 0, 0, 0, 0};
+  int turns[5] = '{0, 0, 0, 0, 0};
   int idle_resets = 0;
+  int high_stops = 0;
+  int core_pauses = 0;
 
   always @(negedge core_clk) if (test_mode ? step < 2 : step inside {[2:3]}) step++;
   always @(negedge scan_clk) if (test_mode ? step inside {[2:3]} : step < 2) step++;
@@ -257,6 +222,27 @@ module clock_switch_tb #(
     if (last + SCAN_HALF > $time + 1)
       #($urandom % (last + SCAN_HALF - $time - 1));
     scan_running = 1'b0;
+    if (scan_clk)
+      high_stops++;
+  endtask
+
+  // A scan_clk stopped high holds a scan pulse on the root until it falls, so it is brought low, once, some
+  // time later. It idles low from then on.
+  task automatic scan_low_later;
+    if (scan_clk) begin
+      if (scan_rises[0] + SCAN_HALF > $time)
+        #(scan_rises[0] + SCAN_HALF - $time);
+      #($urandom % 20000);
+      scan_clk = 1'b0;
+    end
+  endtask
+
+  // core_clk pauses at its present level for up to 20 cycles
+  task automatic pause_core;
+    core_pauses++;
+    core_running = 1'b0;
+    #(CORE_HIGH + $urandom % (20 * (CORE_HIGH + CORE_LOW)));
+    core_running = 1'b1;
   endtask
 
   task automatic enter_test_mode(string what);
@@ -268,26 +254,35 @@ module clock_switch_tb #(
     expect_source(2, 6, what);
   endtask
 
-  // A reset during a switch, held for the specification's 16 core cycles or more
+  // A reset in a switch, held for the specification's 16 core cycles or more once core_clk has the root. The
+  // handover waits for scan_clk to be low and then takes two core_clk falls.
   task automatic hold_reset(string what);
-    @(posedge core_clk);
+    if (scan_clk)
+      @(negedge scan_clk);
+    repeat (3) @(posedge core_clk);
     expect_source(1, CORE_RESET_CYCLES + $urandom % 16, what, 1);
     core_rst_n = 1'b1;
-    set_exempt = 1'b0;
   endtask
 
   // SEQUENCE
   initial begin
-    // Reset from the random start of the switch's stages, with scan_clk idle. The pulse that the set may
-    // cut short is not counted, so the check starts at the first core_clk rise after the set reaches the root.
+    // Reset from the random start of the switch's stages, with scan_clk idle low or running. Before the reset
+    // has handed the root to core_clk nothing is judged.
+    scan_running = $urandom % 2;
     #($urandom % 3000);
     core_rst_n = 1'b0;
-    #(set_delay);
+    if (scan_running)
+      @(negedge scan_clk);
+    repeat (2) @(negedge core_clk);
     @(posedge core_clk);
     check_from = $time;
-    expect_source(1, CORE_RESET_CYCLES, "in reset with scan_clk idle");
+    expect_source(1, CORE_RESET_CYCLES, "in the first reset", 1);
     core_rst_n = 1'b1;
-    expect_source(1, 200, "after reset with scan_clk idle");
+    if (scan_running) begin
+      @(negedge scan_clk);
+      scan_running = 1'b0;
+    end
+    expect_source(1, 200, "after the first reset");
 
     // Entries and exits at random times, with scan_clk running a few cycles around each
     for (int n = 0; n < SWITCHES; n++) begin
@@ -308,10 +303,11 @@ module clock_switch_tb #(
       expect_source(1, 50, "after test mode");
     end
 
-    // Resets during switches, each kind in turn, at each step of the handshake in turn
+    // Resets, turns of test_mode and core_clk pauses in switches, each kind in turn, at each step of the
+    // handshake in turn
     for (int n = 0; n < RESET_ROUNDS; n++) begin
-      automatic int target = (n / 4) % 5;
-      case (n % 4)
+      automatic int target = (n / 6) % 5;
+      case (n % 6)
         // core_rst_n falls during an exit, scan_clk running
         0: begin
           enter_test_mode("in test mode");
@@ -319,13 +315,12 @@ module clock_switch_tb #(
           change_test_mode(1'b0);
           wait_step(target);
           exit_resets[step]++;
-          set_exempt = 1'b1;
           core_rst_n = 1'b0;
           hold_reset("in a reset during an exit");
           expect_source(1, 50, "after a reset during an exit", 1);
         end
 
-        // scan_clk stops too early in an exit, and core_rst_n falls later
+        // scan_clk stops too early in an exit, at either level, and core_rst_n falls later
         1: begin
           enter_test_mode("in test mode");
           #($urandom % 10000);
@@ -335,14 +330,14 @@ module clock_switch_tb #(
           #($urandom % 20000);
           exit_resets[step]++;
           idle_resets++;
-          set_exempt = 1'b1;
           core_rst_n = 1'b0;
+          scan_low_later();
           hold_reset("in a reset after scan_clk stopped in an exit");
           expect_source(1, 50, "after a reset with scan_clk stopped in an exit", 1);
         end
 
         // core_rst_n falls during an entry and is held off. Then it rises in test mode, or it is still low
-        // when test_mode falls, with scan_clk running or idle.
+        // when test_mode falls, with scan_clk running or stopped.
         2: begin
           scan_running = 1'b1;
           repeat (4 + $urandom % 3) @(posedge scan_clk);
@@ -366,15 +361,15 @@ module clock_switch_tb #(
               idle_resets++;
             end
             #($urandom % 10000);
-            set_exempt = 1'b1;
             change_test_mode(1'b0);
+            scan_low_later();
             hold_reset("in a reset from test mode");
             expect_source(1, 50, "after a reset from test mode", 1);
           end
         end
 
         // test_mode rises in a reset, which releases the switch
-        default: begin
+        3: begin
           scan_running = 1'b1;
           repeat (4 + $urandom % 3) @(posedge scan_clk);
           #($urandom % 10000);
@@ -392,31 +387,94 @@ module clock_switch_tb #(
           repeat (4) @(posedge scan_clk);
           expect_source(1, 50, "after test mode entered in a reset");
         end
+
+        // test_mode turns back during an entry or an exit, scan_clk running
+        4: begin
+          bit entry = $urandom % 2;
+          scan_running = 1'b1;
+          if (entry) begin
+            repeat (4 + $urandom % 3) @(posedge scan_clk);
+            #($urandom % 10000);
+            change_test_mode(1'b1);
+          end else begin
+            enter_test_mode("in test mode");
+            #($urandom % 10000);
+            change_test_mode(1'b0);
+          end
+          wait_step(target);
+          turns[step]++;
+          test_mode = ~test_mode;
+          repeat (6) @(posedge scan_clk);
+          if (test_mode) begin
+            expect_source(2, 6, "in test mode after a turn");
+            #($urandom % 10000);
+            change_test_mode(1'b0);
+            repeat (4) @(posedge scan_clk);
+          end
+          expect_source(1, 50, "after a turn of test_mode");
+        end
+
+        // core_clk pauses during an entry or an exit, and core_rst_n may fall in the pause
+        default: begin
+          bit entry = $urandom % 2;
+          bit with_reset = $urandom % 2;
+          scan_running = 1'b1;
+          if (entry) begin
+            repeat (4 + $urandom % 3) @(posedge scan_clk);
+            #($urandom % 10000);
+            change_test_mode(1'b1);
+          end else begin
+            enter_test_mode("in test mode");
+            #($urandom % 10000);
+            change_test_mode(1'b0);
+          end
+          wait_step(target);
+          fork
+            pause_core();
+            if (with_reset) begin
+              #($urandom % (10 * (CORE_HIGH + CORE_LOW)));
+              core_rst_n = 1'b0;
+            end
+          join
+          repeat (6) @(posedge scan_clk);
+          if (test_mode) begin
+            expect_source(2, 6, "in test mode after a core_clk pause");
+            #($urandom % 10000);
+            change_test_mode(1'b0);
+            repeat (4) @(posedge scan_clk);
+          end
+          if (!core_rst_n)
+            hold_reset("in a reset after a core_clk pause");
+          expect_source(1, 50, "after a core_clk pause", 1);
+        end
       endcase
     end
 
-    // Every step of the handshake met a reset, in an exit and in an entry
+    // Every step of the handshake met a reset, in an exit and in an entry, and a turn of test_mode
     foreach (exit_resets[i])
-      if (exit_resets[i] == 0 || entry_resets[i] == 0)
-        report($sformatf("no reset in step %0d of an exit or an entry", i), $time, 0);
+      if (exit_resets[i] == 0 || entry_resets[i] == 0 || turns[i] == 0)
+        report($sformatf("no reset or turn in step %0d of an exit or an entry", i), $time, 0);
+    if (high_stops == 0 || core_pauses == 0)
+      report("scan_clk never stopped high, or core_clk never paused", $time, 0);
 
     if (failures == 0 && core_root_rises > 0 && scan_root_rises > 0) begin
-      $write("CLOCK_SWITCH PASS seed %0d, %0d entries and exits, %0d resets in switches ", seed,
-             SWITCHES + RESET_ROUNDS, RESET_ROUNDS);
-      $write("(exit steps %0d %0d %0d %0d %0d, entry steps %0d %0d %0d %0d %0d, ", exit_resets[0], exit_resets[1],
-             exit_resets[2], exit_resets[3], exit_resets[4], entry_resets[0], entry_resets[1], entry_resets[2],
-             entry_resets[3], entry_resets[4]);
-      $display("%0d with scan_clk idle, %0d cut a root pulse), %0d core, %0d scan and %0d ambiguous rises on the root",
-               idle_resets, cut_resets, core_root_rises, scan_root_rises, both_root_rises);
+      $write("CLOCK_SWITCH PASS seed %0d, %0d short pulses, %0d entries and exits, %0d rounds in switches ", seed,
+             short_pulses, SWITCHES + RESET_ROUNDS, RESET_ROUNDS);
+      $write("(reset in exit steps %0d %0d %0d %0d %0d, entry steps %0d %0d %0d %0d %0d, turns %0d %0d %0d %0d %0d, ",
+             exit_resets[0], exit_resets[1], exit_resets[2], exit_resets[3], exit_resets[4], entry_resets[0],
+             entry_resets[1], entry_resets[2], entry_resets[3], entry_resets[4], turns[0], turns[1], turns[2],
+             turns[3], turns[4]);
+      $display("%0d with scan_clk stopped, %0d of them high, %0d core_clk pauses), %0d core, %0d scan and %0d ambiguous rises on the root",
+               idle_resets, high_stops, core_pauses, core_root_rises, scan_root_rises, both_root_rises);
     end else begin
-      $error("CLOCK_SWITCH FAIL seed %0d, %0d errors", seed, failures);
+      $error("CLOCK_SWITCH FAIL seed %0d, %0d errors, %0d short pulses", seed, failures, short_pulses);
     end
     $finish;
   end
 
   // WATCHDOG
   initial begin
-    #(64'd200_000_000);
+    #(64'd400_000_000);
     $error("CLOCK_SWITCH FAIL seed %0d, watchdog", seed);
     $finish;
   end
