@@ -12,7 +12,8 @@ platform=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 bench=$root/tests/clock_switch/clock_switch_tb.sv
 mkdir -p "$work" || exit 1
 
-for file in "$rtl_dir/clock_switch.v" "$bench" "$root/scripts/clock_switch_sdf.py"; do
+latch=$root/tb/cells/DLLx1_ASAP7_75t_L.v
+for file in "$rtl_dir/clock_switch.v" "$bench" "$root/scripts/clock_switch_sdf.py" "$latch"; do
   [ -f "$file" ] || { echo "clock_switch: FAIL, missing $file"; exit 1; }
 done
 
@@ -31,7 +32,7 @@ verdict() {
 # RTL
 for seed in $(seq 1 "$seeds"); do
   log="$work/seed$seed.log"
-  poppy sim "$rtl_dir/clock_switch.v" "$bench" --top clock_switch_tb \
+  poppy sim "$latch" "$rtl_dir/clock_switch.v" "$bench" --top clock_switch_tb \
     --timescale 1ps/1ps --seed "$seed" --threads 1 --build-threads 2 \
     --two-state=random:"$seed" --two-state-module clock_switch +seed="$seed" > "$log" 2>&1
   verdict "$log" $? "rtl"
@@ -70,11 +71,10 @@ for seed in $(seq 1 "$gate_seeds"); do
   fi
   source_delay=$(awk '$1 == "clk_a" || $1 == "clk_b" { if ($2 > most) most = $2 } END { print most + 0 }' \
                  "$gate/seed$seed.paths")
-  set_delay=$(awk '$1 == "rst_n" { print $2 + 0 }' "$gate/seed$seed.paths")
   poppy sim "${views[@]}" "$gate/clock_switch.v" "$bench" --top clock_switch_tb \
     --timescale 1ps/1ps --seed "$seed" --threads 1 --build-threads 2 -initreg random:"$seed" \
     -sdf typ:clock_switch_tb.dut="$gate/seed$seed.sdf" +notimingchecks \
-    +seed="$seed" +source_delay="$source_delay" +set_delay="$set_delay" > "$log" 2>&1
+    +seed="$seed" +source_delay="$source_delay" > "$log" 2>&1
   status=$?
 
   # every drawn delay must have been applied

@@ -22,6 +22,7 @@ done
   echo "$root/tb/macros/fakeram_256x128.v"
   echo "$root/tb/macros/fakeram7_256x32.v"
   echo "$root/tb/cells/ICGx1_ASAP7_75t_L.v"
+  echo "$root/tb/cells/DLLx1_ASAP7_75t_L.v"
   echo "$root/tests/reset_x/reset_x_tb.v"
 } > "$work/files.f"
 
