@@ -467,7 +467,8 @@ Resets
   and ``cfg_arready`` low, so no access is taken to logic in reset. The core logic's reset follows
   ``core_rst_n`` by four core edges at both ends (counting the edge that samples the pin), and the walk takes
   the 256 cycles after it. The readies are low from the fourth core edge after the pin falls, before any core
-  register is cleared, until the walk has ended. An access accepted before that completes, and its effect on
+  register is cleared, until the walk has ended. At power-up and after test mode the edges count from the
+  clock switch's set, the second ``core_clk`` fall after the pin, ``test_mode`` and ``scan_clk`` are all low. An access accepted before that completes, and its effect on
   the core may be lost in the reset. Responses already accepted complete.
 - While ``cfg_rst_n`` is low, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
   ``cfg_rvalid`` are low.

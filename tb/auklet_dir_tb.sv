@@ -17,6 +17,7 @@ module auklet_dir_tb;
   localparam int EGRESS_CREDITS = 15;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 16;        // 8 cfg_clk cycles
+  localparam int SWITCH_SET_CYCLES = 2;        // core_clk falls before the switch first passes core_clk
   localparam int LATENCY_LIMIT = 8;
   localparam int BIST_LIMIT = 40000;
 
@@ -2340,16 +2341,17 @@ module auklet_dir_tb;
     for (int c = 0; c < 64; c++)
       next_id[c] = c * 4;
 
-    // Both resets from the first cycle at their minimum lengths. The pins fall after time zero, so the
-    // asynchronous reset of the clock switch sees an edge from any start state.
+    // Both resets from the first cycle at their minimum lengths, which count from the set of the clock switch.
+    // The pins fall after time zero, so the asynchronous reset of the switch sees an edge from any start state,
+    // and with scan_clk low the core side opens at the second core_clk fall.
     #0.1ns;
     core_rst_n = 0;
     cfg_rst_n = 0;
-    reset_fall_edge = 1;
+    reset_fall_edge = 1 + SWITCH_SET_CYCLES;
     cfg_reset_fall = 0;
     mesh_reset();
-    core_release_at = CORE_RESET_CYCLES;
-    cfg_release_at = CFG_RESET_CYCLES;
+    core_release_at = CORE_RESET_CYCLES + SWITCH_SET_CYCLES;
+    cfg_release_at = CFG_RESET_CYCLES + SWITCH_SET_CYCLES;
 
     // An access held from inside the resets is taken as soon as both end
     wait_cycles(8);
