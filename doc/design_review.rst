@@ -4,7 +4,8 @@ Auklet-DIR design review
 The plan was reviewed against the requirements before any design work. Every finding came with a concrete
 case that breaks the plan, and each was fixed in the plan before the units were written. Findings R1 to R11
 come from that review. R12 to R16 come from a second review of the plan with those fixes in place. R17 comes from the sign-off IR
-analysis of the routed layout, and changed the plan's power grid.
+analysis of the routed layout, and changed the plan's power grid. R18 comes from a read of the clock switch
+testbench's counts on the frozen RTL, and changed the switch and its specification.
 
 A finding is closed when the test or run named for it has passed. Until then it is open, and the row says
 so. The bench runs are named by the behaviour they cover. The protocol models run with ``make model``.
@@ -37,7 +38,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - high
      - ``core_rst_n``, held off in test mode, sets the core-side stages and clears the scan-side stages, so
        ``core_clk`` reaches the root through any reset. ``scan_clk`` must run for a few cycles around every
-       change of ``test_mode``, which the integration notes require.
+       change of ``test_mode``, which the integration notes require. R18 later took the reset off the core
+       side and put a latch on the scan side's enable.
      - Clock switch testbench (reset from a random start with ``scan_clk`` idle, 40 ``test_mode``
        entries and exits, and 60 core resets at every step of an entry or exit with ``scan_clk`` running
        or stopped, with every root pulse checked against half a source period), on the RTL and on the
@@ -196,3 +198,23 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - Sign-off ir on the routed layout.
      - closed: 2.09% on VDD and 2.01% on VSS (run record "Power grid with M7 straps and dense M8"), and
        2.29% on VDD without the bump column at the east edge
+   * - R18
+     - A core reset that fell during a change of ``test_mode`` set the switch's core-side stages and cleared
+       its scan-side stages at once. The root pulse under way was cut short in 19 to 29 of 60 such resets a
+       seed, and the short pulse reached the registers and the SRAM clocks before the reset acted there.
+       Level L1 of "A Glitch-Free Clock Mux" allows no runt pulse, and the integration notes allowed that
+       order. A ``test_mode`` that turned back in the middle of a handover could also open both sides.
+     - high
+     - The switch is changed, not the order. The core side has no reset and moves only on its own falling
+       edge. Reset still clears the scan-side stages at once, but the scan-side gate takes its enable through
+       a latch open only while ``scan_clk`` is low, and the core side waits for that latch. Each side opens
+       only when the other side's first stage, second stage and enable read closed. ``scan_clk`` must idle
+       low, since a scan pulse stopped high holds the root until it falls.
+     - Clock switch testbench: every root pulse after the first reset judged against half a source period,
+       resets at every handshake step of entries and exits with ``scan_clk`` running, stopped low and
+       stopped high, turns of ``test_mode`` at every step, ``core_clk`` pauses with and without a reset, on
+       the RTL and on the switch's cells with random delays. Sign-off bench runs covering resets and test
+       mode on the changed RTL.
+     - closed: ``make clock_switch`` passed on 8 RTL seeds and 8 seeds with cell delays with 0 short pulses
+       (run record "Clock switch without short pulses"). The frozen switch failed all 8 RTL seeds with 7 to
+       16 short pulses each, and the changed switch without the first-stage terms failed 6 of 8

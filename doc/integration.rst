@@ -106,13 +106,18 @@ The AXI4-Lite ports are timed against ``cfg_clk`` with 830 ps outside the block,
 ``cfg_clk_phase`` of the wrong parity would leave those ports 3 ps.
 
 ``scan_clk`` is the 100 MHz shift clock from the test pin, asynchronous to ``core_clk``. A glitch-free switch
-in the slice selects it as the root clock while ``test_mode`` is high.
+in the slice selects it as the root clock while ``test_mode`` is high. Each side of the switch has two stages
+on the falling edge of its own clock, and a side opens only after the other side has closed. Once the first
+core reset has set the switch, no order of ``core_rst_n``, ``test_mode``, ``scan_clk`` and ``core_clk``
+puts a pulse shorter than a source's phase on the root.
 
 - ``test_mode`` changes on a ``scan_clk`` edge, as its 5 ns budget against ``scan_clk`` assumes.
 - ``scan_clk`` runs for at least 4 cycles before and after every change of ``test_mode``, and ``core_clk``
-  for at least 4 cycles after it. The switch hands over through two stages on each side, clocked by each
-  side's own clock. If ``scan_clk`` stops too early when ``test_mode`` falls, the root clock stays stopped
-  until ``core_rst_n`` is asserted.
+  runs until the switch has handed over, 2 ``scan_clk`` cycles and 3 ``core_clk`` cycles after the change at
+  most. If ``scan_clk`` stops too early when ``test_mode`` falls, the root clock stays stopped until
+  ``core_rst_n`` is asserted.
+- ``scan_clk`` idles low. A ``scan_clk`` stopped high holds the root high until it falls, and only then can a
+  core reset hand the root back to ``core_clk``.
 
 Resets
 ------
@@ -134,11 +139,15 @@ Resets
      - all traffic, the counters and BIST
 
 Both pins are asynchronous and active low. Both are held off in test mode, so a reset must be applied after
-leaving test mode. The minimum length of ``core_rst_n`` then counts from the later of its fall and the fall
-of ``test_mode``.
+leaving test mode. The minimum length of ``core_rst_n`` then counts from the moment that ``core_rst_n``,
+``test_mode`` and ``scan_clk`` are all low. ``core_rst_n`` may fall before or after ``test_mode``, with
+``scan_clk`` running or stopped low.
 
-- At power-up both pins are asserted together. Before the first core reset the clock switch's state is
-  undefined, so ``cfg_rst_n`` alone is meaningful only after one.
+- At power-up both pins are asserted together, with ``test_mode`` low, ``core_clk`` running and ``scan_clk``
+  low or running. Until the first core reset has set the clock switch its state is undefined, and the root
+  may carry short pulses. The switch is set at the second ``core_clk`` fall after ``scan_clk`` is first low
+  in that reset, and the 16 cycles count from there. ``cfg_rst_n`` alone is meaningful only after one core
+  reset.
 - ``core_rst_n`` also resets the mesh stop's credit counters and buffers for this slice, so that both ends of
   every channel start together. Requests in flight are lost.
 - The first request credit leaves about 260 core cycles after ``core_rst_n`` rises, once the walk of 256 sets

@@ -397,7 +397,11 @@ Clocks
 ``core_clk`` and ``scan_clk`` meet in a glitch-free switch of level L1 in "A Glitch-Free Clock Mux", section
 "Three acceptance levels". It has two synchronizer stages on each side, clocked on the falling edge of that
 side's clock, and it changes an enable only while that enable's clock is low. ``test_mode`` selects
-``scan_clk``. The switch output is the root of one clock tree with three branches:
+``scan_clk``. A side opens only when both stages and the enable of the other side read closed. The core side
+has no reset. ``core_rst_n`` clears the scan-side stages at once, so that ``core_clk`` can take the root back
+with ``scan_clk`` stopped, and the scan-side gate takes its enable through a latch that is open only while
+``scan_clk`` is low, so that a scan pulse under way ends whole. No order of ``core_rst_n``, ``test_mode``,
+``scan_clk`` and ``core_clk`` then puts a pulse shorter than a source's phase on the root. The switch output is the root of one clock tree with three branches:
 
 - the core registers
 - the SRAM clock pins, which lead their bank's registers by at least 60 ps at FF (about 105 ps at SS)
@@ -474,7 +478,7 @@ Modes
      - clocks
      - case analysis
    * - ``func``
-     - ``core_clk``, ``cfg_clk``, ``scan_clk`` (switch stages only)
+     - ``core_clk``, ``cfg_clk``, ``scan_clk`` (switch stages and latch only)
      - ``test_mode`` = 0, ``scan_en`` = 0
    * - ``bist``
      - as ``func``
@@ -520,11 +524,13 @@ reset value. We count in cycles of the reset's own clock.
    * - step
      - ``core_rst_n``
      - ``cfg_rst_n``
-   * - clock. The pin sets the switch's core-side stages and clears its scan-side stages at once, so the
-       root carries ``core_clk`` from a random start and with ``scan_clk`` idle. The first pulse after the
-       set can be short, and we don't count it. ``cfg_clk`` needs the root and ``cfg_clk_phase``, and after
-       power-up the divider flop may give one pulse of the wrong parity
-     - 1
+   * - clock. With the switch on ``core_clk`` the pin leaves the root alone. Otherwise it clears the scan-side
+       stages at once, the scan-side latch closes while ``scan_clk`` is low, and the core side opens on the
+       second ``core_clk`` fall after that. The count starts once ``scan_clk`` is low, which after test mode
+       can be up to half a ``scan_clk`` period after the fall of ``test_mode``. ``cfg_clk`` needs the root and
+       ``cfg_clk_phase``, and after power-up the divider flop may give one pulse of the wrong parity.
+       ``cfg_rst_n`` does not act on the switch
+     - 3
      - 1
    * - the edge that meets the pin's fall can sample it either way
      - 1
@@ -541,13 +547,14 @@ reset value. We count in cycles of the reset's own clock.
      - 1
      - 1
    * - assertion, from the pin's fall to every register cleared
-     - 7
+     - 9
      - 5
 
 The pin must stay low until the clear has finished, which is the count above. The synchronizer's delay at
 the release adds nothing, because the reset stays asserted for two edges after the pin rises (four for the
-core logic). The specified minimums of 16 core cycles and 8 ``cfg_clk`` cycles leave 9 core cycles and 3
-``cfg_clk`` cycles of margin.
+core logic). The specified minimums of 16 core cycles and 8 ``cfg_clk`` cycles leave 7 core cycles and 3
+``cfg_clk`` cycles of margin. After test mode the core count starts once ``core_rst_n``, ``test_mode`` and
+``scan_clk`` are all low.
 The core margin also covers a reset net that has to be registered once in each bank to close timing across
 the block, which would add one edge.
 
