@@ -134,24 +134,39 @@ signoff:
 # HAND-OFF VIEWS
 # Each corner's views come from a session of their own, with that corner's
 # libraries only. The slow session also writes the abstract and the netlist.
+# Each mode's timing model then takes a session of its own at each corner.
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_SETTINGS = DESIGN_NAME PLATFORM_DIR MACRO_MASTERS KEEPOUT_LAYERS THREADS EARLY_VIEWS
 MODE_SDCS = constraints/common.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+MODEL_MODES = func shift
+MODEL_SDC_func = constraints/views.sdc
+MODEL_SDC_shift = constraints/views_shift.sdc
 
 .PHONY: views views_ss views_ff
 
 define views_corner
 views_$(1): final
-	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).lib VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
 	 VIEWS_SDC=constraints/views.sdc VIEW_CORNER=$(1) EARLY_VIEWS=$(EARLY_VIEWS) \
 	 $(STAGE) views_$(1) "" "flow/views.tcl $(FLOW_BUILD)/final.odb $(SDC_DEPS)" \
 	   "$(foreach v,$(VIEWS_SETTINGS),$(v)=$($(v)))" $(FLOW_BUILD)/logs/views_$(1).log -- \
 	   $(PNR_COMMAND) flow/views.tcl
 endef
 
+define views_model
+.PHONY: views_$(1)_$(2)
+views_$(1)_$(2): views_$(2)
+	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	 VIEWS_SDC=$(MODEL_SDC_$(1)) VIEW_CORNER=$(2) VIEW_MODE=$(1) \
+	 $(STAGE) views_$(1)_$(2) views_$(2) "flow/timing_model.tcl flow/view_libraries.tcl $(SDC_DEPS)" \
+	   "$(foreach v,$(VIEWS_SETTINGS),$(v)=$($(v)))" $(FLOW_BUILD)/logs/views_$(1)_$(2).log -- \
+	   $(PNR_COMMAND) flow/timing_model.tcl
+endef
+
 $(eval $(call views_corner,ss))
 $(eval $(call views_corner,ff))
+$(foreach mode,$(MODEL_MODES),$(foreach corner,ss ff,$(eval $(call views_model,$(mode),$(corner)))))
 
-views: views_ss views_ff
+views: views_ss views_ff $(foreach mode,$(MODEL_MODES),views_$(mode)_ss views_$(mode)_ff)
 	cp $(MODE_SDCS) $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)

@@ -49,9 +49,6 @@ if {$routed > 0} {
     error "$::env(VIEWS_INPUT) has no routing, so no SPEF can be extracted (EARLY_VIEWS=1 writes the other views from placement estimates)"
 }
 
-# TIMING MODEL
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-
 # ABSTRACT AND NETLIST
 # These do not depend on the corner and are written by the slow corner's session.
 # The top sees M1 to M7 as taken over the whole block, except M1 to M4 and the
