@@ -142,7 +142,7 @@ MODEL_MODES = func shift
 MODEL_SDC_func = constraints/views.sdc
 MODEL_SDC_shift = constraints/views_shift.sdc
 
-.PHONY: views views_ss views_ff
+.PHONY: views views_ss views_ff model_check
 
 define views_corner
 views_$(1): final
@@ -170,3 +170,26 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,ss ff,$(eval $(call views_model,$
 views: views_ss views_ff $(foreach mode,$(MODEL_MODES),views_$(mode)_ss views_$(mode)_ff)
 	cp $(MODE_SDCS) $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
+
+# Models against flat timing of the delivered netlist and SPEF, at one input
+# slew and output load. MODEL_CHECK_MODELS points the comparison at other models.
+MODEL_CHECK_SLEW ?= 20
+MODEL_CHECK_LOAD ?= 5
+MODEL_CHECK_MODELS ?= $(VIEWS_DIR)
+MODEL_CHECK_TABLE ?= doc/handoff/timing_models_table.rst
+
+define model_flat
+.PHONY: model_flat_$(1)_$(2)
+model_flat_$(1)_$(2): views_$(1)_$(2)
+	@mkdir -p $(VIEWS_DIR)/check
+	@echo "model_flat_$(1)_$(2): flat timing, log in $(FLOW_BUILD)/logs/model_flat_$(1)_$(2).log"
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(MODEL_SDC_$(1)) VIEW_CORNER=$(2) MODEL_CHECK_SLEW=$(MODEL_CHECK_SLEW) \
+	 MODEL_CHECK_LOAD=$(MODEL_CHECK_LOAD) MODEL_CHECK_OUTPUT=$(VIEWS_DIR)/check/flat_$(1)_$(2).txt \
+	 $(PNR_COMMAND) flow/model_check.tcl > $(FLOW_BUILD)/logs/model_flat_$(1)_$(2).log 2>&1 || \
+	 { tail -5 $(FLOW_BUILD)/logs/model_flat_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(MODEL_MODES),$(foreach corner,ss ff,$(eval $(call model_flat,$(mode),$(corner)))))
+
+model_check: $(foreach mode,$(MODEL_MODES),model_flat_$(mode)_ss model_flat_$(mode)_ff)
+	python3 flow/model_check.py --views $(MODEL_CHECK_MODELS) --measured $(VIEWS_DIR)/check --rst $(MODEL_CHECK_TABLE)
