@@ -133,8 +133,9 @@ signoff:
 
 # HAND-OFF VIEWS
 # Each corner's views come from a session of their own, with that corner's
-# libraries only. The slow session also writes the abstract and the netlist.
-# Each mode's timing model then takes a session of its own at each corner.
+# libraries only. The abstract and the netlist do not depend on the corner and
+# have a session of their own. Each mode's timing model then takes a session of
+# its own at each corner.
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_SETTINGS = DESIGN_NAME PLATFORM_DIR MACRO_MASTERS KEEPOUT_LAYERS THREADS EARLY_VIEWS
 MODE_SDCS = constraints/common.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
@@ -142,7 +143,13 @@ MODEL_MODES = func shift
 MODEL_SDC_func = constraints/views.sdc
 MODEL_SDC_shift = constraints/views_shift.sdc
 
-.PHONY: views views_ss views_ff model_check
+.PHONY: views views_ss views_ff model_check abstract
+
+abstract: final
+	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME).lef VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	 $(STAGE) abstract "" "flow/abstract.tcl $(FLOW_BUILD)/final.odb" \
+	   "$(foreach v,DESIGN_NAME KEEPOUT_LAYERS,$(v)=$($(v)))" $(FLOW_BUILD)/logs/abstract.log -- \
+	   $(PNR_COMMAND) flow/abstract.tcl
 
 define views_corner
 views_$(1): final
@@ -167,7 +174,7 @@ $(eval $(call views_corner,ss))
 $(eval $(call views_corner,ff))
 $(foreach mode,$(MODEL_MODES),$(foreach corner,ss ff,$(eval $(call views_model,$(mode),$(corner)))))
 
-views: views_ss views_ff $(foreach mode,$(MODEL_MODES),views_$(mode)_ss views_$(mode)_ff)
+views: abstract views_ss views_ff $(foreach mode,$(MODEL_MODES),views_$(mode)_ss views_$(mode)_ff)
 	cp $(MODE_SDCS) $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
 
