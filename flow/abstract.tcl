@@ -9,7 +9,7 @@ set die [$block getDieArea]
 set keepout [[lindex [$block getBlockages] 0] getBBox]
 
 # OBSTRUCTIONS
-# The top sees M1 to M7 as taken over the whole block, except M1 to M4 and the
+# The top sees M1 to M8 as taken over the whole block, except M1 to M4 and the
 # implants over the keep-out, which stay open for the tile's monitor. These
 # obstructions and the supply pins below live in this session only, and the
 # database is never written.
@@ -31,8 +31,10 @@ proc obstruct {name around_keepout} {
 foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
-foreach name {LVTN LVTP SLVTN SLVTP} {
-    obstruct $name 1
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "IMPLANT"} {
+        obstruct [$layer getName] 1
+    }
 }
 foreach name $::env(KEEPOUT_LAYERS) {
     obstruct $name 1
@@ -40,6 +42,12 @@ foreach name $::env(KEEPOUT_LAYERS) {
 foreach name {M5 M6 M7} {
     obstruct $name 0
 }
+
+# The M8 straps, 0.06 um apart, leave no track between them. As pins they would
+# still leave the bands at the die's edges open, and invite the top to feed the
+# block on M8, away from the M9 feed points that its IR drop assumes. M8 is
+# therefore obstructed over the whole die, and the supply pins stay on M9.
+obstruct M8 0
 
 # SUPPLY PINS
 # The supply pins are the M9 straps, where the chip's bumps feed the block. The
