@@ -200,3 +200,14 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,ss ff,$(eval $(call model_flat,$(
 
 model_check: $(foreach mode,$(MODEL_MODES),model_flat_$(mode)_ss model_flat_$(mode)_ff)
 	python3 flow/model_check.py --views $(MODEL_CHECK_MODELS) --measured $(VIEWS_DIR)/check --rst $(MODEL_CHECK_TABLE)
+
+# The abstract as the top sees it, against the routed DEF. The report names the
+# commit, and a checkout with changes outside doc/ is marked as modified.
+ABSTRACT_REPORT ?= doc/handoff/abstract_check.rst
+LAYOUT_COMMIT = $(shell git rev-parse --short HEAD)$(shell git status --porcelain --untracked-files=no -- . ':!doc' | grep -q . && echo ' (modified)')
+
+.PHONY: check_abstract
+check_abstract: abstract
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef ABSTRACT_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_REPORT=$(ABSTRACT_REPORT) LAYOUT_COMMIT="$(LAYOUT_COMMIT)" \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_abstract.tcl
