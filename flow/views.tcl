@@ -48,6 +48,3 @@ if {$routed > 0} {
 } else {
     error "$::env(VIEWS_INPUT) has no routing, so no SPEF can be extracted (EARLY_VIEWS=1 writes the other views from placement estimates)"
 }
-
-# TIMING MODEL
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
