@@ -186,3 +186,4 @@ Records:
 - ECO stage after routing, and port buffers: ``2026-12-24-eco.rst``
 - Power grid with M7 straps, and the SRAM clock lead trim: ``2026-12-24-grid-m7-straps.rst``
 - Whole sign-off run on the final layout (SIGNOFF PASS): ``2026-12-24-final-signoff.rst``
+- Power breakdown of the sign-off workload, and what the IR drop counts: ``2026-12-24-power-breakdown.rst``
