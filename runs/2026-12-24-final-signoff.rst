@@ -67,8 +67,9 @@ TT and FF with extracted parasitics and 5% OCV:
      - +9.7 / +9.2 / +6.0
 
 Other figures of the run: static IR drop 1.98% on VDD and 2.00% on VSS (14.0 mV), power 269.9 mW at the
-typical corner (216.2 mW of it in the macros), 0 DRC violations beyond the 126,305 stock markers on 179 of
-891 windows, 1.40 m of signal wire, coverage 99.46% of lines and 98.77% of branches, mutants 100% and 100%.
+typical corner (216.2 mW of it in the macros, the typical views' 108.2 mW with the specification's 108 mW
+added, record "Power breakdown of the sign-off workload"), 0 DRC violations beyond the 126,305 stock
+markers on 179 of 891 windows, 1.40 m of signal wire, coverage 99.46% of lines and 98.77% of branches, mutants 100% and 100%.
 The SRAM timing and power rest on typical-only views, so their paths, the power and the IR drop are
 estimates.
 

@@ -76,9 +76,11 @@ The same layout with the seventh VDD column left out of the feed points (a scrat
 layout passed both (179 of the die's 891 windows drawn by the deck), with no M7 shape over 640 nm: the
 1,538 M7.W.2 markers of the whole run of 19:25, at the old 1.2 um stack landings, are gone.
 
-The power of the sign-off workload is 270 mW, about twice the plan's estimate of 138 mW, because the logic
-takes 162 mW where 30 mW were estimated. The drop figures rest on the typical-only SRAM power figures of the
-specification and are estimates.
+The power of the sign-off workload is 270 mW, about twice the plan's estimate of 138 mW. Sign-off adds the
+specification's 108 mW for the macros to the typical views' own 108.2 mW, and the logic takes 53.7 mW where
+30 mW were estimated (on the 00:36 layout, record "Power breakdown of the sign-off workload"). The 162 mW is
+the Liberty power of all cells and macros before the specification's figures are added. The drop figures
+rest on the typical-only SRAM views and the specification's per-macro figures, and are estimates.
 
 Every stage after the grid ran again, so placement and the tree differ from the earlier layout. The worst
 setup path after routing goes from a bank register to an SRAM's write data, whose clock leads by 74 ps.
