@@ -80,12 +80,43 @@ if {$lvt_master ne $gate_master} {
 set_dont_touch $gate
 
 # SWITCH STAGES
-# The scan side's enable latch must close before its gate sees scan_clk rise,
-# so it hangs on the port buffer's net with the stages.
 foreach {port stages} [list core_clk $switch_core_stages scan_clk $switch_scan_stages] {
     set removed [shorten_switch_clock $port $stages]
     puts "$port: switch stages clocked from the port buffer, $removed chain buffers removed"
 }
+
+# The scan side's enable latch takes scan_clk from the net of its own gate's
+# clock input. A latch edge that came earlier or later than the gate's would
+# let a reset that clears the latch's input end a scan pulse early.
+set latch_clock {}
+foreach stage $switch_scan_stages {
+    set inst [$block findInst [get_full_name $stage]]
+    set output [$inst findITerm Q]
+    if {$output eq "NULL"} {
+        continue
+    }
+    foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        foreach input [[$load getInst] getITerms] {
+            set net [$input getNet]
+            if {![$input isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+                continue
+            }
+            if {[string match clkbuf_*scan_clk* [[[$net getFirstOutput] getInst] getName]]} {
+                lappend latch_clock [$inst findITerm CLK] $net
+            }
+        }
+    }
+}
+if {[llength $latch_clock] != 2} {
+    error "the scan side's enable latch and its gate's scan_clk input were not found"
+}
+lassign $latch_clock latch_pin gate_net
+$latch_pin disconnect
+$latch_pin connect $gate_net
+puts "switch latch [[$latch_pin getInst] getName] clocked from [$gate_net getName]"
 estimate_parasitics -placement
 
 # SRAM CLOCK BRANCHES
