@@ -15,8 +15,9 @@ export SYNTH_MARGIN  = 80
 export SYNTH_EFFORT  = medium
 
 # FLOORPLAN
-export CORE_UTILIZATION = 62
-export CORE_ASPECT      = 1.25
+# frozen outline, from 62% utilization of the frozen RTL's cells at an aspect of 1.25
+export DIE_WIDTH        = 325.134
+export DIE_HEIGHT       = 260.280
 # keep-out of the tile's process and thermal monitor, centre as a share of the core
 export KEEPOUT_SIZE     = 30
 export KEEPOUT_X        = 0.40
@@ -90,7 +91,7 @@ export DRT_END_ITERATION = 64
 
 # ECO
 # in ps: slack that the repair on the routed wires keeps in hand for the nets it routes again
-export ECO_SETUP_MARGIN = 2
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 2
 
 # FINAL

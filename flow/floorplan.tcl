@@ -41,24 +41,19 @@ set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [master_area $tap_master]
 
 # OUTLINE
-# Core = (cells + taps + macros) / utilization + keep-out, as a 5:4 rectangle.
-# The tap count depends on the outline, so the estimate is repeated once.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
+# The outline is frozen, so a netlist that needs more room is a new floorplan
+# inside it. The taps are estimated for the report, two per row end and one
+# every TAP_DISTANCE in every row.
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
+if {abs($width / $site_width - round($width / $site_width)) > 1e-6 ||
+    abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    error "outline $width x $height um is not a whole number of sites and rows"
+}
 set keepout_size $::env(KEEPOUT_SIZE)
 set keepout_area [expr {$keepout_size * $keepout_size}]
-set taps 0
-for {set pass 0} {$pass < 2} {incr pass} {
-    set used [expr {$cell_area + $scan_growth + $taps * $tap_area + $macro_area}]
-    set core_area [expr {$used / $utilization + $keepout_area}]
-    set height [expr {sqrt($core_area / $aspect)}]
-    set width [expr {$height * $aspect}]
-    # two taps per row end plus one every TAP_DISTANCE, in every row
-    set rows [expr {int(ceil($height / $row_height))}]
-    set taps [expr {$rows * (int($width / $::env(TAP_DISTANCE)) + 2)}]
-}
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+set rows [expr {int(round($height / $row_height))}]
+set taps [expr {$rows * (int($width / $::env(TAP_DISTANCE)) + 2)}]
 
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
 source $platform/openRoad/make_tracks.tcl
