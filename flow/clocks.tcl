@@ -209,6 +209,7 @@ proc connect_sram_clocks {pins buffer step lead window} {
             }
             set net [lindex $level 0]
             set chain [build_sram_chain $net $bank_pins($bank) $buffer $step sram_clk_bank$bank]
+            detailed_placement
             estimate_parasitics -placement
             measure_sram_leads
             puts [format "bank %d: SRAM clock from %s over %d buffers, lead %.1f ps" \
@@ -226,7 +227,9 @@ proc connect_sram_clocks {pins buffer step lead window} {
         # One tree level up adds up to 40 ps of lead, and the lead beyond the
         # target comes off the register to SRAM paths at the slow corner. Delay
         # buffers at the head of the chain take it back, one at a time, and the
-        # one that would bring the lead under the target is taken out again.
+        # one that would bring the lead under the target is taken out again. Each
+        # buffer is legalized before the lead is measured, because near the root
+        # the legalizer can move it far enough to take 20 ps off the lead.
         for {set trim 0} {$trim < 6 && $sram_lead($bank) > $lead + $window} {incr trim} {
             set head [lindex $chain end]
             lassign [$head getLocation] x y
@@ -234,6 +237,7 @@ proc connect_sram_clocks {pins buffer step lead window} {
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name sram_clk_bank${bank}_trim -net_name sram_clk_bank${bank}_trim]
             set added [$block findInst [get_full_name $inst]]
+            detailed_placement
             estimate_parasitics -placement
             measure_sram_leads
             if {$sram_lead($bank) < $lead} {
