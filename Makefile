@@ -41,7 +41,7 @@ endef
 COMMON_SETTINGS = PLATFORM_DIR MACRO_MASTERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS
 
 $(eval $(call layout_stage,floorplan,1_floorplan,synth,,flow/scan_cells.tcl,\
-  $(COMMON_SETTINGS) CORE_UTILIZATION CORE_ASPECT KEEPOUT_SIZE KEEPOUT_X KEEPOUT_Y KEEPOUT_LAYERS TAP_DISTANCE CLOCK_MODULES))
+  $(COMMON_SETTINGS) DIE_WIDTH DIE_HEIGHT KEEPOUT_SIZE KEEPOUT_X KEEPOUT_Y KEEPOUT_LAYERS TAP_DISTANCE CLOCK_MODULES))
 $(eval $(call layout_stage,macros,2_macros,floorplan,1_floorplan,flow/srams.tcl,\
   $(COMMON_SETTINGS) KEEPOUT_STRIP CHANNEL_MIN MACRO_HALO MACRO_GAP NORTH_BAND_MIN TAP_DISTANCE NUM_BANKS))
 $(eval $(call layout_stage,pins,3_pins,macros,2_macros,,$(COMMON_SETTINGS) PIN_LAYER_NORTH PIN_LAYER_WEST))
@@ -123,6 +123,7 @@ HANDOFF_FIGURES ?= build/signoff/auklet_dir/report.json
 handoff:
 	python3 scripts/bist_map.py --def $(HANDOFF_DEF) --figures $(HANDOFF_FIGURES)
 	python3 scripts/scan_chains.py
+	python3 scripts/pin_map.py --def $(HANDOFF_DEF) --commit "$(LAYOUT_COMMIT)"
 
 ci:
 	scripts/ci.sh
