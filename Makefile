@@ -139,12 +139,12 @@ signoff:
 # its own at each corner.
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_SETTINGS = DESIGN_NAME PLATFORM_DIR MACRO_MASTERS KEEPOUT_LAYERS THREADS EARLY_VIEWS
-MODE_SDCS = constraints/common.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
 MODEL_MODES = func shift
 MODEL_SDC_func = constraints/views.sdc
 MODEL_SDC_shift = constraints/views_shift.sdc
+MODES = func bist shift
 
-.PHONY: views views_ss views_ff model_check abstract
+.PHONY: views views_ss views_ff model_check abstract $(MODES:%=views_sdc_%)
 
 abstract: final
 	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME).lef VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
@@ -175,8 +175,21 @@ $(eval $(call views_corner,ss))
 $(eval $(call views_corner,ff))
 $(foreach mode,$(MODEL_MODES),$(foreach corner,ss ff,$(eval $(call views_model,$(mode),$(corner)))))
 
-views: abstract views_ss views_ff $(foreach mode,$(MODEL_MODES),views_$(mode)_ss views_$(mode)_ff)
-	cp $(MODE_SDCS) $(VIEWS_DIR)/
+# Each mode's SDC as the timer holds it on the routed database, with the SPEF of
+# both corners, so that it loads without the sign-off helper and finds nothing
+# by tracing.
+define views_sdc
+views_sdc_$(1): views_ss views_ff
+	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) SDC_MODE=$(1) \
+	 $(STAGE) views_sdc_$(1) "" "flow/write_sdc.tcl $(FLOW_BUILD)/final.odb $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef \
+	   $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef $(SDC_DEPS) $(wildcard /opt/signoff/sdc.tcl)" \
+	   "$(foreach v,$(VIEWS_SETTINGS),$(v)=$($(v)))" $(FLOW_BUILD)/logs/views_sdc_$(1).log -- \
+	   $(PNR_COMMAND) flow/write_sdc.tcl
+endef
+
+$(foreach mode,$(MODES),$(eval $(call views_sdc,$(mode))))
+
+views: abstract views_ss views_ff $(foreach mode,$(MODEL_MODES),views_$(mode)_ss views_$(mode)_ff) $(MODES:%=views_sdc_%)
 	@ls -l $(VIEWS_DIR)
 
 # Models against flat timing of the delivered netlist and SPEF, at one input
