@@ -9,6 +9,11 @@ SYNTH_COMMAND = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 # place and route: one Tcl script a stage, OpenROAD commands only
 PNR_COMMAND = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# static timing of the delivered views, in the open OpenROAD, whose timer is the
+# one that sign-off runs, so that a difference in slack comes from the views.
+# One thread a session, THREADS sessions at a time.
+TIMING_COMMAND = openroad -exit -no_init -no_splash -threads 1
+
 # picture of a DEF, in the open OpenROAD, which reads no database of the router
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
 
