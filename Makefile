@@ -225,3 +225,23 @@ check_abstract: abstract
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef ABSTRACT_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef \
 	  CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_REPORT=$(ABSTRACT_REPORT) LAYOUT_COMMIT="$(LAYOUT_COMMIT)" \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_abstract.tcl
+
+# HAND-OFF FOLDER
+# Every file that chip integration receives: the layout, its abstract, netlist
+# and parasitics, every timing model and SDC, the BIST map and the scan chains.
+HANDOFF_VIEWS_DIR ?= build/handoff
+.PHONY: handoff_views
+handoff_views: gds views
+	rm -rf $(HANDOFF_VIEWS_DIR)
+	mkdir -p $(HANDOFF_VIEWS_DIR)
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF_VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef \
+	   $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef $(VIEWS_DIR)/*.lib $(MODES:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc) $(HANDOFF_VIEWS_DIR)/
+	@cd $(HANDOFF_VIEWS_DIR) && for model in *.lib; do \
+	   twin=$$(echo $$model | sed 's/_ss\([._]\)/_FF\1/; s/_ff\([._]\)/_ss\1/; s/_FF\([._]\)/_ff\1/'); \
+	   [ "$$twin" != "$$model" ] && [ -f "$$twin" ] || { echo "handoff_views: $$model has no twin of the other corner" >&2; exit 1; }; \
+	 done
+	cp doc/handoff/bist_map.rst $(SCAN_CHAIN_FILE) $(HANDOFF_VIEWS_DIR)/
+	python3 scripts/scan_chains.py $(SCAN_CHAIN_FILE) --output $(HANDOFF_VIEWS_DIR)/scan_chains.rst
+	cd $(HANDOFF_VIEWS_DIR) && sha256sum * > SHA256SUMS
+	@ls -l $(HANDOFF_VIEWS_DIR)
