@@ -102,14 +102,25 @@ proc argument_names {arguments} {
     return $names
 }
 
+# A written command matches a recorded one by its name, options, case value and
+# each object that it names.
+proc exception_key {command options value} {
+    if {$command ne "set_case_analysis"} {
+        set value ""
+    }
+    return [list $command [lsort -unique $options] $value]
+}
+
 proc record_exception {command arguments} {
     set site [calling_line]
     if {$site eq ""} {
         error "$command $arguments was not made by a line of constraints/"
     }
     set reason [comment_above {*}$site]
+    set options [lsearch -all -inline -regexp $arguments {^-[a-z_]+$}]
+    set key [exception_key $command $options [lindex $arguments 0]]
     foreach name [argument_names $arguments] {
-        lappend ::reasons($command,$name) $reason
+        lappend ::reasons([list {*}$key $name]) $reason
     }
 }
 
@@ -257,10 +268,14 @@ foreach entry $commands {
         lappend derates $command
     }
     if {$word in $exceptions} {
+        set bare $command
+        while {[regsub -all {\[[^\[\]]*\]} $bare {} bare]} {}
+        set options [lsearch -all -inline -regexp [split $bare " "] {^-[a-z_]+$}]
+        set key [exception_key $word $options [lindex [split $bare " "] 1]]
         set found {}
         foreach name [line_names $command] {
-            if {[info exists reasons($word,$name)]} {
-                foreach reason $reasons($word,$name) {
+            if {[info exists reasons([list {*}$key $name])]} {
+                foreach reason $reasons([list {*}$key $name]) {
                     if {$reason ne "" && $reason ni $found} {
                         lappend found $reason
                     }
