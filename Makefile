@@ -231,6 +231,7 @@ check_abstract: abstract
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
 .PHONY: views_check
 views_check: views
+	rm -rf $(FLOW_BUILD)/views_check
 	python3 scripts/check_views_slack.py $(SIGNOFF_REPORT) --views $(VIEWS_DIR) --design $(DESIGN_NAME) \
 	  --modes "$(MODES)" --out $(FLOW_BUILD)/views_check --jobs $(THREADS) -- $(TIMING_COMMAND) flow/check_sdc.tcl
 
