@@ -235,9 +235,9 @@ views_check: views
 	python3 scripts/check_views_slack.py $(SIGNOFF_REPORT) --views $(VIEWS_DIR) --design $(DESIGN_NAME) \
 	  --modes "$(MODES)" --out $(FLOW_BUILD)/views_check --jobs $(THREADS) -- $(TIMING_COMMAND) flow/check_sdc.tcl
 
-# HAND-OFF FOLDER
-# Every file that chip integration receives: the layout, its abstract, netlist
-# and parasitics, every timing model and SDC, the BIST map and the scan chains.
+# One folder with every file that chip integration receives: the layout, its
+# abstract, netlist and parasitics, every timing model and SDC, the BIST map and
+# the scan chains.
 HANDOFF_VIEWS_DIR ?= build/handoff
 .PHONY: handoff_views
 handoff_views: gds views
