@@ -13,6 +13,12 @@ step reset_x make reset_x
 step clock_switch make clock_switch
 step bench_4bank make bench_4bank
 
+# HAND-OFF VIEWS
+# The abstract as a top sees it, and the timing models against flat timing of the delivered netlist and SPEF
+step views make views
+step check_abstract make check_abstract
+step model_check make model_check
+
 # EQUIVALENCE
 # The routed netlist against the RTL
 step equiv make equiv

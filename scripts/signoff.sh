@@ -9,5 +9,9 @@ step views make views
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for the record check of later runs.
 step signoff signoff_step -j 4 ${SIGNOFF_ARGS:-}
 source scripts/own_checks.sh
+
+# The delivered SDC of each mode against this run's slack, then the hand-off pages and folder
+step views_check make views_check SIGNOFF_REPORT=build/signoff/auklet_dir/report.json
 step handoff make handoff HANDOFF_FIGURES=build/signoff/auklet_dir/report.json
+step handoff_views make handoff_views
 finish
