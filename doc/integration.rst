@@ -7,18 +7,57 @@ AXI4-Lite from the tile, and is tested through a scan port and memory BIST. The 
 are given in the Auklet-DIR interface specification, and the slice's clocks, resets and floorplan in the
 Auklet-DIR specification.
 
-Placement
----------
+Pins, layers and keep-out
+-------------------------
 
-- The mesh and clock ports (``mesh_``, ``core_clk``, ``core_rst_n``) are on the north edge, 588 pins on M5.
-  ``core_clk`` and ``core_rst_n`` are at its centre, request 0 and the forward channel to the west, and
-  request 1, the acks and the grant channel to the east.
-- The AXI4-Lite, reset, test and scan ports are on the west edge, 143 pins on M4, in the northern 80 um of the
-  edge.
-- The keep-out for the tile's process and thermal monitor is 30 x 30 um, centred at 40% of the block's width
-  and 55% of its height from its southwest corner. The block has no cells and no M1 to M4 wires there. Its
-  signal wires and power straps on M5 to M9 do cross it, and the monitor must allow for them.
-- Signals use M1 to M7. Power uses the rails on M1 and M2, narrow straps on M7 and the grid on M8 and M9.
+The block is 325.134 x 260.280 um. Its signal pins are on two edges, and the hand-off page "Pin map" gives
+each port's side, layer and span along the edge, from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - north
+     - M5
+     - 588
+     - ``mesh_`` channels, ``core_clk`` and ``core_rst_n`` at the centre. Request 0 and the forward channel
+       lie to the west of them, request 1, the acks and the grant channel to the east
+   * - west
+     - M4
+     - 143
+     - AXI4-Lite, ``cfg_clk_phase``, ``cfg_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and
+       ``scan_out``, between 175 and 258 um from the south-west corner
+
+The top may use the layers over the block as follows. The abstract check (hand-off page "Abstract check")
+places the abstract in an empty top and confirms each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - over the block
+   * - M1 to M4, and the threshold-voltage implants
+     - obstructed, except over the keep-out
+   * - M5 to M7
+     - obstructed, with the signal pins on M5 along the north edge
+   * - M8
+     - obstructed. The block's M8 straps are 0.48 um wide and 0.06 um apart, so there is no track between them
+   * - M9
+     - the block's ``VDD`` and ``VSS`` straps, 1.8 um wide every 5.6 um, which are the abstract's supply pins.
+       The top connects its bumps to them and routes nothing else across the block
+
+The keep-out for the tile's process and thermal monitor is 30 x 30 um, centred at 40% of the block's width and
+55% of its height from its south-west corner, at (115.054, 128.154) to (145.054, 158.154) um. The block has no
+cells and no M1 to M4 shapes there, so the monitor may use the base layers and M1 to M4 inside it. The block's
+signal wires and power straps on M5 to M9 cross it, and the monitor must allow for them.
+
+The rails and via stacks of the power grid end on the die's edge, and their ends reach up to 0.027 um beyond
+the outline (M1 and M2 0.009 um, M3 0.017 um, M4 0.012 um, M5 to M7 0.027 um). A neighbour that abuts the
+block, such as the mesh stop on the north edge, must keep its own shapes that far plus the layer's spacing
+from the edge.
 
 Mesh stop
 ---------
@@ -94,6 +133,24 @@ Clocks
 ------
 
 ``core_clk`` is the tile's 1.2 GHz clock. It must run whenever either reset is asserted or released.
+
+The functional timing models give the insertion delay of ``core_clk`` from the port to the block's clock pins.
+The earliest pins are the clock switch's core-side stages, which hang on the port buffer, and the latest are
+registers of the core tree. The SRAM clock pins of each bank lead its registers by at least 60 ps at FF. The
+figures below carry no derate (see Timing models).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (switch stages)
+     - latest (registers)
+   * - SS
+     - 29 ps
+     - 668 ps
+   * - FF
+     - 18 ps
+     - 369 ps
 
 ``cfg_clk_phase`` comes from the tile's clock controller and gives the slice the phase of the tile's 600 MHz
 AXI4-Lite clock. It must be high in every core cycle that begins at a rising edge of that clock, and low in
@@ -172,84 +229,103 @@ BIST erases the directory, so it is a bring-up operation, run before traffic or 
 4. Apply a core reset, with the cluster rule above, before sending requests again. Until then the request
    ports stay closed (``STATUS[4]``), and requests that the mesh stop still holds are lost at that reset.
 
+Scan test
+---------
+
+The hand-off page "Scan chains" defines the 16 chains (``scan_in[n]`` to ``scan_out[n]``, 1,105 or 1,106
+flops each), their polarity, lockups and flop order, and the test settings. In test mode the clock switch puts
+``scan_clk`` on the root, so shift and capture are timed on ``scan_clk`` against 5 ns outside the block, in and
+out. The shift-mode timing models (``auklet_dir_shift_ss.lib`` and ``auklet_dir_shift_ff.lib``) give the
+setup and hold of ``scan_in`` and ``scan_en`` and the clock-to-output of ``scan_out`` against ``scan_clk``.
+``test_mode`` has no arc in them, because shift mode holds it at 1. The top must keep it static through shift
+and capture and change it only as the Clocks section says.
+
 Hand-off
 --------
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - contents
-   * - GDS
-     - the routed block
-   * - LEF
-     - the abstract, with pins, obstructions and the keep-out
-   * - Liberty
-     - timing models at SS and FF. SRAM figures rest on typical-only views with a 10% derate and are estimates
-   * - netlist
-     - the final netlist with the scan chains stitched
-   * - SPEF
-     - the extracted parasitics
-   * - SDC
-     - constraints for ``func``, ``bist`` and ``shift``
-   * - BIST map
-     - for each macro its instance, bank, collar and ``BIST_FAIL`` bit, generated by a script from the final
-       design
-   * - scan chain definition
-     - for each of the 16 chains its ``scan_in`` and ``scan_out`` pins, length and flop order, generated by a
-       script from the stitched design
-
-The BIST map and the scan chain definition are written when the design is final and are delivered with the
-views. The bit order of ``BIST_FAIL`` is fixed by the interface specification and does not depend on the
-layout.
-
-The block's static IR drop is within 3% on each supply, measured from a VDD and a VSS bump every 50 um in x
-and y, offset by 25 um, each a feed point on the M9 strap under it. The drop above those points belongs to the
-chip. If the chip's bumps lie differently, the block's figure does not hold.
-
-Views
-~~~~~
-
-The views are written from the routed database by ``make views``, into ``build/flow/views``. Each corner comes
-from a layout session of its own that loads only that corner's libraries, because with both corners loaded the
-FF model takes the SS clock-to-output and would hide hold misses at the top. The SS session also writes the
-abstract and the netlist, which do not depend on the corner.
+``make handoff_views`` collects every file that the chip team receives in ``build/handoff``, with a
+``SHA256SUMS`` file. The views are written from the routed database by ``make views``, each timing model and
+each corner's SPEF in a session of its own that loads only that corner's libraries, because with both
+corners loaded the FF model takes the SS clock-to-output and would hide hold misses at the top.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - corner
      - contents
+     - checked against
+   * - ``auklet_dir.gds``
+     - the routed block, with fill
+     - the sign-off DRC and LVS
    * - ``auklet_dir.lef``
-     - any
-     - the abstract, with the signal pins as placed, ``VDD`` and ``VSS`` pins on the M9 straps, and
-       obstructions on M1 to M7
-   * - ``auklet_dir_ss.lib``, ``auklet_dir_ff.lib``
-     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-     - the block as one cell in functional mode, with the setup and hold of each input, the clock-to-output of
-       each output and the insertion delay of ``core_clk``
+     - the abstract: signal pins as placed, ``VDD`` and ``VSS`` pins on the M9 straps, obstructions on M1 to
+       M8 with M1 to M4 and the implants open over the keep-out
+     - ``make check_abstract``: the abstract in an empty top, layer by layer, and its 731 signal pins and the
+       M9 straps against the routed DEF by name, layer and position
    * - ``auklet_dir.v``
-     - any
      - the final netlist with the scan chains stitched, without fillers and taps
+     - written from the database whose DEF sign-off proves equal to the RTL. The model and SDC checks link
+       and time it
    * - ``auklet_dir_ss.spef``, ``auklet_dir_ff.spef``
-     - SS, FF
-     - the parasitics extracted from the routed block
-   * - ``func.sdc``, ``bist.sdc``, ``shift.sdc`` and ``common.sdc``
-     - any
-     - the block's own constraints for each mode, which its sign-off reads
+     - the parasitics of the routed block, extracted by the layout tool
+     - the SDC check. They hold 7.4% more capacitance than sign-off's own extraction, so timing on them is
+       slightly pessimistic
+   * - ``auklet_dir_func_ss.lib``, ``auklet_dir_func_ff.lib``, ``auklet_dir_shift_ss.lib``,
+       ``auklet_dir_shift_ff.lib``
+     - timing models of functional and shift mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - ``make model_check``: each arc against flat timing of the delivered netlist and SPEF (see Timing
+       models)
+   * - ``auklet_dir_func.sdc``, ``auklet_dir_bist.sdc``, ``auklet_dir_shift.sdc``
+     - the constraints of each mode as the timer holds them on the routed block: clocks, the generated clock,
+       uncertainty, derates, port delays with their reference register, case analysis, and each exception
+       with its written reason
+     - ``make views_check``: each loaded alone on the delivered netlist and SPEF at SS and FF, against the
+       slack of the whole sign-off run
+   * - ``bist_map.rst``
+     - for each macro its instance, bank, collar and ``BIST_FAIL`` bit
+     - generated from the final DEF and the RTL's collar wiring
+   * - ``scan_chains.rst``, ``scan_chains.txt``
+     - the scan chain definition
+     - ``make scan_shift``: a pattern shifted through every chain of the routed netlist
 
-- The abstract obstructs M1 to M7 over the whole block, except M1 to M4 and the implant layers over the
-  keep-out, which stay open for the monitor. M8 and M9 are obstructed only where the block draws its straps.
-- The top's supply connects to the M9 straps, which are the abstract's ``VDD`` and ``VSS`` pins.
-- The models are written without a driving cell on the ports, because a model counts the clock port's driver
-  into every arc, and the top adds its own. Their tables are indexed by input slew and output load.
-- The models hold functional mode, with ``test_mode`` and ``scan_en`` low, so the scan inputs have no arcs.
-  Input bits that no logic reads have no arcs either, and the netlist leaves them unconnected.
+The BIST map and the scan chain definition are generated from the final design. The bit order of
+``BIST_FAIL`` is fixed by the interface specification and does not depend on the layout.
+
+- The top's supply connects to the M9 straps. The abstract's writer also puts an M9 obstruction over the
+  straps, which covers the pins' shapes, so the top's grid tool must connect through the pin shapes.
+- The SDCs hold no driving cell on the inputs and 5 fF on the outputs, as the block's sign-off does. Each port
+  delay names the register whose clock arrival it counts from, and the file's header gives that arrival at SS
+  and FF. The sign-off run chooses that register again at each corner, so its slack can differ from the
+  delivered SDC's by a few ps.
 - The PDK's extraction rules hold one process corner, so the two SPEF files contain the same resistance and
-  capacitance. Each is named for the model it goes with.
-- The mode constraints source the sign-off command's ``sdc.tcl``, which times each port budget from the
-  register nearest the mean clock arrival. A top that reads them needs that file too.
+  capacitance. Each is named for the models it goes with.
+- SRAM timing rests on typical-only views with a 10% derate, and every figure through a macro is an estimate.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written without a driving cell on the ports, because a model counts the clock port's driver
+into every arc, and the top adds its own. Their tables are indexed by input slew and output load. The
+functional models hold ``test_mode`` and ``scan_en`` low, so the scan inputs have no arcs there, and input bits
+that no logic reads have no arcs either.
+
+``make model_check`` reads every arc at 20 ps input slew and 5 fF load and compares it with flat timing of the
+delivered netlist and SPEF under the same SDC, with and without its derates. The hand-off page "Timing models"
+gives the method and the full tables. Three differences must be handled at the top:
+
+- The clock-to-output arcs and the insertion delays carry no derate. Flat timing with the SDC's 5% derates is
+  up to 50 ps later (late) and 48 ps earlier (early) at SS. The top must put its own 0.95 and 1.05 cell and
+  net derates on the block's instance.
+- The reset ports' 400 ps bound is a maximum delay in the SDC. The models hold ordinary setup arcs against the
+  synchronizer's edge with the clock latency in them, which differ from that bound by over 300 ps. The top
+  must time ``core_rst_n`` and ``cfg_rst_n`` with the bound from the delivered SDC.
+- The output tables include the port's own wire, so they are read at the top's load plus the model's
+  output-pin capacitance (up to 8.6 fF).
+
+The setup and hold arcs agree with flat timing with derates. The largest difference for each port group
+follows, as ``make model_check`` wrote it.
+
+.. include:: handoff/timing_models_table.rst
 
 ``make views EARLY_VIEWS=1`` writes the views from a database that is not yet routed, so that the top can
 start early. No SPEF is written then, and the models rest on placement estimates. Their clock latency differs

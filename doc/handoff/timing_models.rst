@@ -53,34 +53,33 @@ Model minus Flat. The last two columns give the largest difference against flat 
 
 .. include:: timing_models_table.rst
 
-The tables were made at commit fa4640d from the routed layout of the final stage of 2026-12-24 00:36
-(the build's runs.txt). The SRAMs have typical views only, so every figure that rests on a path through a
-macro is an estimate.
+The header of the tables names the commit and the layout they were made from. The SRAMs have typical views
+only, so every figure that rests on a path through a macro is an estimate.
 
 What the comparison shows
 -------------------------
 
-* Setup and hold agree with flat timing within 7 ps at both corners and in both modes. These arcs carry
-  the SDC's 5% derates. The largest difference is 7.0 ps of hold on mesh_req0_flit[31] at SS, with the
-  model the lower, so the top sees 7 ps less hold requirement there than flat timing does. We have not
-  found the cause of that one.
+* Setup and hold carry the SDC's 5% derates, and most groups agree with flat timing within 2 ps. The
+  request ports differ most. On ``mesh_req0_valid`` the model asks for the data about 21 ps (SS) and 14 ps
+  (FF) earlier than flat timing does, which is pessimistic. On the request flits the model's hold is up to
+  9 ps (SS) and 7 ps (FF) lower than flat timing, which is optimistic, so the top must keep that much more
+  hold margin at those ports. We have not found the cause of either.
 * Clock to output and the insertion delays carry no derates. They agree with flat timing without derates
-  within 1.5 ps, and with the derates flat timing is up to 50 ps later (scan_out, late, SS) and 48 ps
-  earlier (scan_out, early, SS). The top must put its early and late cell derates (0.95 and 1.05) on the
-  block's instance, or these arcs are optimistic for both setup and hold at the top.
+  within 1.5 ps, and with the derates flat timing is up to 50 ps later (late) and 48 ps earlier (early) at
+  SS. The top must put its early and late derates (0.95 and 1.05) on the block's instance, or these arcs
+  are optimistic for both setup and hold at the top.
 * The output tables count the port's own wire inside the block, given as the output pin's capacitance
   (up to 8.6 fF), into the load. We read them at 5 fF plus that capacitance. Read at the bare 5 fF, the
-  late clock to output of mesh_fwd_flit[89] came out 25 ps short.
-* The reset ports have no usable arc. The SDC bounds core_rst_n and cfg_rst_n to 400 ps after the
-  launching core_clk edge, without clock latency, and gives them no hold check. The models hold instead an
-  ordinary setup or recovery arc against the capturing edge of each synchronizer, clock latency included.
-  The difference therefore changes with the latency: +365 ps at SS and +379 ps at FF for core_rst_n into
-  the clock switch's core-side stages (a falling-edge arc), and -175 ps at SS but +94 ps at FF for
-  cfg_rst_n. The top must apply the 400 ps bound of the delivered SDC to these ports and not rely on the
-  model.
-* In the shift mode test_mode is held at 1 by case analysis, so neither side has an arc. The top must
-  hold it static in its own shift mode as well. scan_en and scan_in are held at 0 in the functional mode
-  and have no arc in the functional models.
+  late clock to output of a forward flit came out 25 ps short.
+* The reset ports have no usable arc. The SDC bounds ``core_rst_n`` and ``cfg_rst_n`` to 400 ps after the
+  launching ``core_clk`` edge, without clock latency, and gives them no hold check. The models hold instead
+  an ordinary setup or recovery arc against the capturing edge of each register that the pin reaches, clock
+  latency included, and the largest of them (``core_rst_n`` into the clock switch's scan-side stages, on the
+  falling edge of ``scan_clk``) differs from flat timing by over 300 ps. The top must apply the 400 ps bound
+  of the delivered SDC to these ports and not rely on the model.
+* In the shift mode ``test_mode`` is held at 1 by case analysis, so neither side has an arc. The top must
+  hold it static in its own shift mode as well. ``scan_en`` and ``scan_in`` are held at 0 in the functional
+  mode and have no arc in the functional models.
 
 What was not checked
 --------------------
