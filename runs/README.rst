@@ -169,6 +169,46 @@ without taps.
      - 0
      - 127,285
      - 63.69%
+   * - 04:26 (24th)
+     - clock switch without short pulses (commit 3b932ed)
+     - GDS
+     - +9.5
+     - 0.0
+     - +8.4
+     -
+     - 0
+     - 127,430
+     - 63.52%
+   * - 04:49 (24th)
+     - as 04:26, the switch latch on its gate's clock net (commit c745615); outline grown to 325.566 x 260.550 um
+     - GDS
+     - +11.9
+     - 0.0
+     - +7.8
+     -
+     - 0
+     - 128,883
+     - 63.60%
+   * - 04:58 (24th)
+     - frozen outline, SRAM clock trim legalized, ECO setup margin 2 ps
+     - GDS
+     - +2.0
+     - 0.0
+     - +6.8
+     -
+     - 0
+     - 127,315
+     - 63.63%
+   * - 05:00 (24th)
+     - as 04:58, ECO setup margin 10 ps (commit ac2c6ec, release layout)
+     - GDS
+     - +5.8
+     - 0.0
+     - +6.8
+     -
+     - 0
+     - 127,315
+     - 63.63%
 
 Records:
 
@@ -186,4 +226,5 @@ Records:
 - ECO stage after routing, and port buffers: ``2026-12-24-eco.rst``
 - Power grid with M7 straps, and the SRAM clock lead trim: ``2026-12-24-grid-m7-straps.rst``
 - Whole sign-off run on the final layout (SIGNOFF PASS): ``2026-12-24-final-signoff.rst``
+- Clock switch without short pulses (change after freeze, and the rebuild): ``2026-12-24-clock-switch.rst``
 - Power breakdown of the sign-off workload, and what the IR drop counts: ``2026-12-24-power-breakdown.rst``
