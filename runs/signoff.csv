@@ -7,7 +7,7 @@ auklet_dir,bench_workload_to_ns,13570
 auklet_dir,cell_area_um2,16449.4
 auklet_dir,core_area_um2,84625.9
 auklet_dir,die_area_um2,84625.9
-auklet_dir,excepted_endpoints,24
+auklet_dir,excepted_endpoints,16
 auklet_dir,exceptions,10
 auklet_dir,hold_slack_ns,0.005973
 auklet_dir,max_delays_ns,0.4
