@@ -9,89 +9,100 @@ released lock line straight from its releaser to the next waiter. It is one flat
 
 The routed clock tree of the same layout, over the macros and the keep-out, is in `doc/images/clock_tree.png`.
 
-The routed GDS is **signed off**: `signoff run` read SIGNOFF PASS on it (28 checks passed, the rest not
-applicable), in the `func`, `bist` and `shift` modes at the slow, typical and fast corners, with nothing
-pending. The SRAM timing and power rest on the kit's typical-only views, so those figures are estimates.
+Release 1.0 is commit `865331e` (tag `v1.0`). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+it, with an empty build folder, read **SIGNOFF FAIL** on the record check alone: 28 checks passed in the
+`func`, `bist` and `shift` modes at the slow, typical and fast corners, and every own check passed (run record
+"Release 1.0 run"). The recorded setup slack moved from 18.2 ps to 0, because the clock switch's new scan-side
+latch borrows time in shift mode, and the record has not yet been renewed by a `--record` run. The release is
+therefore **not yet signed off**. The SRAM timing and power rest on the kit's typical-only views, so those
+figures are estimates.
 
 ## Targets and results
 
-The figures come from one layout: the flow run of 00:36 on 24 December, from commit `8bf6929` (power grid
-with M7 straps, SRAM clock lead trim, port buffers kept, ECO stage). Later commits change only the
-sign-off script's options, the documents and the clock switch's own testbench, and a clean build of commit
-`8565140` repeated that layout exactly. "Whole run" is `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `8565140`
-(run record "Whole sign-off run on the final layout"); "own checks" is the CI set of scripts on the 00:36
-layout.
+Every figure comes from the release run on commit `865331e`, unless the row names another run. The layout
+is the flow run of that checkout (the same DEF as the flow run of 05:00 in `runs/README.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| requests per cycle, 8 banks | at least 1.5 | 1.802 | bench `+test=workload` (sign-off bench) |
-| requests per cycle, 4 banks | at least 1.2 | 1.357 | `make bench_4bank` |
-| request to grant or forward, uncontended | at most 8 cycles | 7 at the port (bench figure 6, counted from acceptance) | bench `+test=latency` |
-| BIST, March C- on all 32 macros | under 40,000 cycles | 2,716, every pass/fail bit read | bench `+test=bist` |
-| instances (synthesized, 8 banks) | about 85,000 (estimate) | 100,551 (13,670 um2 of cells) | `make synth`, RTL of `36aac1f` |
-| SLVT share of instances | at most 28% | 11.5% synthesized, 19.9% routed | `scripts/check_vt_mix.py`, own checks |
-| utilization | 62% | 63.7% (routed, taps and macros in) | `scripts/check_floorplan.tcl`, own checks |
-| outline | 5:4 | 325.1 x 260.3 um die | `scripts/check_floorplan.tcl` |
-| keep-out 30 x 30 um | no cells, no M1 to M4 wires | clear | `scripts/check_floorplan.tcl`, own checks |
-| scan chains | 16, longest within 110% of the mean | 16 chains of 1,105 to 1,106 flops, 9 lockup latches, all 16 shift | `scripts/check_floorplan.tcl`, `make scan_shift`, own checks |
-| BIST logic within 15 um of its macro | every collar | 32 of 32, farthest cell 11.94 um | `scripts/check_collars.tcl`, own checks |
-| every used port buffered | one buffer a port | 492 ports buffered | `scripts/check_port_buffers.tcl`, own checks; sign-off electrical |
-| setup and hold, every mode, SS/TT/FF | no negative slack | all 72 slack items pass: setup +18.2 ps (SS), hold +6.0 ps (shift, FF) | whole run |
-| setup at SS after routing and ECO (flow) | no negative slack | +8.7 ps (TNS 0) | flow, 00:36 |
-| hold at FF after routing and ECO (flow) | no negative slack | +6.5 ps | flow, 00:36 |
-| SRAM clock lead at FF (R10) | at least 60 ps | 66.1 ps least (bank 7) | flow, 00:36 |
-| clock slew | at most 60 ps | 50.7 ps (flow, SS) | flow, 00:36 |
-| router check | no marker | 0 | flow, 00:36 |
-| static IR drop | at most 3% per rail | 1.98% VDD, 2.00% VSS (14.0 mV) at 270 mW | whole run |
-| DRC, LVS | no marker beyond a stock block's, LVS clean | 0 DRC violations (two draws of 179 of 891 windows), LVS pass | whole run; `--only drc --seed 2` |
-| equivalence of the routed netlist to the RTL | proof | proved (290 of 57,141 compare points by 20,000 random cycles in sign-off's `rtl`) | whole run (equiv, rtl), `make equiv` |
-| bench on the netlists | pass | 24 of 24 | whole run (gatesim) |
-| coverage | 90% lines and branches | 99.5% lines, 98.8% branches | sign-off coverage (run record "Bench checks on the frozen RTL") |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off mutants (run record "Bench checks on the frozen RTL") |
+| requests per cycle, 8 banks | at least 1.5 | 1.802 | release run (bench workload) |
+| requests per cycle, 4 banks | at least 1.2 | 1.357 | `make bench_4bank`, own checks |
+| BIST, March C- on all 32 macros | under 40,000 cycles | 2,716 | release run (bench) |
+| outline | 325.134 x 260.280 um (goal) | 84,626 um2 | release run (goals 5 of 5) |
+| SLVT share, utilization, keep-out, scan chains, collars, port buffers | the plan's targets | all pass | own checks of the release run |
+| setup, every mode, SS/TT/FF | no negative slack | pass; worst register path +10.7 ps (func, SS); the switch latch borrows in shift | release run (slack 72 of 72) |
+| hold, every mode | no negative slack | +6.6 ps (func, FF) | release run |
+| SRAM clock lead at FF (R10) | at least 60 ps | 67.1 ps | flow, 05:00 |
+| static IR drop | at most 3% | 1.93% VDD, 2.06% VSS at 269.1 mW | release run |
+| DRC, LVS | clean | 0 violations, LVS pass | release run |
+| equivalence, gatesim, coverage, mutants | pass | pass (coverage and mutants 30 of 30, 20 of 20) | release run |
+| clock switch root pulses | none short | 0 in 16 seeds | `make clock_switch` |
+| record check | within 2% | setup slack 0 against 18.2 ps recorded | release run: FAIL |
 
 SRAM timing and power use the kit's typical-only views (10% derate on timing), so every SRAM figure, and the
-power and IR figures, are estimates. The sign-off workload draws 270 mW at the typical corner, about twice the
-plan's estimate of 138 mW.
+power and IR figures, are estimates. Sign-off adds the specification's 4 mW for each 256x128 macro and 1.5 mW
+for each 256x32 macro to the typical views' own SRAM power (run record "Power breakdown of the sign-off
+workload").
 
-## What is closed and what is open
+## Release 1.0
 
-Closed: specification, interface and integration notes (`doc/`), two protocol models (`make model`), the RTL
-at 8 banks (4 accepted), a self-checking testbench with no surviving mutant, a root pulse check of the clock
-switch from random start states, through core resets in every handshake step and with cell delays
-(`make clock_switch`), constraints for the three modes, and a flow from RTL to GDS in about 7 minutes on this
-machine: synthesis, floorplan, macros, pins, power grid (rails, narrow M7 straps on the via columns, M8
-and M9 straps; design review R17), scan swap, placement, 16-chain stitch, clock tree
-with the SRAM clock lead of the design review, shift-mode hold repair, routing on M2 to M7, an ECO repair on
-the routed wires, fill and the GDS merge. The hand-off views (`make views`: abstract LEF, SS and FF timing
-models, netlist, SPEF, SDC), the BIST map and the scan chain definition (`doc/handoff/`) are generated by
-make. `signoff/pending` is empty.
+Delivered, by `make handoff_views` into `build/handoff/` with checksums: the routed GDS, the abstract LEF, the
+final netlist, the SPEF of each corner, SS and FF Liberty models of the functional and shift modes, the SDC
+of each of the three modes, the BIST map and the scan chain definition. The integration notes
+(`doc/integration.rst`) say how the chip team uses them and what each was checked against.
 
-Open: nothing in `signoff/pending`. The whole run is recorded in the run record "Whole sign-off run on the
-final layout", and its figures are in `runs/signoff.csv` for the record check of later runs.
+Checked, in the release run:
 
-Weaknesses known and not fixed:
+- the sign-off command, every check (28 passed, record failed)
+- the project's own checks: floorplan and scan targets, macros, Vt mix, BIST collar placement, port buffers,
+  scan shift through all 16 chains, the four-state reset check, the clock switch's root pulse check (16
+  seeds, 0 short pulses), the 4-bank workload, equivalence of the routed netlist to the RTL
+- the hand-off views: the abstract in an empty top against the routed DEF (`make check_abstract`), the timing
+  models against flat timing of the delivered netlist and SPEF (`make model_check`), and each delivered SDC
+  alone on the delivered netlist and SPEF against the run's slack (`make views_check`)
 
-- A core reset during a `test_mode` change can cut a root clock pulse short (19 to 29 of 60 resets a seed in
-  `make clock_switch`). It happens only after test mode, where the integration notes require a reset anyway,
-  but the short pulse reaches the registers and SRAM clocks before the reset acts in them, and the
-  specification's wording of it is looser than what happens.
-- The clock switch check has no metastability model, and its delays are random rather than the layout's.
+CI passed on a clean clone with an empty HOME (17 steps on `865331e`).
+
+Open: renew `runs/signoff.csv` with `signoff run signoff/auklet_dir.toml --only slack --record`, then repeat
+the release run.
+
+Known and not fixed:
+
+- The clock switch check has no metastability model, and its cell delays are random rather than the
+  layout's. A core reset that arrives within the wire skew between the scan-side latch's and its gate's clock
+  pins, a few ps, is not covered by the latch. A `scan_clk` stopped high holds the root high until it falls,
+  so the integration notes require it to idle low.
+- The change to the clock switch made synthesis map 1,071 more instances than at the freeze (13.8% SLVT
+  against 11.5%). We did not find which paths moved.
+- The least SRAM clock lead after routing is 67.1 ps at FF (bank 3 or 7), 7 ps over the 60 ps of design
+  review R10. Routing takes 5 to 10 ps off the lead that the tree stage sets, and nothing keeps it.
+- The timing models' hold on the request flits is up to 9 ps (SS) lower than flat timing, which is
+  optimistic, and `mesh_req0_valid`'s setup up to 21 ps higher. Their clock-to-output and insertion delays
+  carry no derate, and the reset ports have no usable arc. The integration notes say how the top must
+  handle each. The delivered SPEF holds 7.4% more capacitance than sign-off's own extraction.
 - The pipeline model cannot reach the case where the grant queue's limit stops a dispatch (it needs 4 TST
   entries and 4 requests, which runs past five minutes); the bench's held-grant-channel runs cover it.
-- Sign-off's `rtl` check leaves 290 of 57,141 compare points (the TST's ack counters) to 20,000 random
-  cycles, and the equivalence checks compare with scan_en low only.
+- Sign-off's `rtl` check leaves a few hundred of about 57,000 compare points (the TST's ack counters) to 20,000 random
+  cycles, and the equivalence checks compare with `scan_en` low only.
 - The ECO stage repairs functional mode only; BIST and shift modes are left to sign-off.
-- Routing took 18 ps off bank 7's SRAM lead after the tree, more than the 15 ps that the lead target allows
-  for, so R10's margin is 6 ps.
+- The sign-off workload draws about 269 mW, twice the plan's 138 mW, because sign-off adds the specification's
+  108 mW of SRAM power to the typical views' own 108 mW. The SRAM share is likely overstated by up to that
+  much.
+- DRC reads 179 of 891 windows a draw. Two draws were clean on the frozen layout, one on the release layout.
+- The grid's rails and via stacks reach up to 0.027 um beyond the outline, and the abstract's M9
+  obstruction covers its supply pins.
 
-Clean clones of commits `4173c21` and `c45a7ee` ran the CI steps (`make ci`) with an empty HOME: 14 passed,
-0 failed, in 18 and 21 minutes.
+Not run: a top-level session with the delivered views loaded (so the top's handling of derates and of the
+reset bound is not exercised), the TT corner for the views, a BIST-mode timing model, metastability in the
+clock switch check, and DRC on more than two draws of windows.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit `36aac1f`. Its synthesis has 100,551 instances (100,519 cells, 13,670 um2 of
-standard cells, 11.5% SLVT) and the outline is fixed at 325.134 x 260.280 um. No RTL change has been made
-since. A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+The RTL was frozen at commit `36aac1f`. One change followed, for a reason from the clock switch testbench:
+the clock switch no longer cuts a root pulse short when a core reset meets a change of `test_mode` (run record
+"Clock switch without short pulses", design review R18). It was rebuilt from synthesis, and equivalence, the
+bench, the four-state reset check, the scan shift and the clock switch check passed again. Its synthesis has
+101,622 instances (13,806 um2 of standard cells, 13.8% SLVT), and the outline stays 325.134 x 260.280 um.
+Nothing after the release changes its RTL, constraints or scripts without a new release.
 
 ## Using it
 
@@ -104,15 +115,19 @@ the `signoff` command, which is the project's sign-off.
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, macros, pins, power grid, scan swap, global placement, scan stitch and detailed placement into `build/flow/`, each stage restarting from the last one whose inputs changed |
 | `make gds` | the placement, then clock tree, shift-mode hold, global and detailed routing, the ECO repair on the routed wires, final database and GDS |
-| `make views` | hand-off views of the final database in `build/flow/views/` |
+| `make views` | hand-off views of the final database in `build/flow/views/`: abstract, netlist, SPEF, timing models and SDC |
+| `make check_abstract` | the abstract in an empty top, against the routed DEF |
+| `make model_check` | the timing models against flat timing of the delivered netlist and SPEF |
+| `make views_check SIGNOFF_REPORT=...` | each delivered SDC on the delivered netlist and SPEF, against a sign-off run's slack |
+| `make handoff_views` | every hand-off file in `build/handoff/` |
+| `make handoff` | regenerates the BIST map, scan chain and pin map pages in `doc/handoff/` |
 | `make scan_shift` | shifts a pattern through every chain of the last layout netlist |
 | `make bench_4bank` | the 4-bank workload, at least 1.2 requests a cycle |
-| `make handoff` | regenerates the BIST map and scan chain pages in `doc/handoff/` |
-| `make signoff` | everything from a clean build to GDS, the views, the sign-off command and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make model` | the Murphi protocol models (needs Debian's `rumur`; outside CI) |
 | `make reset_x` | four-state reset check of the top |
-| `make clock_switch` | root pulse check of the clock switch from random start states |
+| `make clock_switch` | root pulse check of the clock switch, on the RTL and with cell delays |
 | `make equiv` | equivalence of the last layout netlist (the routed one after `make gds`) with the RTL |
+| `make signoff` | everything from a clean build to GDS, the views, the sign-off command, the own checks and the hand-off (`SIGNOFF_ARGS=--release` for the release bars, `--record` renews `runs/signoff.csv`) |
+| `make model` | the Murphi protocol models (needs Debian's `rumur`; outside CI) |
 | `make ci` | the test command: everything CI runs (`.ci/run`) |
 | `signoff run signoff/auklet_dir.toml` | sign-off |
 
@@ -123,12 +138,12 @@ the `signoff` command, which is the project's sign-off.
 | folder | holds |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/`, `model/` | testbench, SRAM simulation models, reference model, Murphi models |
+| `tb/`, `model/` | testbench, SRAM and cell simulation models, reference model, Murphi models |
 | `tests/` | directed cases from the protocol models, the testbenches of the reset check and the clock switch |
-| `constraints/` | SDC by mode |
-| `flow/` | layout scripts, one a stage, and their settings |
+| `constraints/` | SDC by mode, and the timing models' SDC |
+| `flow/` | layout scripts, one a stage, the views and their checks, and the settings |
 | `tools/` | everything that names the team's tools |
-| `scripts/` | own checks and the CI steps |
+| `scripts/` | own checks, hand-off page generators and the CI steps |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, microarchitecture, integration notes, design review, protocol models |
+| `doc/` | specification, interface, microarchitecture, integration notes, design review, protocol models, hand-off pages |
 | `runs/` | the table of runs and a record of each run that decided something |
