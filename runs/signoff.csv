@@ -13,7 +13,7 @@ auklet_dir,hold_slack_ns,0.005973
 auklet_dir,max_delays_ns,0.4
 auklet_dir,period_ns,0.8333
 auklet_dir,power_mw,269.891
-auklet_dir,setup_slack_ns,0.018184
+auklet_dir,setup_slack_ns,0
 auklet_dir,synth_cells,100519
 auklet_dir,timed_endpoints,135683
 auklet_dir,wire_length_um,1.40277e+06
