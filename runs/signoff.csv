@@ -9,7 +9,7 @@ auklet_dir,core_area_um2,84625.9
 auklet_dir,die_area_um2,84625.9
 auklet_dir,excepted_endpoints,16
 auklet_dir,exceptions,10
-auklet_dir,hold_slack_ns,0.005973
+auklet_dir,hold_slack_ns,0.006603
 auklet_dir,max_delays_ns,0.4
 auklet_dir,period_ns,0.8333
 auklet_dir,power_mw,269.891
