@@ -133,3 +133,14 @@ buffers, scan shift through 16 chains, four-state reset, clock switch) passed on
 
 Not checked: the switch's behaviour near a metastable sample (the testbench has no metastability model), and
 the reset arriving within the wire skew between the latch's and the gate's clock pins.
+
+Where synthesis grew
+--------------------
+
+Two synthesis runs at 14:45 on the same scripts and four threads: the frozen RTL (commit ``36aac1f``) mapped
+100,551 instances again, and the same RTL with its files read in another order mapped the same netlist. The
+growth to 101,622 therefore comes with the switch change, not with the scripts or the run. It does not sit in
+the switch: synthesis's own worst path moved from the configuration write and read address ports (slack
+-189 ps in its unplaced estimate) to the TST's ``same1`` compare from request channel 1's read pointer
+(-229 ps), logic that the change does not touch, and the SLVT share rose from 11.5% to 13.8%. Why the mapping of
+the TST moved was not found; the routed layout meets timing either way.
