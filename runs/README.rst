@@ -228,4 +228,4 @@ Records:
 - Whole sign-off run on the final layout (SIGNOFF PASS): ``2026-12-24-final-signoff.rst``
 - Clock switch without short pulses (change after freeze, and the rebuild): ``2026-12-24-clock-switch.rst``
 - Power breakdown of the sign-off workload, and what the IR drop counts: ``2026-12-24-power-breakdown.rst``
-- Release 1.0 run (SIGNOFF FAIL on the record check only): ``2026-12-24-release.rst``
+- Release 1.0 runs (candidate 865331e: SIGNOFF FAIL on the record check only; release cae853f: SIGNOFF PASS): ``2026-12-24-release.rst``

@@ -9,18 +9,18 @@ released lock line straight from its releaser to the next waiter. It is one flat
 
 The routed clock tree of the same layout, over the macros and the keep-out, is in `doc/images/clock_tree.png`.
 
-Release 1.0 is commit `865331e` (tag `v1.0`). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
-it, with an empty build folder, read **SIGNOFF FAIL** on the record check alone: 28 checks passed in the
-`func`, `bist` and `shift` modes at the slow, typical and fast corners, and every own check passed (run record
-"Release 1.0 run"). The recorded setup slack moved from 18.2 ps to 0, because the clock switch's new scan-side
-latch borrows time in shift mode, and the record has not yet been renewed by a `--record` run. The release is
-therefore **not yet signed off**. The SRAM timing and power rest on the kit's typical-only views, so those
-figures are estimates.
+Release 1.0 is commit `cae853f` (tag `v1.0`). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+it, with an empty build folder, read **SIGNOFF PASS** with nothing pending and no check left out: 29 checks
+passed in the `func`, `bist` and `shift` modes at the slow, typical and fast corners, and every own check
+passed, 20 of 20 steps (run record "Release 1.0 runs", second run, 14:11 to 16:27 on 24 December). An earlier
+candidate, `865331e` (tag `v1.0-rc1`), failed the record check alone, which was then renewed. The SRAM timing
+and power rest on the kit's typical-only views, so those figures are estimates.
 
 ## Targets and results
 
-Every figure comes from the release run on commit `865331e`, unless the row names another run. The layout
-is the flow run of that checkout (the same DEF as the flow run of 05:00 in `runs/README.rst`).
+Every figure comes from the release run on commit `cae853f`, unless the row names another run. The layout
+is the flow run of that checkout (the same DEF as the flow run of 05:00 in `runs/README.rst`, which the pictures
+show).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,14 +29,14 @@ is the flow run of that checkout (the same DEF as the flow run of 05:00 in `runs
 | BIST, March C- on all 32 macros | under 40,000 cycles | 2,716 | release run (bench) |
 | outline | 325.134 x 260.280 um (goal) | 84,626 um2 | release run (goals 5 of 5) |
 | SLVT share, utilization, keep-out, scan chains, collars, port buffers | the plan's targets | all pass | own checks of the release run |
-| setup, every mode, SS/TT/FF | no negative slack | pass; worst register path +10.7 ps (func, SS); the switch latch borrows in shift | release run (slack 72 of 72) |
+| setup, every mode, SS/TT/FF | no negative slack | pass; worst register path +10.7 ps (func, SS); the switch latch borrows in shift (slack 0) | release run (slack 72 of 72) |
 | hold, every mode | no negative slack | +6.6 ps (func, FF) | release run |
 | SRAM clock lead at FF (R10) | at least 60 ps | 67.1 ps | flow, 05:00 |
 | static IR drop | at most 3% | 1.93% VDD, 2.06% VSS at 269.1 mW | release run |
 | DRC, LVS | clean | 0 violations, LVS pass | release run |
-| equivalence, gatesim, coverage, mutants | pass | pass (coverage and mutants 30 of 30, 20 of 20) | release run |
+| equivalence, gatesim, coverage, mutants | pass | pass (lines 99.5%, branches 98.8%, mutants 100%) | release run |
 | clock switch root pulses | none short | 0 in 16 seeds | `make clock_switch` |
-| record check | within 2% | setup slack 0 against 18.2 ps recorded | release run: FAIL |
+| record check | within 2% | 20 of 20 figures | release run |
 
 SRAM timing and power use the kit's typical-only views (10% derate on timing), so every SRAM figure, and the
 power and IR figures, are estimates. Sign-off adds the specification's 4 mW for each 256x128 macro and 1.5 mW
@@ -52,7 +52,7 @@ of each of the three modes, the BIST map and the scan chain definition. The inte
 
 Checked, in the release run:
 
-- the sign-off command, every check (28 passed, record failed)
+- the sign-off command, every check under the release bars (29 passed, 5 not applicable, none pending)
 - the project's own checks: floorplan and scan targets, macros, Vt mix, BIST collar placement, port buffers,
   scan shift through all 16 chains, the four-state reset check, the clock switch's root pulse check (16
   seeds, 0 short pulses), the 4-bank workload, equivalence of the routed netlist to the RTL
@@ -60,10 +60,8 @@ Checked, in the release run:
   models against flat timing of the delivered netlist and SPEF (`make model_check`), and each delivered SDC
   alone on the delivered netlist and SPEF against the run's slack (`make views_check`)
 
-CI passed on a clean clone with an empty HOME (17 steps on `865331e`).
-
-Open: renew `runs/signoff.csv` with `signoff run signoff/auklet_dir.toml --only slack --record`, then repeat
-the release run.
+CI passed on a clean clone with an empty HOME (17 steps, on `a60657d`, the release plus the record's renewed
+hold figure).
 
 Known and not fixed:
 
@@ -72,7 +70,9 @@ Known and not fixed:
   pins, a few ps, is not covered by the latch. A `scan_clk` stopped high holds the root high until it falls,
   so the integration notes require it to idle low.
 - The change to the clock switch made synthesis map 1,071 more instances than at the freeze (13.8% SLVT
-  against 11.5%). We did not find which paths moved.
+  against 11.5%). The growth follows the change, but synthesis's worst path moved into the TST's compare
+  logic, which the change does not touch; why was not found (run record "Clock switch without short pulses",
+  last section).
 - The least SRAM clock lead after routing is 67.1 ps at FF (bank 3 or 7), 7 ps over the 60 ps of design
   review R10. Routing takes 5 to 10 ps off the lead that the tree stage sets, and nothing keeps it.
 - The timing models' hold on the request flits is up to 9 ps (SS) lower than flat timing, which is
@@ -81,7 +81,7 @@ Known and not fixed:
   handle each. The delivered SPEF holds 7.4% more capacitance than sign-off's own extraction.
 - The pipeline model cannot reach the case where the grant queue's limit stops a dispatch (it needs 4 TST
   entries and 4 requests, which runs past five minutes); the bench's held-grant-channel runs cover it.
-- Sign-off's `rtl` check leaves a few hundred of about 57,000 compare points (the TST's ack counters) to 20,000 random
+- Sign-off's `rtl` check leaves 284 of 57,143 compare points (the TST's ack counters) to 20,000 random
   cycles, and the equivalence checks compare with `scan_en` low only.
 - The ECO stage repairs functional mode only; BIST and shift modes are left to sign-off.
 - The sign-off workload draws about 269 mW, twice the plan's 138 mW, because sign-off adds the specification's
