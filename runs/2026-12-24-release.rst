@@ -161,5 +161,5 @@ The sign-off command's notes in this run say what it left out: the equivalence c
 DRC read 179 of the die's 891 windows; ``asap7`` has no LVS deck, so wiring was traced to the cells' pins and
 no device was extracted; activity for power comes from a run without cell delays.
 
-CI passed on a clean clone of ``a60657d`` (the release plus the renewed hold figure) with an empty HOME:
-17 passed, 0 failed.
+CI passed on clean clones of ``a60657d`` (the release plus the renewed hold figure) and ``b69d28f`` (with
+this record) with an empty HOME: 17 passed, 0 failed each.

@@ -60,8 +60,8 @@ Checked, in the release run:
   models against flat timing of the delivered netlist and SPEF (`make model_check`), and each delivered SDC
   alone on the delivered netlist and SPEF against the run's slack (`make views_check`)
 
-CI passed on a clean clone with an empty HOME (17 steps, on `a60657d`, the release plus the record's renewed
-hold figure).
+CI passed on a clean clone with an empty HOME (17 steps, 0 failed), on `a60657d` (the release plus the
+record's renewed hold figure) and on `b69d28f` (with this README).
 
 Known and not fixed:
 
