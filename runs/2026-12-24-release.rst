@@ -1,13 +1,13 @@
 Release 1.0 runs
 ================
 
-Two release runs were made. The first, of candidate ``865331e`` (tag ``v1.0-rc1``), failed the record check
-alone; the second, of ``cae853f`` (tag ``v1.0``), read SIGNOFF PASS and is the release.
+Two release runs were made. The first, of the candidate commit ``865331e``, failed the record check
+alone; the second, of commit ``cae853f``, read SIGNOFF PASS and is the release.
 
 First run: candidate ``865331e``
 --------------------------------
 
-``make signoff SIGNOFF_ARGS=--release`` ran on a clean checkout of commit ``865331e`` (tag ``v1.0-rc1``) with an
+``make signoff SIGNOFF_ARGS=--release`` ran on a clean checkout of commit ``865331e`` with an
 empty build folder, from 06:13 to 09:14 on 24 December. It rebuilt the layout (the same DEF as the flow run
 of 05:00), wrote the views, ran every check of the sign-off command with ``-j 4`` under the release bars,
 then the own checks, the SDC check of the views and the hand-off folder. ``signoff/pending`` was empty.
@@ -82,7 +82,7 @@ Between the runs, ``runs/signoff.csv`` got the setup slack of 0 (commit ``cae853
 the slack check alone on the first run's layout, from 14:00 on 24 December, wrote the same 0 and a hold slack
 of 6.6 ps (the table had 6.0); that hold figure was committed after the release, in ``a60657d``.
 
-``make signoff SIGNOFF_ARGS=--release`` ran on a clean checkout of commit ``cae853f`` (tag ``v1.0``) with an
+``make signoff SIGNOFF_ARGS=--release`` ran on a clean checkout of commit ``cae853f`` with an
 empty build folder, from 14:11 to 16:27 on 24 December, with ``-j 4``. The flow rebuilt the layout to the same
 DEF and netlist as the first run (equal checksums). ``signoff/pending`` was empty, and the report lists no
 check as not run.

@@ -9,11 +9,11 @@ released lock line straight from its releaser to the next waiter. It is one flat
 
 The routed clock tree of the same layout, over the macros and the keep-out, is in `doc/images/clock_tree.png`.
 
-Release 1.0 is commit `cae853f` (tag `v1.0`). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+Release 1.0 is commit `cae853f`. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
 it, with an empty build folder, read **SIGNOFF PASS** with nothing pending and no check left out: 29 checks
 passed in the `func`, `bist` and `shift` modes at the slow, typical and fast corners, and every own check
 passed, 20 of 20 steps (run record "Release 1.0 runs", second run, 14:11 to 16:27 on 24 December). An earlier
-candidate, `865331e` (tag `v1.0-rc1`), failed the record check alone, which was then renewed. The SRAM timing
+candidate, commit `865331e`, failed the record check alone, which was then renewed. The SRAM timing
 and power rest on the kit's typical-only views, so those figures are estimates.
 
 ## Targets and results
