@@ -137,10 +137,125 @@ the reset arriving within the wire skew between the latch's and the gate's clock
 Where synthesis grew
 --------------------
 
-Two synthesis runs at 14:45 on the same scripts and four threads: the frozen RTL (commit ``36aac1f``) mapped
-100,551 instances again, and the same RTL with its files read in another order mapped the same netlist. The
-growth to 101,622 therefore comes with the switch change, not with the scripts or the run. It does not sit in
-the switch: synthesis's own worst path moved from the configuration write and read address ports (slack
--189 ps in its unplaced estimate) to the TST's ``same1`` compare from request channel 1's read pointer
-(-229 ps), logic that the change does not touch, and the SLVT share rose from 11.5% to 13.8%. Why the mapping of
-the TST moved was not found; the routed layout meets timing either way.
+Between the freeze (``36aac1f``) and release 1.0 (``cae853f``) one commit changed what synthesis reads:
+``3b932ed``, with the switch's RTL (``rtl/clock_switch.v``) and the constraints that find its scan side
+(``constraints/common.sdc``, ``constraints/func.sdc``). The other commits changed floorplan, grid, clock tree
+and ECO settings, a timing command of the views and a testbench argument, none of which synthesis uses. We
+synthesized the frozen checkout with each part of the change copied in alone, at 21:02 on the release's
+scripts and settings (effort medium, 80 ps synthesis margin, four threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of 21:02
+     - files from ``cae853f``
+     - instances
+     - SLVT
+     - worst path (start to endpoint)
+     - slack (ps)
+   * - frozen
+     - none
+     - 100,551
+     - 11.51%
+     - ``cfg_awvalid`` to ``u_cfg.aw_word[0]``
+     - -189.0
+   * - settings only
+     - ``flow/config.mk``, ``tools/tools.mk``, ``design.json``
+     - 100,551
+     - 11.51%
+     - ``cfg_awvalid`` to ``u_cfg.aw_word[0]``
+     - -189.0
+   * - constraints only
+     - ``common.sdc``, ``func.sdc``
+     - 100,551
+     - 11.51%
+     - ``cfg_awvalid`` to ``u_cfg.aw_word[0]``
+     - -189.0
+   * - switch RTL only
+     - ``rtl/clock_switch.v``
+     - 101,622
+     - 13.83%
+     - ``u_req1_ingress.read_ptr[1]`` to ``u_tst.same1[1]``
+     - -228.9
+   * - released
+     - all
+     - 101,622
+     - 13.83%
+     - ``u_req1_ingress.read_ptr[1]`` to ``u_tst.same1[1]``
+     - -228.9
+
+::
+
+    frozen:   instances 100551   SLVT 11570  11.51 %
+    released: instances 101622   SLVT 14052  13.83 %
+
+The first three netlists are the same file byte for byte, as were the two 14:45 runs of the frozen RTL (files
+read in either order), and so are the last two, so the whole growth comes with the switch's RTL. The two mixed
+runs wrote their netlists and then ended with an error, because each version of the constraints checks the
+switch's scan side (two stages in the frozen version, two stages and the latch in the released one). That is
+the check doing its job on a mismatched checkout.
+
+The constraints are not the cause. Before mapping the switch's flops are no library cells, so both versions
+cut ``scan_clk`` at its port and time the core and configuration paths against the same clocks. The path from
+request channel 1's read pointer to ``same1`` is required at 710.4 ps in the frozen run and 710.6 ps in the
+released one. Only its arrival changed, from a slack of -73.6 ps to -228.9 ps, in TST logic whose text is
+the same in both. We found no constraint that synthesis reads to be wrong, and changed none.
+
+The cells did not grow in the switch. We counted each gate with the first register or SRAM whose input cone
+reaches it. Of the 1,071 extra instances, 602 are in the TST, 163 in the egress, 272 in logic that only drives
+output ports, and the banks are unchanged (7 fewer).
+
+What moves these figures is the order in which synthesis meets the gates. A change anywhere in the RTL text
+draws the mapping again, and so does a seed without any change of text. On scratch copies we split the switch
+change into its three parts (21:15, two threads, where the frozen and released texts gave the netlists above
+again), and we ran both texts at four more seeds (21:16, two threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - instances
+     - SLVT
+     - worst endpoint
+     - slack (ps)
+   * - frozen, core side without reset (21:15)
+     - 101,513
+     - 11.10%
+     - ``u_tst.same0[29]``
+     - -245.2
+   * - frozen, with the enable latch (21:15)
+     - 101,745
+     - 14.47%
+     - ``u_cfg.aw_word[7]``
+     - -196.7
+   * - frozen, with the new cross terms (21:15)
+     - 102,124
+     - 12.38%
+     - ``u_tst.ack_count[13][5]``
+     - -282.8
+   * - released, latch replaced by a wire (21:15)
+     - 100,903
+     - 10.30%
+     - ``u_tst.same0[31]``
+     - -242.7
+   * - frozen, seeds 1 to 4 (21:16)
+     - 101,119 to 102,585
+     - 11.01 to 12.56%
+     - ``u_cfg`` at seed 1, ``u_tst`` at seeds 2 to 4
+     - -203.0 to -237.3
+   * - released, seeds 1 to 4 (21:16)
+     - 100,944 to 102,404
+     - 11.63 to 12.49%
+     - ``u_cfg`` at seed 3, ``u_tst`` at the others
+     - -194.5 to -426.8
+
+The two texts give ranges that overlap. Seed 0 happened to give the frozen text its smallest netlist of five
+draws and the released text its largest SLVT share, and that pair is what the release compared. At seed 1
+the frozen text alone grows by 2,034 instances, 1,028 of them in the banks, so where the cells go is drawn as
+well. The TST's address compare and the configuration port's inputs are the two cones nearest the clock, and
+one of them holds the worst path at every draw. The growth is therefore the spread of the mapping, about 2% of
+the instances, and not a cost of the switch. We now read a size difference between two syntheses below that
+spread only across several seeds.
+
+Not checked: none of these netlists was placed or routed, and the per-module counts rest on the cone count
+above, in which a gate shared by several modules counts once.
