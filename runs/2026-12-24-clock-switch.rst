@@ -109,8 +109,8 @@ The rebuild needed five fixes in the flow, each found in a stage's log or figure
      - 0
      - 0
 
-We did not find which paths made synthesis map more cells. Its estimate now misses the clock by 25 ps
-instead of 16 ps.
+Its estimate now misses the clock by 25 ps instead of 16 ps. The growth is the spread of synthesis's mapping
+from one text to the next, not a cost of the switch (section "Where synthesis grew" below).
 
 Checks on the rebuilt design
 ----------------------------
