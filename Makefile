@@ -144,6 +144,13 @@ MODEL_SDC_func = constraints/views.sdc
 MODEL_SDC_shift = constraints/views_shift.sdc
 MODES = func bist shift
 
+# Every arc of a model is set against flat timing at one input slew (ps) and
+# output load (fF) when the model is written.
+MODEL_SLEW ?= 20
+MODEL_LOAD ?= 5
+MODEL_SETTINGS = $(VIEWS_SETTINGS) MODEL_SLEW MODEL_LOAD
+MODEL_SCRIPTS = flow/timing_model.tcl flow/model_measure.tcl flow/model_finish.py flow/model_check.py flow/view_libraries.tcl
+
 .PHONY: views views_ss views_ff model_check abstract $(MODES:%=views_sdc_%)
 
 abstract: final
@@ -166,8 +173,9 @@ define views_model
 views_$(1)_$(2): views_$(2)
 	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
 	 VIEWS_SDC=$(MODEL_SDC_$(1)) VIEW_CORNER=$(2) VIEW_MODE=$(1) \
-	 $(STAGE) views_$(1)_$(2) views_$(2) "flow/timing_model.tcl flow/view_libraries.tcl $(SDC_DEPS)" \
-	   "$(foreach v,$(VIEWS_SETTINGS),$(v)=$($(v)))" $(FLOW_BUILD)/logs/views_$(1)_$(2).log -- \
+	 MODEL_SLEW=$(MODEL_SLEW) MODEL_LOAD=$(MODEL_LOAD) \
+	 $(STAGE) views_$(1)_$(2) views_$(2) "$(MODEL_SCRIPTS) $(SDC_DEPS)" \
+	   "$(foreach v,$(MODEL_SETTINGS),$(v)=$($(v)))" $(FLOW_BUILD)/logs/views_$(1)_$(2).log -- \
 	   $(PNR_COMMAND) flow/timing_model.tcl
 endef
 
@@ -192,10 +200,10 @@ $(foreach mode,$(MODES),$(eval $(call views_sdc,$(mode))))
 views: abstract views_ss views_ff $(foreach mode,$(MODEL_MODES),views_$(mode)_ss views_$(mode)_ff) $(MODES:%=views_sdc_%)
 	@ls -l $(VIEWS_DIR)
 
-# Models against flat timing of the delivered netlist and SPEF, at one input
-# slew and output load. MODEL_CHECK_MODELS points the comparison at other models.
-MODEL_CHECK_SLEW ?= 20
-MODEL_CHECK_LOAD ?= 5
+# Models against flat timing of the delivered netlist and SPEF, by default at
+# the same slew and load. MODEL_CHECK_MODELS points the comparison at other models.
+MODEL_CHECK_SLEW ?= $(MODEL_SLEW)
+MODEL_CHECK_LOAD ?= $(MODEL_LOAD)
 MODEL_CHECK_MODELS ?= $(VIEWS_DIR)
 MODEL_CHECK_TABLE ?= doc/handoff/timing_models_table.rst
 

@@ -8,32 +8,36 @@ import subprocess
 import sys
 
 # PORT GROUPS
-# Each mode's groups, by port name; the first pattern that matches names the group.
-GROUPS = {
-    "func": [
-        ("mesh_req0", r"mesh_req0_(valid|flit\[\d+\])"),
-        ("mesh_req1", r"mesh_req1_(valid|flit\[\d+\])"),
-        ("mesh_ack", r"mesh_ack_(valid|flit\[\d+\])"),
-        ("mesh_fwd", r"mesh_fwd_(valid|flit\[\d+\])"),
-        ("mesh_gnt", r"mesh_gnt_(valid|flit\[\d+\])"),
-        ("credits", r"mesh_\w+_credit"),
-        ("cfg_clk_phase", r"cfg_clk_phase"),
-        ("resets", r"(core|cfg)_rst_n"),
-        ("cfg inputs", r"cfg_(awaddr|awvalid|wdata|wstrb|wvalid|bready|araddr|arvalid|rready)(\[\d+\])?"),
-        ("cfg outputs", r"cfg_(awready|wready|bresp|bvalid|arready|rdata|rresp|rvalid)(\[\d+\])?"),
-    ],
-    "shift": [
-        ("scan_in", r"scan_in\[\d+\]"),
-        ("scan_en", r"scan_en"),
-        ("test_mode", r"test_mode"),
-        ("scan_out", r"scan_out\[\d+\]"),
-    ],
-}
+PORT_GROUPS = [
+    ("mesh_req0", r"mesh_req0_(valid|flit\[\d+\])"),
+    ("mesh_req1", r"mesh_req1_(valid|flit\[\d+\])"),
+    ("mesh_ack", r"mesh_ack_(valid|flit\[\d+\])"),
+    ("mesh_fwd", r"mesh_fwd_(valid|flit\[\d+\])"),
+    ("mesh_gnt", r"mesh_gnt_(valid|flit\[\d+\])"),
+    ("credits", r"mesh_\w+_credit"),
+    ("cfg_clk_phase", r"cfg_clk_phase"),
+    ("resets", r"(core|cfg)_rst_n"),
+    ("cfg inputs", r"cfg_(awaddr|awvalid|wdata|wstrb|wvalid|bready|araddr|arvalid|rready)(\[\d+\])?"),
+    ("cfg outputs", r"cfg_(awready|wready|bresp|bvalid|arready|rdata|rresp|rvalid)(\[\d+\])?"),
+]
+SCAN_GROUPS = [
+    ("scan_in", r"scan_in\[\d+\]"),
+    ("scan_en", r"scan_en"),
+    ("test_mode", r"test_mode"),
+    ("scan_out", r"scan_out\[\d+\]"),
+]
+# Each mode's groups, by port name; the first pattern that matches names the group. The shift
+# constraints time every port against scan_clk, so the shift models carry arcs on all of them.
+GROUPS = {"func": PORT_GROUPS, "shift": SCAN_GROUPS + PORT_GROUPS}
+
+# Groups that the constraints bound by a maximum delay from the launching edge, in place of a check
+BOUNDED = {("func", "resets")}
 CLOCKS = {"func": "core_clk", "shift": "scan_clk"}
 CORNERS = ["ss", "ff"]
 QUANTITIES = ["setup", "hold", "late", "early"]
 QUANTITY_NAMES = {"setup": "setup", "hold": "hold", "late": "clock to output, late",
-                  "early": "clock to output, early", "min": "insertion, earliest", "max": "insertion, latest"}
+                  "early": "clock to output, early", "min": "insertion, earliest", "max": "insertion, latest",
+                  "bound": "latest arrival"}
 
 
 class CheckError(Exception):
@@ -172,9 +176,9 @@ def read_model(path, slew, load):
             tables = {key: Table(templates[args[0]], sub) for key, args, _, sub in timing if sub is not None}
             kind = attributes.get("timing_type", "combinational")
             related = attributes.get("related_pin", "")
-            found = re.fullmatch(r"(setup|hold)_(rising|falling)", kind)
+            found = re.fullmatch(r"(setup|hold|recovery|removal)_(rising|falling)", kind)
             if found:
-                quantity = found.group(1)
+                quantity = {"recovery": "setup", "removal": "hold"}.get(found.group(1), found.group(1))
                 edge = "rise" if found.group(2) == "rising" else "fall"
                 for table, data in (("rise_constraint", "rise"), ("fall_constraint", "fall")):
                     if table in tables:
@@ -203,36 +207,40 @@ def read_model(path, slew, load):
 
 
 # FLAT FIGURES
-def read_flat(path):
-    """As measured with the constraints' derates (derated) and without them (plain)."""
-    arcs = {"derated": {}, "plain": {}}
-    insertion = {"derated": {}, "plain": {}}
-    constants, settings = {}, {}
+def read_flat(path, one_slew=True):
+    """Arcs and insertion delays as flat timing gives them under the constraints' derates."""
+    arcs, insertion, constants, settings = {}, {}, {}, {}
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         fields = line.split()
         try:
-            if fields[0] in ("corner", "slew", "load") and len(fields) == 2:
+            if fields[0] in ("corner", "slew", "clock_slew", "load") and len(fields) == 2:
                 settings[fields[0]] = fields[1]
             elif fields[0] == "constant" and len(fields) == 3:
                 constants[fields[1]] = fields[2]
-            elif fields[0] == "arc" and len(fields) == 8:
-                arcs[fields[1]][tuple(fields[2:7])] = float(fields[7])
-            elif fields[0] == "insertion" and len(fields) == 7:
-                insertion[fields[1]][tuple(fields[2:6])] = float(fields[6])
+            elif fields[0] == "arc" and len(fields) == 7:
+                arcs[tuple(fields[1:6])] = float(fields[6])
+            elif fields[0] == "insertion" and len(fields) == 6:
+                insertion[tuple(fields[1:5])] = float(fields[5])
             else:
                 raise ValueError
-        except (ValueError, IndexError, KeyError):
+        except (ValueError, IndexError):
             raise CheckError(f"{path}:{number}: can't read {line!r}")
     for key in ("corner", "slew", "load"):
         if key not in settings:
             raise CheckError(f"{path}: no {key} line")
-    for kind in ("derated", "plain"):
-        if not arcs[kind] or not insertion[kind]:
-            raise CheckError(f"{path}: no {kind} figures")
+    if settings.setdefault("clock_slew", settings["slew"]) != settings["slew"] and one_slew:
+        raise CheckError(f"{path}: clocks at {settings['clock_slew']} ps and data at {settings['slew']} ps, one slew expected")
+    if not arcs or not insertion:
+        raise CheckError(f"{path}: no figures")
     return arcs, insertion, constants, settings
 
 
 # COMPARISON
+# A model may be pessimistic by any amount, and optimistic by at most this much.
+OPTIMISM_LIMIT = 1.0
+LATE = {"setup", "hold", "late", "max"}
+
+
 def group_of(mode, port):
     for group, pattern in GROUPS[mode]:
         if re.fullmatch(pattern, port):
@@ -240,10 +248,33 @@ def group_of(mode, port):
     return None
 
 
-def largest(slots, slot, model, flat, where):
-    difference = model - flat
-    if slot not in slots or abs(difference) > abs(slots[slot][2]):
-        slots[slot] = (model, flat, difference, where)
+def margin(quantity, model, flat):
+    """Pessimism of the model in ps, negative where it is optimistic."""
+    return model - flat if quantity in LATE else flat - model
+
+
+def keep_worst(slots, slot, quantity, model, flat, where):
+    value = margin(quantity, model, flat)
+    if slot not in slots or value < slots[slot][2]:
+        slots[slot] = (model, flat, value, where)
+
+
+def judge(violations, slot, quantity, model, flat, where):
+    """Counts each arc that is optimistic beyond the limit, keeping the worst of its group."""
+    value = margin(quantity, model, flat)
+    if value >= -OPTIMISM_LIMIT:
+        return
+    count, worst = violations.get(slot, (0, None))
+    if worst is None or value < worst[0]:
+        worst = (value, model, flat, where)
+    violations[slot] = (count + 1, worst)
+
+
+def report(errors, mode, corner, violations):
+    for (group, quantity), (count, (value, model, flat, where)) in violations.items():
+        arcs = "arc" if count == 1 else "arcs"
+        errors.append(f"{mode} {corner}: {group} {QUANTITY_NAMES[quantity]}, {count} {arcs} optimistic by up to "
+                      f"{-value:.1f} ps, at {where} (model {model:.1f}, flat {flat:.1f})")
 
 
 def compare(mode, corner, views, measured, rows, errors):
@@ -260,7 +291,7 @@ def compare(mode, corner, views, measured, rows, errors):
     model_arcs, model_insertion, unknown = read_model(model_path, slew, load)
 
     # every port of a group, from either side
-    ports = {key[0] for key in list(flat_arcs["derated"]) + list(model_arcs)} | set(constants)
+    ports = {key[0] for key in list(flat_arcs) + list(model_arcs)} | set(constants)
     members = {group: sorted(port for port in ports if group_of(mode, port) == group) for group, _ in GROUPS[mode]}
     for group, found in members.items():
         if not found:
@@ -269,24 +300,49 @@ def compare(mode, corner, views, measured, rows, errors):
         if group_of(mode, entry.split(":")[0]):
             errors.append(f"{model_path}: arc of a kind this comparison does not read, {entry}")
 
-    worst = {"derated": {}, "plain": {}}
-    for key in sorted(set(flat_arcs["derated"]) | set(flat_arcs["plain"]) | set(model_arcs)):
+    # The reset ports carry no arc. Their bound is a maximum delay from the launching edge, and the
+    # figure shown is the latest arrival at the port that meets it.
+    bounds = {}
+    for key in sorted(set(flat_arcs) | set(model_arcs)):
+        if (mode, group_of(mode, key[0])) not in BOUNDED:
+            continue
+        if key in model_arcs:
+            errors.append(f"{mode} {corner}: {model_path.name} has the reset arc {' '.join(key)}, "
+                          "which the top would apply in place of the maximum delay")
+        if key not in flat_arcs:
+            continue
+        if key[1] != "setup":
+            errors.append(f"{mode} {corner}: flat timing gives the reset port {key[0]} a {key[1]} figure")
+        elif key[0] not in bounds or -flat_arcs[key] < bounds[key[0]][0]:
+            bounds[key[0]] = (-flat_arcs[key], f"{key[0]}, {key[4]} data, to {key[2]} {key[3]}")
+
+    worst = {}
+    violations = {}
+    for key in sorted(set(flat_arcs) | set(model_arcs)):
         port, quantity = key[0], key[1]
         group = group_of(mode, port)
-        if group is None:
+        if group is None or (mode, group) in BOUNDED:
             continue
         if key not in model_arcs:
             errors.append(f"{mode} {corner}: {' '.join(key)} is timed flat but has no arc in {model_path.name}")
             continue
-        for kind in worst:
-            if key not in flat_arcs[kind]:
-                errors.append(f"{mode} {corner}: {model_path.name} has {' '.join(key)}, which flat timing ({kind}) does not find")
-                continue
-            where = f"{port}, {key[4]} data, {key[3]} {key[2]}"
-            largest(worst[kind], (group, quantity), model_arcs[key], flat_arcs[kind][key], where)
+        if key not in flat_arcs:
+            errors.append(f"{mode} {corner}: {model_path.name} has {' '.join(key)}, which flat timing does not find")
+            continue
+        where = f"{port}, {key[4]} data, {key[3]} {key[2]}"
+        judge(violations, (group, quantity), quantity, model_arcs[key], flat_arcs[key], where)
+        keep_worst(worst, (group, quantity), quantity, model_arcs[key], flat_arcs[key], where)
 
     for group, found in members.items():
-        timed = [quantity for quantity in QUANTITIES if (group, quantity) in worst["derated"]]
+        if (mode, group) in BOUNDED:
+            for port in found:
+                if port not in bounds:
+                    errors.append(f"{mode} {corner}: flat timing finds no bound on the reset port {port}")
+            if bounds:
+                port = min(bounds, key=lambda name: bounds[name][0])
+                rows.append((group, corner, "bound", None, f"{bounds[port][0]:.1f}", bounds[port][1]))
+            continue
+        timed = [quantity for quantity in QUANTITIES if (group, quantity) in worst]
         held = [port for port in found if port in constants]
         if held and len(held) == len(found) and not timed:
             rows.append((group, corner, "none", None, None, f"held at {constants[held[0]]} by case analysis, no arc on either side"))
@@ -295,40 +351,40 @@ def compare(mode, corner, views, measured, rows, errors):
         elif not timed:
             errors.append(f"{mode} {corner}: group {group} has no arcs at all")
         for quantity in timed:
-            plain = worst["plain"].get((group, quantity))
-            rows.append((group, corner, quantity, worst["derated"][(group, quantity)], plain, ""))
+            rows.append((group, corner, quantity, worst[(group, quantity)], None, ""))
 
     clock = CLOCKS[mode]
-    keys = sorted(key for key in set(flat_insertion["derated"]) | set(model_insertion) if key[0] == clock)
+    keys = sorted(key for key in set(flat_insertion) | set(model_insertion) if key[0] == clock)
     if not keys:
         errors.append(f"{mode} {corner}: no insertion delay of {clock}")
-    worst = {"derated": {}, "plain": {}}
+    worst = {}
     for key in keys:
-        for kind in worst:
-            if key not in model_insertion or key not in flat_insertion[kind]:
-                side = "model" if key not in model_insertion else f"flat figures ({kind})"
-                errors.append(f"{mode} {corner}: {clock} insertion {' '.join(key[1:])} is missing from the {side}")
-                continue
-            where = f"{key[1]} at port, {key[2]} at pin"
-            largest(worst[kind], key[3], model_insertion[key], flat_insertion[kind][key], where)
+        if key not in model_insertion or key not in flat_insertion:
+            side = "model" if key not in model_insertion else "flat figures"
+            errors.append(f"{mode} {corner}: {clock} insertion {' '.join(key[1:])} is missing from the {side}")
+            continue
+        where = f"{key[1]} at port, {key[2]} at pin"
+        judge(violations, (clock, key[3]), key[3], model_insertion[key], flat_insertion[key], where)
+        keep_worst(worst, key[3], key[3], model_insertion[key], flat_insertion[key], where)
     for side in ("min", "max"):
-        if side in worst["derated"]:
-            rows.append((clock, corner, side, worst["derated"][side], worst["plain"].get(side), ""))
+        if side in worst:
+            rows.append((clock, corner, side, worst[side], None, ""))
+    report(errors, mode, corner, violations)
     return slew, load
 
 
 def table(rows):
-    heading = ("Group", "Corner", "Quantity", "Model", "Flat", "Difference", "Where",
-               "Difference, no derates", "Where, no derates")
+    heading = ("Group", "Corner", "Quantity", "Model", "Flat", "Pessimism", "Where")
     lines = [heading]
-    for group, corner, quantity, derated, plain, note in rows:
+    for group, corner, quantity, compared, bound, note in rows:
         cells = [group, corner, QUANTITY_NAMES.get(quantity, quantity)]
-        if derated is None:
-            cells += ["", "", "", note, "", ""]
+        if compared is not None:
+            model, flat, value, where = compared
+            cells += [f"{model:.1f}", f"{flat:.1f}", f"{value:+.1f}", where]
+        elif bound is not None:
+            cells += ["no arc", bound, "", note]
         else:
-            model, flat, difference, where = derated
-            cells += [f"{model:.1f}", f"{flat:.1f}", f"{difference:+.1f}", where]
-            cells += ["", ""] if plain is None else [f"{plain[2]:+.1f}", plain[3]]
+            cells += ["", "", "", note]
         lines.append(cells)
     widths = [max(len(line[column]) for line in lines) for column in range(len(heading))]
     rule = "  ".join("=" * width for width in widths)
@@ -391,7 +447,7 @@ def main():
             lines += [title, "~" * len(title), "", f"Read at {condition}.", "", text, ""]
         arguments.rst.write_text("\n".join(lines))
         print(f"model check: tables written to {arguments.rst}")
-    print("model check: every group, corner and arc compared")
+    print(f"model check: every group, corner and arc compared, none optimistic by more than {OPTIMISM_LIMIT:g} ps")
     return 0
 
 
