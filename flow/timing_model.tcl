@@ -52,6 +52,6 @@ unset_timing_derate
 write_figures $work/plain_${mode}_$corner.txt $corner $slew $load
 
 # FINISHED MODEL
-exec python3 flow/model_finish.py --draft $draft --mode $mode \
+exec python3 -B flow/model_finish.py --draft $draft --mode $mode \
     --derated $work/derated_${mode}_$corner.txt --plain $work/plain_${mode}_$corner.txt --data {*}$data_files \
     --output $views/${design}_${mode}_$corner.lib >@ stdout 2>@ stderr
