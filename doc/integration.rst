@@ -137,7 +137,7 @@ Clocks
 The functional timing models give the insertion delay of ``core_clk`` from the port to the block's clock pins.
 The earliest pins are the clock switch's core-side stages, which hang on the port buffer, and the latest are
 registers of the core tree. The SRAM clock pins of each bank lead its registers by at least 60 ps at FF. The
-figures below carry no derate (see Timing models).
+figures below carry the block's derates, as every arc of the models does (see Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +146,11 @@ figures below carry no derate (see Timing models).
      - earliest (switch stages)
      - latest (registers)
    * - SS
-     - 29 ps
-     - 668 ps
+     - 24 ps
+     - 701 ps
    * - FF
-     - 18 ps
-     - 369 ps
+     - 16 ps
+     - 388 ps
 
 ``cfg_clk_phase`` comes from the tile's clock controller and gives the slice the phase of the tile's 600 MHz
 AXI4-Lite clock. It must be high in every core cycle that begins at a rising edge of that clock, and low in
@@ -342,23 +342,28 @@ Timing models
 The models are written without a driving cell on the ports, because a model counts the clock port's driver
 into every arc, and the top adds its own. Their tables are indexed by input slew and output load. The
 functional models hold ``test_mode`` and ``scan_en`` low, so the scan inputs have no arcs there, and input bits
-that no logic reads have no arcs either.
+that no logic reads have no arcs either. The output tables include the port's own wire, so they are read at
+the top's load plus the model's output-pin capacitance (up to 8.6 fF).
 
-``make model_check`` reads every arc at 20 ps input slew and 5 fF load and compares it with flat timing of the
-delivered netlist and SPEF under the same SDC, with and without its derates. The hand-off page "Timing models"
-gives the method and the full tables. Three differences must be handled at the top:
+Every arc of the four models, setup, hold, clock to output and insertion delay alike, carries the block's own
+derates (1.05 late and 0.95 early on cells and nets, 1.10 and 0.90 on the SRAMs). The top must set no derate
+on the block's instance. Where the top sets its derates for the whole design, it must set them back to 1.0
+on the block's instance, or the block's arcs are derated twice. The models carry no clock uncertainty, and
+the top adds its own.
 
-- The clock-to-output arcs and the insertion delays carry no derate. Flat timing with the SDC's 5% derates is
-  up to 50 ps later (late) and 48 ps earlier (early) at SS. The top must put its own 0.95 and 1.05 cell and
-  net derates on the block's instance.
-- The reset ports' 400 ps bound is a maximum delay in the SDC. The models hold ordinary setup arcs against the
-  synchronizer's edge with the clock latency in them, which differ from that bound by over 300 ps. The top
-  must time ``core_rst_n`` and ``cfg_rst_n`` with the bound from the delivered SDC.
-- The output tables include the port's own wire, so they are read at the top's load plus the model's
-  output-pin capacitance (up to 8.6 fF).
+The functional models carry no arc on ``core_rst_n`` and ``cfg_rst_n``. The delivered SDC bounds each to
+400 ps after the launching ``core_clk`` edge, without clock latency, with no hold check, and the top must
+apply that bound itself. Seen from the top, the reset must reach the block's pin no later than 181 ps (SS)
+and 281 ps (FF) after the launching ``core_clk`` edge, clock latency not counted, as ``make model_check``
+gives it. A Liberty check arc can't hold this bound, because the top's timer would check it against the
+capturing edge a period later, with its own clock latency and uncertainty. In the shift models both pins are
+ordinary inputs timed against ``scan_clk``.
 
-The setup and hold arcs agree with flat timing with derates. The largest difference for each port group
-follows, as ``make model_check`` wrote it.
+``make model_check`` compares every arc of both modes at both corners with flat timing of the delivered
+netlist and SPEF under the same SDC, at 20 ps input slew and 5 fF load, and fails where an arc is optimistic
+by more than 1 ps. The hand-off page "Timing models" gives the method, the causes that the models' writing
+step corrects, and the full tables. The least pessimism of each port group follows, as ``make model_check``
+wrote it.
 
 .. include:: handoff/timing_models_table.rst
 

@@ -1,10 +1,9 @@
 Timing models
 =============
 
-The block is delivered with Liberty models of two modes at two corners. Each model is written by
-write_timing_model in a session of its own, with only that corner's libraries loaded, from the corner's
-extracted SPEF and an SDC that leaves out set_driving_cell, because a driving cell on the clock port would
-count into every arc.
+The block is delivered with Liberty models of two modes at two corners. Each model is made in a session of
+its own, with only that corner's libraries loaded, from the corner's extracted SPEF and an SDC that leaves
+out set_driving_cell, because a driving cell on the clock port would count into every arc.
 
 =============================  ========  ===========  ==========================================
 File                           Mode      Corner       Constraints
@@ -17,73 +16,134 @@ auklet_dir_shift_ff.lib        shift     FF           constraints/views_shift.sd
 
 Every model names the cell auklet_dir, so the top loads one mode's model at a time. The functional
 models are related to core_clk, and the cfg_* ports are related to it as well, since cfg_clk is divided
-from it inside the block. The shift models are related to scan_clk. No model is written for the BIST
-mode.
+from it inside the block. The shift models are related to scan_clk, and the shift constraints time every
+port against it, so the shift models carry arcs on the functional ports too. No model is written for the
+BIST mode.
+
+Derates
+-------
+
+Every arc of every model carries the block's own derates, as flat timing of the block applies them: 1.05
+late and 0.95 early on cells and nets, and 1.10 and 0.90 on the SRAM macros. Setup, hold, clock to output
+and the insertion delays all follow this rule, so the top must set no derate on the block's instance. The
+integration notes state the rule for the top.
+
+How the models are made
+-----------------------
+
+The model writer gives a draft that needs three corrections, which we found by timing the draft's arcs
+again in flat timing:
+
+* It leaves the derates out of the clock-to-output arcs and the insertion delays. In release 1.0 these
+  agreed with flat timing without derates within 1.5 ps, and flat timing with the derates was up to 50 ps
+  later (late) and 48 ps earlier (early) at SS.
+* It loses every path that passes from a full adder's CON output to its SN output (FAx1). The request
+  ports feed the ingress order logic's adders (``u_req1_ingress.g_order``), so their worst setup and hold
+  paths go through that arc. Without derates, the draft gives -240.1 ps for the setup of
+  ``mesh_req0_valid`` (rise data, SS) and flat timing -220.5 ps. With the CON to SN arcs disabled, flat
+  timing gives -240.09 ps, the draft's figure. The hold of ``mesh_req1_flit[29]`` (427.55 ps) matches in the
+  same way. This is the 20.7 ps setup and 8.7 ps hold difference of release 1.0.
+* At the ``mesh_ack`` inputs, whose port wires are long (12.4 fF at ``mesh_ack_flit[4]``), the draft's
+  setup is about 2 ps short at 20 ps input slew, and more at larger slews. We did not isolate this further.
+
+The differences on the request ports are the same without derates (19.6 ps setup, 8.2 ps hold), so the
+derates on clock and data are not their cause. The worst setup path of ``mesh_req0_valid`` gets no clock
+reconvergence credit in flat timing, and 20 ps is an index point of the constraint tables, so neither
+reconvergence nor table interpolation explains them.
+
+The writer cannot be changed, so ``flow/timing_model.tcl`` keeps its output as a draft in
+``views/model/`` and times the same design flat in the same session, at 20 ps input slew and 5 fF load
+(MODEL_SLEW and MODEL_LOAD), with and without the derates. Setup and hold are also measured at data slews
+of 5, 10, 40, 80, 160 and 320 ps with the clocks at 20 ps. ``flow/model_finish.py`` then writes the
+delivered model from the draft:
+
+* Each clock-to-output and insertion table is scaled by the ratio of flat timing with and without the
+  derates for the same arc. On this layout the ratio is 1.05 (late) and 0.95 (early) on every arc, since no
+  output path crosses an SRAM.
+* Each column of a setup or hold table is raised by as much as it is still optimistic against flat timing
+  at that data slew, interpolated between the measured slews. A table is never lowered, so pessimism in
+  the draft stays.
+* A clock-to-output or insertion table that is still optimistic at the reference point is moved by that
+  amount.
+* The reset ports' arcs are taken out of the functional models (see below).
+
+The session's log gives the number of tables changed and the largest move of each kind. At SS the largest
+were +20.71 ps (setup, ``mesh_req0_valid``) and +8.71 ps (hold, ``mesh_req0_flit[40]``), and at FF +14.20
+and +6.94 ps.
+
+Reset ports
+-----------
+
+The functional SDC bounds ``core_rst_n`` and ``cfg_rst_n`` to 400 ps after the launching ``core_clk`` edge,
+without clock latency, and gives them no hold check. The functional models carry no arc on these ports,
+and the integration notes keep the rule. We chose this over an arc because a Liberty setup or recovery arc
+is checked against the capturing edge one period later, with the top's clock latency to the block's clock
+pin and the top's uncertainty in it, so the bound would change with the top's clock. The first stages that
+the ports reach also include the clock switch's scan-side stages, clocked by the falling edge of
+``scan_clk``, which hold still in functional mode. The draft's arcs were set against those stages and
+differed from flat timing by over 300 ps.
+
+``make model_check`` shows the bound as the top must apply it: the latest arrival at the port, after the
+launching ``core_clk`` edge and without clock latency, that meets the 400 ps at every first stage. It is
+181.1 ps at SS and 281.2 ps at FF (``core_rst_n``), as the table below gives it. In the shift models the
+reset ports are ordinary inputs timed against ``scan_clk`` and keep their setup and hold arcs.
 
 How the models are checked
 --------------------------
 
 ``make model_check`` times the delivered netlist (auklet_dir.v) flat with each corner's SPEF and the same
-SDC as the model, in one session for each mode and corner. It then reads the matching arcs from the
-models and compares them port by port. Both sides are read at 20 ps slew on every input, clocks included,
-and 5 fF load on every output. These are the settings MODEL_CHECK_SLEW and MODEL_CHECK_LOAD.
+SDC as the model, in one session for each mode and corner, under the SDC's derates and without clock
+uncertainty, since the models carry none and the top adds its own. It then reads every arc from the models
+at 20 ps slew on every input, clocks included, and 5 fF load on every output (MODEL_CHECK_SLEW and
+MODEL_CHECK_LOAD, which follow MODEL_SLEW and MODEL_LOAD unless set).
 
 * Setup is the latest arrival at the port, relative to the capturing clock edge at the clock port, that
   meets every check. Hold is the earliest arrival relative to the launching edge.
-* Clock to output is the time from the clock port edge to the output, late and early.
+* Clock to output is the time from the clock port edge to the output, late and early. The output tables
+  count the port's own wire inside the block, given as the output pin's capacitance (up to 8.6 fF), into the
+  load, so they are read at 5 fF plus that capacitance.
 * Insertion delay is the earliest and latest arrival at a register or macro clock pin.
 
-The flat sessions leave out the clock uncertainty, since the models carry none and the top adds its own.
-They measure twice, with the SDC's derates and without them. The comparison fails when a model, a flat
-figure file, a corner, a port group or any single arc is missing on either side, and when a line can't
-be read.
+Pessimism is the model's margin over flat timing: model minus flat for setup, hold, late clock to output
+and the latest insertion delay, and flat minus model for the early ones. The check fails when any single
+arc has a pessimism below -1 ps, when a functional model carries an arc on a reset port, when flat timing
+finds no bound on a reset port, and when a model, a flat figure file, a corner, a port group or any single
+arc is missing on either side or a line can't be read.
 
-We saw it fail on three bad inputs. With all 258 timing groups of mesh_fwd_valid and mesh_fwd_flit
-deleted from a copy of auklet_dir_func_ss.lib, ``make model_check MODEL_CHECK_MODELS=COPY`` stopped with
-517 errors such as "func ss: mesh_fwd_flit[0] early core_clk rise fall is timed flat but has no arc in
-auklet_dir_func_ss.lib" and left the table below untouched. A shift FF model that was taken away and a
-functional FF model cut short gave "auklet_dir_shift_ff.lib is missing" and "Liberty ends inside a
-group". A flat figure file with a number replaced by text gave "can't read".
+On the release 1.0 models (``make model_check MODEL_CHECK_MODELS=`` a copy of them) it failed with 67
+errors, among them::
+
+    ERROR: func ss: mesh_req0 setup, 2 arcs optimistic by up to 20.7 ps, at mesh_req0_valid, fall data, rise core_clk (model -190.9, flat -170.2)
+    ERROR: func ss: mesh_req0 hold, 5 arcs optimistic by up to 8.7 ps, at mesh_req0_flit[40], rise data, rise core_clk (model 460.9, flat 469.6)
+    ERROR: func ss: mesh_fwd clock to output, late, 258 arcs optimistic by up to 47.2 ps, at mesh_fwd_flit[46], rise data, rise core_clk (model 947.7, flat 995.0)
+    ERROR: func ss: core_clk insertion, latest, 2 arcs optimistic by up to 33.4 ps, at fall at port, fall at pin (model 667.9, flat 701.3)
+    ERROR: func ss: auklet_dir_func_ss.lib has the reset arc core_rst_n setup scan_clk fall rise, which the top would apply in place of the maximum delay
+    ERROR: shift ff: scan_clk insertion, earliest, 4 arcs optimistic by up to 4.4 ps, at fall at port, fall at pin (model 88.4, flat 84.0)
+    model check: FAILED, 67 errors
+
+The new models pass, and they also pass at 10 ps and 2 fF, 40 ps and 10 fF, and 80 ps and 20 fF, where the
+clock slew moves with the data slew. The earlier bad inputs still fail as before: a model with a port's
+timing groups deleted, a missing or truncated model, and a flat figure file with a number replaced by text.
 
 Results
 -------
 
-In each table, Model and Flat are the two figures at the port where they differ most, and Difference is
-Model minus Flat. The last two columns give the largest difference against flat timing without derates.
+In each table, Model and Flat are the figures of the arc with the least pessimism in its group. The
+pessimism is close to zero wherever the finishing step moved a table, and it is the draft's own pessimism
+elsewhere.
 
 .. include:: timing_models_table.rst
 
 The header of the tables names the commit and the layout they were made from. The SRAMs have typical views
 only, so every figure that rests on a path through a macro is an estimate.
 
-What the comparison shows
--------------------------
-
-* Setup and hold carry the SDC's 5% derates, and most groups agree with flat timing within 2 ps. The
-  request ports differ most. On ``mesh_req0_valid`` the model asks for the data about 21 ps (SS) and 14 ps
-  (FF) earlier than flat timing does, which is pessimistic. On the request flits the model's hold is up to
-  9 ps (SS) and 7 ps (FF) lower than flat timing, which is optimistic, so the top must keep that much more
-  hold margin at those ports. We have not found the cause of either.
-* Clock to output and the insertion delays carry no derates. They agree with flat timing without derates
-  within 1.5 ps, and with the derates flat timing is up to 50 ps later (late) and 48 ps earlier (early) at
-  SS. The top must put its early and late derates (0.95 and 1.05) on the block's instance, or these arcs
-  are optimistic for both setup and hold at the top.
-* The output tables count the port's own wire inside the block, given as the output pin's capacitance
-  (up to 8.6 fF), into the load. We read them at 5 fF plus that capacitance. Read at the bare 5 fF, the
-  late clock to output of a forward flit came out 25 ps short.
-* The reset ports have no usable arc. The SDC bounds ``core_rst_n`` and ``cfg_rst_n`` to 400 ps after the
-  launching ``core_clk`` edge, without clock latency, and gives them no hold check. The models hold instead
-  an ordinary setup or recovery arc against the capturing edge of each register that the pin reaches, clock
-  latency included, and the largest of them (``core_rst_n`` into the clock switch's scan-side stages, on the
-  falling edge of ``scan_clk``) differs from flat timing by over 300 ps. The top must apply the 400 ps bound
-  of the delivered SDC to these ports and not rely on the model.
-* In the shift mode ``test_mode`` is held at 1 by case analysis, so neither side has an arc. The top must
-  hold it static in its own shift mode as well. ``scan_en`` and ``scan_in`` are held at 0 in the functional
-  mode and have no arc in the functional models.
-
 What was not checked
 --------------------
 
-The comparison reads the model's tables directly. It does not time a top with the model loaded, so the
-top's own handling of derates and of the reset bound is not checked here. Only one slew and one load are
-compared, and no model of the BIST mode is written or checked.
+* The finishing step and the check use the same timer on the same parasitics, the first on the database
+  and the second on the delivered netlist. The check therefore confirms the delivered models against flat
+  timing of the delivered netlist, not the timer itself.
+* Setup and hold columns are set at seven data slews with the clocks at 20 ps, and the check ran at four
+  points. Clock slews away from the data slew, and output loads above 20 fF, are not compared.
+* No top is timed with a model loaded, so the top's handling of the models is not exercised.
+* No model of the BIST mode is written or checked.
