@@ -238,6 +238,8 @@ def read_flat(path, one_slew=True):
 # COMPARISON
 # A model may be pessimistic by any amount, and optimistic by at most this much.
 OPTIMISM_LIMIT = 1.0
+
+# Quantities whose larger value is the pessimistic one; the rest are early figures.
 LATE = {"setup", "hold", "late", "max"}
 
 

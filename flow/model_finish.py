@@ -4,10 +4,7 @@ import pathlib
 import re
 import sys
 
-from model_check import BOUNDED, GROUPS, CheckError, Table, group_of, interpolate, read_flat
-
-# Quantities whose larger value is the pessimistic one; the rest are early figures.
-LATE = {"setup", "hold", "late", "max"}
+from model_check import BOUNDED, GROUPS, LATE, CheckError, Table, group_of, interpolate, read_flat
 
 
 def templates_of(text):
