@@ -14,6 +14,11 @@ PNR_COMMAND = laypnr -exit -no_init -no_splash -threads $(THREADS)
 # One thread a session, THREADS sessions at a time.
 TIMING_COMMAND = openroad -exit -no_init -no_splash -threads 1
 
+# extraction of a routed DEF for the routed stages and the delivered SPEF, in
+# the open OpenROAD, which is sign-off's extractor. The router's own extraction
+# read 7.4% more capacitance on the release 1.0 layout.
+export EXTRACT_COMMAND = openroad -exit -no_init -no_splash -threads 1
+
 # picture of a DEF, in the open OpenROAD, which reads no database of the router
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
 
