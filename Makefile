@@ -56,6 +56,8 @@ place: detail_place
 
 # CLOCK TREE, ROUTING AND FINAL
 # These stages set their own thread count, ROUTE_THREADS.
+# The routed stages and the views extract with sign-off's extractor and settings.
+EXTRACT_FILES = flow/extract.tcl flow/routed_parasitics.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) ROUTE_THREADS DONT_USE_CELLS ROUTE_SDC COLLAR_REACH MACRO_HALO
 
 $(eval $(call layout_stage,cts,9_cts,detail_place,8_place,flow/collars.tcl flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
@@ -65,10 +67,11 @@ $(eval $(call layout_stage,shift_hold,9_shift_hold,cts,9_cts,flow/collars.tcl fl
   $(ROUTE_SETTINGS) SHIFT_SDC HOLD_MARGIN KEEPOUT_LAYERS))
 $(eval $(call layout_stage,global_route,10_global_route,shift_hold,9_shift_hold,flow/collars.tcl flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT GRT_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
-$(eval $(call layout_stage,detail_route,11_detail_route,global_route,10_global_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl signoff/pending,\
-  $(ROUTE_SETTINGS) MIN_CLOCK_LAYER DRT_END_ITERATION KEEPOUT_LAYERS))
-$(eval $(call layout_stage,eco,12_eco,detail_route,11_detail_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
-  $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT DRT_END_ITERATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN KEEPOUT_LAYERS))
+$(eval $(call layout_stage,detail_route,11_detail_route,global_route,10_global_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES) signoff/pending,\
+  $(ROUTE_SETTINGS) MIN_CLOCK_LAYER DRT_END_ITERATION KEEPOUT_LAYERS EXTRACT_COMMAND))
+$(eval $(call layout_stage,eco,12_eco,detail_route,11_detail_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES),\
+  $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT DRT_END_ITERATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN KEEPOUT_LAYERS \
+  EXTRACT_COMMAND))
 $(eval $(call layout_stage,final,final,eco,12_eco,flow/corners.tcl flow/figures.tcl,\
   $(ROUTE_SETTINGS) FILL_CELLS KEEPOUT_LAYERS))
 
@@ -138,7 +141,7 @@ signoff:
 # have a session of their own. Each mode's timing model then takes a session of
 # its own at each corner.
 VIEWS_DIR ?= $(FLOW_BUILD)/views
-VIEWS_SETTINGS = DESIGN_NAME PLATFORM_DIR MACRO_MASTERS KEEPOUT_LAYERS THREADS EARLY_VIEWS
+VIEWS_SETTINGS = DESIGN_NAME PLATFORM_DIR MACRO_MASTERS KEEPOUT_LAYERS THREADS EARLY_VIEWS EXTRACT_COMMAND
 MODEL_MODES = func shift
 MODEL_SDC_func = constraints/views.sdc
 MODEL_SDC_shift = constraints/views_shift.sdc
@@ -156,7 +159,7 @@ define views_corner
 views_$(1): final
 	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
 	 VIEWS_SDC=constraints/views.sdc VIEW_CORNER=$(1) EARLY_VIEWS=$(EARLY_VIEWS) \
-	 $(STAGE) views_$(1) "" "flow/views.tcl $(FLOW_BUILD)/final.odb $(SDC_DEPS)" \
+	 $(STAGE) views_$(1) "" "flow/views.tcl $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(EXTRACT_FILES) $(SDC_DEPS)" \
 	   "$(foreach v,$(VIEWS_SETTINGS),$(v)=$($(v)))" $(FLOW_BUILD)/logs/views_$(1).log -- \
 	   $(PNR_COMMAND) flow/views.tcl
 endef

@@ -8,8 +8,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set drc_report $::env(FLOW_BUILD)/logs/route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
+# The database and DEF are written ahead of extraction, which reads the DEF.
 write_stage
 
 # VIOLATIONS
@@ -25,13 +24,8 @@ close $report
 set antennas [check_antennas -report_file $::env(FLOW_BUILD)/logs/antenna.rpt]
 
 # TIMING ON EXTRACTED WIRES
-# One set of extraction rules serves both corners.
-set spef [file rootname $::env(STAGE_OUTPUT)].spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-}
+source $::env(FLOW_DIR)/routed_parasitics.tcl
+load_routed_parasitics [file rootname $::env(STAGE_OUTPUT)].def [file rootname $::env(STAGE_OUTPUT)].spef
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
 report_sram_leads
 clock_figures

@@ -21,21 +21,13 @@ proc cell_states {} {
     return $states
 }
 
-# Extracts the routed wires and times both corners on them.
-proc load_routed_parasitics {spef} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
-}
+source $::env(FLOW_DIR)/routed_parasitics.tcl
 
 # ROUTED TIMING
 # Hold is judged with the layout constraints, setup in functional mode, as in
 # the detailed routing stage.
 set spef [file rootname $::env(STAGE_OUTPUT)].spef
-load_routed_parasitics $spef
+load_routed_parasitics [file rootname $::env(STAGE_INPUT)].def $spef
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
 set hold_before [sta::worst_slack -min]
 read_sdc $::env(SDC_FILE)
@@ -149,8 +141,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
+# The database and DEF are written ahead of extraction, which reads the DEF.
 write_stage
 
 # VIOLATIONS
@@ -169,7 +160,7 @@ if {$violations > 0} {
 set antennas [check_antennas -report_file $::env(FLOW_BUILD)/logs/antenna_eco.rpt]
 
 # TIMING ON EXTRACTED WIRES
-load_routed_parasitics $spef
+load_routed_parasitics [file rootname $::env(STAGE_OUTPUT)].def $spef
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
 report_sram_leads
 clock_figures

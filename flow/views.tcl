@@ -35,9 +35,13 @@ foreach net [$block getNets] {
     }
 }
 if {$routed > 0} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/${design}_$corner.spef
-    read_spef $views/${design}_$corner.spef
+    # The SPEF is extracted from the routed DEF that sign-off reads, with its
+    # extractor and settings, so that the top times what sign-off timed.
+    set ::env(EXTRACT_DEF) [file rootname $::env(VIEWS_INPUT)].def
+    set ::env(EXTRACT_SPEF) $views/${design}_$corner.spef
+    file delete $::env(EXTRACT_SPEF)
+    exec {*}$::env(EXTRACT_COMMAND) $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+    read_spef $::env(EXTRACT_SPEF)
 } elseif {[info exists ::env(EARLY_VIEWS)] && $::env(EARLY_VIEWS) eq "1"} {
     # Early views let the top start before routing. Their clock latency differs
     # from the routed block's, so the top's hold is judged on the final ones.
