@@ -229,11 +229,17 @@ check_abstract: abstract
 	  CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_REPORT=$(ABSTRACT_REPORT) LAYOUT_COMMIT="$(LAYOUT_COMMIT)" \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_abstract.tcl
 
+# Each delivered SPEF against sign-off's extraction of the same layout, by total
+# capacitance
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
+.PHONY: spef_check
+spef_check: views_ss views_ff
+	python3 scripts/check_spef.py $(SIGNOFF_REPORT) --views $(VIEWS_DIR) --design $(DESIGN_NAME)
+
 # Each delivered SDC on the delivered netlist and SPEF, one corner a session,
 # against the slack of a sign-off run with the slack check
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
 .PHONY: views_check
-views_check: views
+views_check: views spef_check
 	rm -rf $(FLOW_BUILD)/views_check
 	python3 scripts/check_views_slack.py $(SIGNOFF_REPORT) --views $(VIEWS_DIR) --design $(DESIGN_NAME) \
 	  --modes "$(MODES)" --out $(FLOW_BUILD)/views_check --jobs $(THREADS) -- $(TIMING_COMMAND) flow/check_sdc.tcl

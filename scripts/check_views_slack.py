@@ -97,9 +97,9 @@ def with_references(arguments, mode, corner, delivered, effective):
 
 
 # COMPARISON
-# A difference over the tolerance is split by swapping one input at a time for sign-off's own: first its
-# extraction, then its choice of reference register for the port delays. What is left must be within the
-# tolerance.
+# The delivered SPEF is sign-off's own extraction, so a difference over the tolerance can come only from the
+# reference register that each port delay counts from. It is split off by swapping in sign-off's choice, and
+# what is left must be within the tolerance.
 
 def compare(arguments, slacks, mode, corner):
     sdc = os.path.join(arguments.views, "%s_%s.sdc" % (arguments.design, mode))
@@ -113,22 +113,16 @@ def compare(arguments, slacks, mode, corner):
         return rows
 
     folder = os.path.dirname(os.path.abspath(arguments.report))
-    own_spef = os.path.join(folder, "parasitics", corner.upper() + ".spef")
     effective = os.path.join(folder, "timing", mode, corner.upper(), "effective.sdc")
-    for path in (own_spef, effective):
-        if not os.path.isfile(path):
-            fail("%s at %s differs by more than %.0f ps, and %s, which would tell why, is missing"
-                 % (mode, corner, TOLERANCE_PS, path))
-    extracted = run_session(arguments, mode, corner, "signoff_spef", sdc, own_spef)
+    if not os.path.isfile(effective):
+        fail("%s at %s differs by more than %.0f ps, and %s, which would tell why, is missing"
+             % (mode, corner, TOLERANCE_PS, effective))
     swapped_sdc, pins = with_references(arguments, mode, corner, sdc, effective)
-    swapped = run_session(arguments, mode, corner, "signoff_references", swapped_sdc, own_spef)
+    swapped = run_session(arguments, mode, corner, "signoff_references", swapped_sdc, spef)
     for row in rows:
         side = row["side"]
-        extraction = row["delivered"] - extracted[side]
-        reference = extracted[side] - swapped[side]
+        reference = row["delivered"] - swapped[side]
         rest = swapped[side] - row["signoff"]
-        if abs(extraction) > 0.05:
-            row["causes"].append("extraction %+.2f ps (the flow's SPEF against sign-off's own)" % extraction)
         if abs(reference) > 0.05:
             moved = ", ".join("%s %s to %s" % (clock, held, wanted) for clock, (held, wanted) in sorted(pins.items())
                               if held != wanted)
@@ -174,8 +168,8 @@ def main():
         print("%-6s %-3s %-6s %10.2f %10.2f %+8.2f  %s" % (row["mode"], row["corner"].upper(), row["side"],
                                                           row["delivered"], row["signoff"], difference, cause))
     if unexplained:
-        fail("%d differences over %.0f ps that neither extraction nor the reference registers explain; read the "
-             "paths in %s" % (unexplained, TOLERANCE_PS, arguments.out))
+        fail("%d differences over %.0f ps that the reference registers do not explain; read the paths in %s"
+             % (unexplained, TOLERANCE_PS, arguments.out))
     print("check_views_slack: PASS, %d modes at %d corners" % (len(modes), len(CORNERS)))
 
 
