@@ -302,9 +302,10 @@ corners loaded the FF model takes the SS clock-to-output and would hide hold mis
      - written from the database whose DEF sign-off proves equal to the RTL. The model and SDC checks link
        and time it
    * - ``auklet_dir_ss.spef``, ``auklet_dir_ff.spef``
-     - the parasitics of the routed block, extracted by the layout tool
-     - the SDC check. They hold 7.4% more capacitance than sign-off's own extraction, so timing on them is
-       slightly pessimistic
+     - the parasitics of the routed block, extracted from the DEF that sign-off reads, with sign-off's
+       extractor, rules file and via resistances
+     - ``make spef_check``: total capacitance of each file within 1% of sign-off's own extraction. The SDC
+       check times the views on them
    * - ``auklet_dir_func_ss.lib``, ``auklet_dir_func_ff.lib``, ``auklet_dir_shift_ss.lib``,
        ``auklet_dir_shift_ff.lib``
      - timing models of functional and shift mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
@@ -315,7 +316,8 @@ corners loaded the FF model takes the SS clock-to-output and would hide hold mis
        uncertainty, derates, port delays with their reference register, case analysis, and each exception
        with its written reason
      - ``make views_check``: each loaded alone on the delivered netlist and SPEF at SS and FF, against the
-       slack of the whole sign-off run
+       slack of the whole sign-off run. A difference over 2 ps must come from sign-off's choice of reference
+       register alone
    * - ``bist_map.rst``
      - for each macro its instance, bank, collar and ``BIST_FAIL`` bit
      - generated from the final DEF and the RTL's collar wiring
@@ -333,7 +335,12 @@ The BIST map and the scan chain definition are generated from the final design. 
   and FF. The sign-off run chooses that register again at each corner, so its slack can differ from the
   delivered SDC's by a few ps.
 - The PDK's extraction rules hold one process corner, so the two SPEF files contain the same resistance and
-  capacitance. Each is named for the models it goes with.
+  capacitance, as sign-off's SS and FF extractions do. Each is named for the models it goes with.
+- The SPEF files come from the same extraction as sign-off's timing: OpenROAD's extractor on the final DEF, the
+  platform's ``rcx_patterns.rules`` with its one model selected as the process corner, and the via resistances
+  of the platform's ``setRC.tcl`` on the cut layers, for which the technology LEF gives none. The router's own
+  extraction read 7.4% more capacitance on the same layout under every setting tried, so it is used for
+  neither the routed stages nor the views.
 - SRAM timing rests on typical-only views with a 10% derate, and every figure through a macro is an estimate.
 
 Timing models
