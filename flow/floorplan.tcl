@@ -52,11 +52,23 @@ if {abs($width / $site_width - round($width / $site_width)) > 1e-6 ||
 }
 set keepout_size $::env(KEEPOUT_SIZE)
 set keepout_area [expr {$keepout_size * $keepout_size}]
-set rows [expr {int(round($height / $row_height))}]
+set rows [expr {int(round($height / $row_height)) - 2}]
 set taps [expr {$rows * (int($width / $::env(TAP_DISTANCE)) + 2)}]
 
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
 source $platform/openRoad/make_tracks.tcl
+
+# EDGE ROWS
+# The rails, their via stacks and the cells' own rails are centred on a row's
+# edge, so the rows on the south and north die edges would put them past the
+# outline. These two rows are removed, and the grid follows the remaining rows.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # KEEP-OUT
 # The tile's monitor sits here: no cells and no M1 to M4 wires.

@@ -63,11 +63,11 @@ proc box_layers {box} {
 }
 
 # PINS CLEAR OF THE GRID
-# The outermost rails lie on the die's edge, and the stacked vias from the M9
-# straps to the north rail pass the M5 pins there, which the router takes as
-# fixed and never reports. Stacks, and their landing shapes, within reach (um)
-# of a signal pin are removed; the rail keeps its stacks further in. The
-# rails' own via rows, which span the core, stay.
+# The stacked vias from the M9 straps to the outermost rails can pass the M5
+# pins on the north edge, which the router takes as fixed and never reports.
+# Stacks, and their landing shapes, within reach (um) of a signal pin are
+# removed; the rail keeps its stacks further in. The rails' own via rows, which
+# span the core, stay.
 set reach [expr {round(0.1 * $dbu)}]
 set die [$block getDieArea]
 set pin_boxes {}
@@ -233,6 +233,37 @@ puts "keep-out: $moved grid stacks moved"
 # RC of the strap layers, which the platform leaves without resistance
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# GRID INSIDE THE DIE
+# The abutting tile's grid is drawn up to its own edge, so no shape of ours,
+# via layers included, may cross the outline.
+set outside 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set shapes [list $box]
+            set via_x 0
+            set via_y 0
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set shapes [$via getBoxes]
+                lassign [$box getViaXY] via_x via_y
+            }
+            foreach shape $shapes {
+                if {[$shape xMin] + $via_x < [$die xMin] || [$shape yMin] + $via_y < [$die yMin] ||
+                    [$shape xMax] + $via_x > [$die xMax] || [$shape yMax] + $via_y > [$die yMax]} {
+                    incr outside
+                }
+            }
+        }
+    }
+}
+if {$outside > 0} {
+    error "$outside grid shapes lie outside the die"
+}
 
 # CHECK
 foreach net {VDD VSS} {
