@@ -84,6 +84,83 @@ foreach {name type} {VDD POWER VSS GROUND} {
 # ABSTRACT
 write_abstract_lef $views/$design.lef
 
+# PINS CLEAR OF THE OBSTRUCTIONS
+# The writer merges every shape of a layer into its obstruction, pins and the
+# wires on them included, so each pin ends up under it. Its OBS section is
+# therefore rewritten, with every pin's shape cut out of the obstruction on the
+# pin's layer. On M9 the obstruction also keeps the wide-metal spacing from the
+# straps, so that a via of the top can land anywhere on a strap, and what is
+# left are the bands at the west and east edges, which take no supply pin.
+proc rects_text {set} {
+    set text {}
+    foreach rect [odb::getRectangles $set] {
+        lappend text [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] \
+            {expr {double($value) / $::dbu}}]]
+    }
+    return $text
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set file [open $views/$design.lef]
+set lines [split [read $file] "\n"]
+close $file
+set obs_start [lsearch -exact $lines "  OBS"]
+set obs_end [lsearch -exact -start $obs_start $lines "  END"]
+if {$obs_start < 0 || $obs_end < 0} {
+    error "no OBS section in $views/$design.lef"
+}
+
+set obstructions [dict create]
+set layer_name ""
+foreach line [lrange $lines [expr {$obs_start + 1}] [expr {$obs_end - 1}]] {
+    if {[regexp {^\s*LAYER (\S+) ;$} $line -> layer_name]} {
+        dict set obstructions $layer_name [odb::newSetFromRect 0 0 0 0]
+    } elseif {[regexp {^\s*RECT +(\S+) +(\S+) +(\S+) +(\S+) ;$} $line -> x1 y1 x2 y2] && $layer_name ne ""} {
+        set rect [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+        dict set obstructions $layer_name [odb::orSet [dict get $obstructions $layer_name] [odb::newSetFromRect {*}$rect]]
+    } else {
+        error "OBS line not understood: $line"
+    }
+}
+
+set pin_sets [dict create]
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            set name [[$box getTechLayer] getName]
+            if {![dict exists $pin_sets $name]} {
+                dict set pin_sets $name [odb::newSetFromRect 0 0 0 0]
+            }
+            dict set pin_sets $name [odb::orSet [dict get $pin_sets $name] \
+                [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+}
+
+set die_set [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set strap_width 0
+foreach rect [odb::getRectangles [dict get $pin_sets M9]] {
+    set strap_width [expr {max($strap_width, min([$rect dx], [$rect dy]))}]
+}
+set wide [$strap_layer findV55Spacing $strap_width [$die dy]]
+dict set obstructions M9 [odb::subtractSet $die_set [odb::bloatSet [dict get $pin_sets M9] $wide]]
+
+set obs_lines {}
+dict for {name set} $obstructions {
+    if {[dict exists $pin_sets $name]} {
+        set set [odb::subtractSet $set [dict get $pin_sets $name]]
+    }
+    set rects [rects_text $set]
+    if {[llength $rects] > 0} {
+        lappend obs_lines "    LAYER $name ;" {*}$rects
+    }
+}
+set lines [concat [lrange $lines 0 $obs_start] $obs_lines [lrange $lines $obs_end end]]
+set file [open $views/$design.lef w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+puts [format "abstract: pins cut out of the obstructions, M9 kept %.3f um from its pins" [expr {double($wide) / $dbu}]]
+
 # NETLIST
 # fillers and taps carry no logic
 set physical {}
