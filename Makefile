@@ -220,11 +220,16 @@ model_check: $(foreach mode,$(MODEL_MODES),model_flat_$(mode)_ss model_flat_$(mo
 ABSTRACT_REPORT ?= doc/handoff/abstract_check.rst
 LAYOUT_COMMIT = $(shell git rev-parse --short HEAD)$(shell git status --porcelain --untracked-files=no -- . ':!doc' | grep -q . && echo ' (modified)')
 
-.PHONY: check_abstract
+.PHONY: check_abstract check_outline
 check_abstract: abstract
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef ABSTRACT_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef \
 	  CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_REPORT=$(ABSTRACT_REPORT) LAYOUT_COMMIT="$(LAYOUT_COMMIT)" \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_abstract.tcl
+
+# Every shape of the routed GDS, cells included, inside the die of the routed DEF
+check_outline: gds
+	$(GDS_COMMAND) scripts/check_outline.py $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 # Each delivered SDC on the delivered netlist and SPEF, one corner a session,
 # against the slack of a sign-off run with the slack check

@@ -125,6 +125,7 @@ set def_die {}
 set def_pins [dict create]
 set keepouts {}
 set straps [dict create]
+set def_overhangs [dict create]
 set pin ""
 set net ""
 set number {(-?[0-9]+)}
@@ -198,15 +199,23 @@ while {[gets $file line] >= 0} {
                 if {$y2 eq "*"} {
                     set y2 $y1
                 }
+                set half [expr {$width / 2}]
+                if {$x1 == $x2} {
+                    set rect [list [expr {$x1 - $half}] [expr {min($y1, $y2)}] [expr {$x1 + $half}] [expr {max($y1, $y2)}]]
+                } elseif {$y1 == $y2} {
+                    set rect [list [expr {min($x1, $x2)}] [expr {$y1 - $half}] [expr {max($x1, $x2)}] [expr {$y1 + $half}]]
+                } else {
+                    fail "DEF line $def_lines is a diagonal wire: $line"
+                    continue
+                }
                 if {$layer eq "M9"} {
-                    set half [expr {$width / 2}]
-                    if {$x1 == $x2} {
-                        dict lappend straps $net [list [expr {$x1 - $half}] [expr {min($y1, $y2)}] [expr {$x1 + $half}] [expr {max($y1, $y2)}]]
-                    } elseif {$y1 == $y2} {
-                        dict lappend straps $net [list [expr {min($x1, $x2)}] [expr {$y1 - $half}] [expr {max($x1, $x2)}] [expr {$y1 + $half}]]
-                    } else {
-                        fail "DEF line $def_lines is a diagonal M9 wire: $line"
-                    }
+                    dict lappend straps $net $rect
+                }
+                lassign $rect rx1 ry1 rx2 ry2
+                lassign $def_die dx1 dy1 dx2 dy2
+                set beyond [expr {max($dx1 - $rx1, $dy1 - $ry1, $rx2 - $dx2, $ry2 - $dy2)}]
+                if {$beyond > 0 && (![dict exists $def_overhangs $layer] || $beyond > [dict get $def_overhangs $layer])} {
+                    dict set def_overhangs $layer $beyond
                 }
             } elseif {[regexp "$wire_head$point \\S+( ;)?\$" $line]} {
             } elseif {$line eq "END SPECIALNETS"} {
@@ -220,6 +229,9 @@ while {[gets $file line] >= 0} {
 close $file
 if {$section ne ""} {
     fail "DEF ends inside $section"
+}
+dict for {layer most} $def_overhangs {
+    fail "DEF: $layer supply wires reach [um $most] um beyond the die"
 }
 if {$def_dbu != $dbu} {
     fail "DEF has $def_dbu units a micron, the abstract $dbu"
@@ -291,8 +303,8 @@ proc same_set {a b} {
 }
 
 # LAYERS
-# What the top may use over the block, layer by layer. Shapes beyond the
-# outline are reported, since the block's real shapes reach there too.
+# What the top may use over the block, layer by layer. A shape beyond the
+# outline, or an obstruction over any part of a pin on the pin's layer, fails.
 set rules [dict create M5 obstructed M6 obstructed M7 obstructed M8 {obstructed or pins} M9 {supply pins}]
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "IMPLANT" || [$layer getName] in $::env(KEEPOUT_LAYERS)} {
@@ -352,6 +364,23 @@ foreach layer [$tech getLayers] {
     set obstructed_pct [expr {100.0 * [area [odb::andSet $obstruction_set $outline_set]] / $block_area}]
     if {[area $beyond] > 0} {
         dict set overhangs $name [reach $beyond]
+        fail "$name: abstract shapes reach [um [reach $beyond]] um beyond the outline"
+    }
+
+    set covered_pins 0
+    dict for {pin_name pin} $lef_pins {
+        foreach shape [dict get $pin shapes] {
+            if {[lindex $shape 0] eq $name && [area [odb::andSet $obstruction_set [odb::newSetFromRect {*}[lrange $shape 1 end]]]] > 0} {
+                incr covered_pins
+                if {$covered_pins <= 5} {
+                    fail "$name: pin $pin_name at [rect_text [lrange $shape 1 end]] lies under an obstruction"
+                }
+            }
+        }
+    }
+    if {$covered_pins > 0} {
+        dict set pins_under_obstruction $name $covered_pins
+        fail "$name: $covered_pins pin shapes lie under an obstruction"
     }
 
     set ok 1
@@ -366,10 +395,6 @@ foreach layer [$tech getLayers] {
             set open_text [expr {$ok ? "none" : [format "%.3f um2" $open_area]}]
         }
         {supply pins} {
-            set covered_pins [area [odb::andSet $obstruction_set $supply_set]]
-            if {$covered_pins > 0} {
-                dict set pins_under_obstruction $name [expr {100.0 * $covered_pins / [area $supply_set]}]
-            }
             foreach supply {VDD VSS} {
                 set lef_straps {}
                 if {[dict exists $supply_rects $supply]} {
@@ -472,6 +497,107 @@ foreach pin_name $def_signal {
     dict incr sides "$side $layer"
 }
 
+# TOP-LEVEL GRID
+# The top's grid is drawn over the placed block as a chip team would draw it:
+# Pad straps of both nets across the block, with V9 vias down to every M9
+# strap of the abstract that they cross. Every supply pin shape must then carry
+# at least one via, and no via may land on an obstruction of the block, which
+# the grid generator does not look at.
+set top_margin [expr {20 * $dbu}]
+set top_area [odb::Rect]
+$top_area init 0 0 [expr {[$bbox xMax] + $top_margin}] [expr {[$bbox yMax] + $top_margin}]
+$top setDieArea $top_area
+$top setCoreArea $top_area
+foreach {supply type} {VDD POWER VSS GROUND} {
+    set top_net [odb::dbNet_create $top $supply]
+    $top_net setSpecial
+    $top_net setSigType $type
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer Pad -width 2.0 -pitch 20.0 -spacing 8.0 -offset 2.0
+define_pdn_grid -name block -macro -instances u_$design -voltage_domains CORE
+add_pdn_connect -grid block -layers {M9 Pad}
+pdngen
+
+set top_vias 0
+set reached [dict create]
+set landings [dict create]
+set strap_layer [$tech findLayer M9]
+foreach supply {VDD VSS} {
+    foreach swire [[$top findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            incr top_vias
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lassign [$box getViaXY] via_x via_y
+            foreach shape [$via getBoxes] {
+                if {[$shape getTechLayer] eq $strap_layer} {
+                    dict lappend landings $supply [list [expr {[$shape xMin] + $via_x}] [expr {[$shape yMin] + $via_y}] \
+                        [expr {[$shape xMax] + $via_x}] [expr {[$shape yMax] + $via_y}]]
+                }
+            }
+        }
+    }
+}
+set m9_obstructions [odb::newSetFromRect 0 0 0 0]
+if {[dict exists $obstructions M9]} {
+    set m9_obstructions [union [dict get $obstructions M9]]
+}
+set supply_shapes 0
+set unreached 0
+set covered_vias 0
+foreach supply {VDD VSS} {
+    if {![dict exists $lef_pins $supply]} {
+        fail "the abstract has no $supply pin"
+        continue
+    }
+    set supply_landings {}
+    if {[dict exists $landings $supply]} {
+        set supply_landings [dict get $landings $supply]
+    }
+    foreach shape [dict get $lef_pins $supply shapes] {
+        incr supply_shapes
+        set pin_set [odb::newSetFromRect {*}[lrange $shape 1 end]]
+        set count 0
+        foreach landing $supply_landings {
+            if {[area [odb::subtractSet [odb::newSetFromRect {*}$landing] $pin_set]] == 0} {
+                incr count
+                if {[area [odb::andSet $m9_obstructions [odb::newSetFromRect {*}$landing]]] > 0} {
+                    incr covered_vias
+                    if {$covered_vias <= 5} {
+                        fail "top grid: a $supply via at [rect_text $landing] lands on an M9 obstruction"
+                    }
+                }
+            }
+        }
+        if {$count == 0} {
+            incr unreached
+            if {$unreached <= 5} {
+                fail "top grid: $supply pin shape at [rect_text [lrange $shape 1 end]] on [lindex $shape 0] is not reached"
+            }
+        }
+        dict incr reached $supply [expr {$count > 0}]
+    }
+}
+if {$top_vias == 0} {
+    fail "top grid: no via was placed onto the block"
+}
+if {$covered_vias > 0} {
+    fail "top grid: $covered_vias of $top_vias vias land on an M9 obstruction of the block"
+}
+if {$unreached > 0} {
+    fail "top grid: $unreached of $supply_shapes supply pin shapes are not reached"
+}
+
 # REPORT
 set result [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
 puts "check_abstract: $result, $compared signal pins compared, $differences differ, [llength $failures] failures"
@@ -500,7 +626,9 @@ append text "read with the technology LEF ``[file tail $::env(TECH_LEF)]`` in a 
 append text "placed the block as ``u_$design`` at ([um $offset_x], [um $offset_y]) um, $orient, and every shape was\n"
 append text "taken into the top's coordinates. The routed DEF ``[file tail $::env(CHECK_DEF)]`` ($def_lines lines)\n"
 append text "gave the signal pins, the keep-out (the placement blockage at [rect_text [lindex $keepouts 0]] um in the\n"
-append text "block) and the M9 straps of ``VDD`` and ``VSS``. Its vias, components, rules and nets were passed over.\n\n"
+append text "block), the supply wires on every layer, held to the die, and the M9 straps of ``VDD`` and ``VSS``. Its\n"
+append text "vias, components, rules and signal nets were passed over. ``make check_outline`` holds every shape of the\n"
+append text "routed GDS, the cells' own included, to the die.\n\n"
 append text "Result: **$result**, with [llength $failures] failures.\n\n"
 
 append text "Layers\n------\n\n"
@@ -513,16 +641,37 @@ if {[dict size $overhangs] > 0} {
     dict for {name most} $overhangs {
         lappend reaches "$name [um $most]"
     }
-    append text "Shapes on these layers reach beyond the block's outline, by at most (um): [join $reaches {, }].\n"
-    append text "They are the ends of the grid's rails and via stacks on the die's edge. They are reported and\n"
-    append text "do not fail the check.\n\n"
+    append text "Shapes of the abstract reach beyond the block's outline on these layers, by at most (um):\n"
+    append text "[join $reaches {, }].\n\n"
+}
+if {[dict size $def_overhangs] > 0} {
+    set reaches {}
+    dict for {name most} $def_overhangs {
+        lappend reaches "$name [um $most]"
+    }
+    append text "Supply wires of the routed DEF reach beyond the die on these layers, by at most (um):\n"
+    append text "[join $reaches {, }].\n\n"
+}
+dict for {name count} $pins_under_obstruction {
+    append text "On $name, $count pin shapes lie under the abstract's own obstruction.\n\n"
 }
 
-dict for {name share} $pins_under_obstruction {
-    append text "The obstruction on $name covers [format %.1f $share]% of the area of its supply pins. The abstract's\n"
-    append text "writer merges the straps and their vias into one obstruction, so the top connects through the pins'\n"
-    append text "shapes, which lie under it. This is reported and does not fail the check.\n\n"
+append text "Top-level grid\n--------------\n\n"
+append text "In the same session the top drew Pad straps of ``VDD`` and ``VSS``, 2 um wide at a 20 um pitch, across\n"
+append text "the block and connected them with V9 vias to every M9 strap of the abstract that they cross. It placed\n"
+append text "$top_vias vias. Each supply pin shape needs at least one, and none may land on an M9 obstruction.\n\n"
+set grid_rows {}
+foreach supply {VDD VSS} {
+    set shapes 0
+    if {[dict exists $lef_pins $supply]} {
+        set shapes [llength [dict get $lef_pins $supply shapes]]
+    }
+    set hit [expr {[dict exists $reached $supply] ? [dict get $reached $supply] : 0}]
+    set vias [expr {[dict exists $landings $supply] ? [llength [dict get $landings $supply]] : 0}]
+    lappend grid_rows [list $supply $shapes $hit $vias]
 }
+append text [table {net {pin shapes} reached vias} $grid_rows]
+append text "\n$covered_vias vias land on an M9 obstruction.\n\n"
 
 append text "Signal pins\n-----------\n\n"
 append text "$compared signal pins of the abstract were compared with the routed DEF by name, direction, layer and\n"
@@ -532,6 +681,32 @@ foreach key [lsort [dict keys $sides]] {
     lappend side_rows [list {*}$key [dict get $sides $key]]
 }
 append text [table {edge layer pins} $side_rows]
+
+append text "\nOn a bad input\n--------------\n\n"
+append text "Release 1.0's abstract and routed DEF fail the check with 36 failures, among them these lines:\n\n"
+append text "::\n\n"
+foreach line {
+    "FAIL DEF: M7 supply wires reach 0.027 um beyond the die"
+    "FAIL M5: abstract shapes reach 0.027 um beyond the outline"
+    "FAIL M5: 588 pin shapes lie under an obstruction"
+    "FAIL M4: 143 pin shapes lie under an obstruction"
+    "FAIL M9: 115 pin shapes lie under an obstruction"
+    "FAIL top grid: a VDD via at (341.601, 251.000) (343.400, 253.000) lands on an M9 obstruction"
+    "FAIL top grid: 1495 of 1495 vias land on an M9 obstruction of the block"
+    "check_abstract: FAIL, 731 signal pins compared, 0 differ, 36 failures"
+} {
+    append text "   $line\n"
+}
+append text "\nRelease 1.0's GDS fails ``make check_outline`` on 20 layers, cells' layers among them:\n\n"
+append text "::\n\n"
+foreach line {
+    "FAIL 50/0 M5 drawing: shapes past the die by (um) south 0.027, north 0.027"
+    "FAIL 10/0 GCut drawing: shapes past the die by (um) south 0.022, north 0.022"
+    "FAIL 3/251 P_SUB pin: shapes past the die by (um) south 0.063"
+    "check_outline: FAIL, 47 layers of final.gds against the die (0.000, 0.000) (325.134, 260.280) um, 20 with shapes past it"
+} {
+    append text "   $line\n"
+}
 if {[llength $failures] > 0} {
     append text "\nFailures\n--------\n\n"
     foreach failure [lrange $failures 0 49] {

@@ -14,9 +14,10 @@ step clock_switch make clock_switch
 step bench_4bank make bench_4bank
 
 # HAND-OFF VIEWS
-# The abstract as a top sees it, and the timing models against flat timing of the delivered netlist and SPEF
+# The abstract as a top sees it, the GDS inside the outline, and the timing models against flat timing of the delivered netlist and SPEF
 step views make views
 step check_abstract make check_abstract
+step check_outline make check_outline
 step model_check make model_check
 
 # EQUIVALENCE
