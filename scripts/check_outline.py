@@ -65,6 +65,20 @@ for index in layout.layer_indexes():
         print(f"FAIL {info.layer}/{info.datatype} {name}: shapes past the die by (um) {sides}")
     rows.append((info.layer, info.datatype, name, box))
 
+# EDGES
+# What reaches each edge, and how close the rest comes, for the integration notes
+for side in ("west", "south", "east", "north"):
+    margins = []
+    for layer, datatype, name, box in rows:
+        margin = {"west": box.left - outline.left, "south": box.bottom - outline.bottom,
+                  "east": outline.right - box.right, "north": outline.top - box.top}[side]
+        margins.append((margin, name or f"{layer}/{datatype}"))
+    on_edge = sorted(name for margin, name in margins if margin == 0)
+    inside = [(margin, name) for margin, name in margins if margin > 0]
+    nearest = min(inside) if inside else None
+    print(f"{side}: on the edge {', '.join(on_edge) or 'nothing'}; "
+          + (f"nearest other {nearest[0] * layout.dbu:.3f} um ({nearest[1]})" if nearest else "nothing else"))
+
 if not rows:
     failures += 1
     print(f"FAIL {args.gds} holds no shapes")
