@@ -40,24 +40,36 @@ places the abstract in an empty top and confirms each row.
    * - layers
      - over the block
    * - M1 to M4, and the threshold-voltage implants
-     - obstructed, except over the keep-out
+     - obstructed, except over the keep-out and the signal pins on M4 along the west edge
    * - M5 to M7
-     - obstructed, with the signal pins on M5 along the north edge
+     - obstructed, except the signal pins on M5 along the north edge
    * - M8
      - obstructed. The block's M8 straps are 0.48 um wide and 0.06 um apart, so there is no track between them
    * - M9
-     - the block's ``VDD`` and ``VSS`` straps, 1.8 um wide every 5.6 um, which are the abstract's supply pins.
-       The top connects its bumps to them and routes nothing else across the block
+     - the block's ``VDD`` and ``VSS`` straps, 1.8 um wide every 5.6 um, which are the abstract's supply pins,
+       and a band along the west (1.4 um) and east (0.734 um) edges, which is obstructed
+
+No obstruction covers a pin's shape on the pin's layer. On M9 the top may do two things over the block:
+
+- Connect its supply to the straps from above, with V9 vias from its own Pad-layer straps anywhere along a
+  block strap of the same net. The abstract check draws such a grid (Pad straps 2 um wide every 20 um) and
+  lands 1495 vias on the 115 straps.
+- Leave the rest of M9 alone. The 1.0 um between neighbouring straps is the wide-metal spacing for straps of
+  this width, so no wire of the top fits there, and the edge bands are obstructed. The top must not route
+  signals or its own M9 straps across the block, because M9 there belongs to the block's grid, whose
+  straps already fill it up to that spacing.
 
 The keep-out for the tile's process and thermal monitor is 30 x 30 um, centred at 40% of the block's width and
 55% of its height from its south-west corner, at (115.054, 128.154) to (145.054, 158.154) um. The block has no
 cells and no M1 to M4 shapes there, so the monitor may use the base layers and M1 to M4 inside it. The block's
 signal wires and power straps on M5 to M9 cross it, and the monitor must allow for them.
 
-The rails and via stacks of the power grid end on the die's edge, and their ends reach up to 0.027 um beyond
-the outline (M1 and M2 0.009 um, M3 0.017 um, M4 0.012 um, M5 to M7 0.027 um). A neighbour that abuts the
-block, such as the mesh stop on the north edge, must keep its own shapes that far plus the layer's spacing
-from the edge.
+Every shape of the block lies inside its outline on every layer, in the GDS and the abstract alike. The rows
+along the south and north edges hold no cells, so the rails, their via stacks and the cells stay a row height,
+less half a rail, inside those edges. On the north edge, which the mesh stop abuts, only the M5 signal pins
+reach the edge, and every other shape is at least 0.031 um inside it. The M7 straps and their supply pins reach
+the south edge, and the M1 and M2 rails, the M8 straps and the cells at the row ends reach the west and east
+edges. These figures are printed by ``make check_outline`` on the layout of commit 4992c22.
 
 Mesh stop
 ---------
@@ -294,9 +306,11 @@ corners loaded the FF model takes the SS clock-to-output and would hide hold mis
      - the sign-off DRC and LVS
    * - ``auklet_dir.lef``
      - the abstract: signal pins as placed, ``VDD`` and ``VSS`` pins on the M9 straps, obstructions on M1 to
-       M8 with M1 to M4 and the implants open over the keep-out
-     - ``make check_abstract``: the abstract in an empty top, layer by layer, and its 731 signal pins and the
-       M9 straps against the routed DEF by name, layer and position
+       M8 with M1 to M4 and the implants open over the keep-out, and every pin's shape cut out of the
+       obstruction on its layer
+     - ``make check_abstract``: the abstract in an empty top, layer by layer, its 731 signal pins and the
+       M9 straps against the routed DEF by name, layer and position, and a grid of the top connected to
+       every strap. ``make check_outline``: every shape of the GDS inside the die
    * - ``auklet_dir.v``
      - the final netlist with the scan chains stitched, without fillers and taps
      - written from the database whose DEF sign-off proves equal to the RTL. The model and SDC checks link
@@ -326,8 +340,6 @@ corners loaded the FF model takes the SS clock-to-output and would hide hold mis
 The BIST map and the scan chain definition are generated from the final design. The bit order of
 ``BIST_FAIL`` is fixed by the interface specification and does not depend on the layout.
 
-- The top's supply connects to the M9 straps. The abstract's writer also puts an M9 obstruction over the
-  straps, which covers the pins' shapes, so the top's grid tool must connect through the pin shapes.
 - The SDCs hold no driving cell on the inputs and 5 fF on the outputs, as the block's sign-off does. Each port
   delay names the register whose clock arrival it counts from, and the file's header gives that arrival at SS
   and FF. The sign-off run chooses that register again at each corner, so its slack can differ from the
