@@ -114,7 +114,9 @@ set obstructions [dict create]
 set layer_name ""
 foreach line [lrange $lines [expr {$obs_start + 1}] [expr {$obs_end - 1}]] {
     if {[regexp {^\s*LAYER (\S+) ;$} $line -> layer_name]} {
-        dict set obstructions $layer_name [odb::newSetFromRect 0 0 0 0]
+        if {![dict exists $obstructions $layer_name]} {
+            dict set obstructions $layer_name [odb::newSetFromRect 0 0 0 0]
+        }
     } elseif {[regexp {^\s*RECT +(\S+) +(\S+) +(\S+) +(\S+) ;$} $line -> x1 y1 x2 y2] && $layer_name ne ""} {
         set rect [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
         dict set obstructions $layer_name [odb::orSet [dict get $obstructions $layer_name] [odb::newSetFromRect {*}$rect]]
