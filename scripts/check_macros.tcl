@@ -85,8 +85,12 @@ result [expr {[llength $unplaced] == 0}] "[llength $unplaced] macros not fixed i
 
 # CORE AND GRID
 # Origins on the site grid of the rows and every signal pin centred on an M4 track
+# A core read from DEF is the rows' extent, which stops a row short of the
+# south and north edges, where no row is kept. The lower macro row stands on
+# the south edge, so the macros are held to the die instead.
 set core [box [$block getCoreArea]]
 lassign $core core_x core_y
+set die [box [$block getDieArea]]
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
@@ -100,7 +104,7 @@ set off_grid {}
 set off_track {}
 foreach inst $macros {
     lassign [box [$inst getBBox]] x1 y1 x2 y2
-    if {$x1 < [lindex $core 0] || $y1 < [lindex $core 1] || $x2 > [lindex $core 2] || $y2 > [lindex $core 3]} {
+    if {$x1 < [lindex $die 0] || $y1 < [lindex $die 1] || $x2 > [lindex $die 2] || $y2 > [lindex $die 3]} {
         lappend outside [$inst getName]
     }
     if {($x1 - $core_x) % $site_width || ($y1 - $core_y) % $row_height} {
@@ -119,7 +123,7 @@ foreach inst $macros {
         }
     }
 }
-result [expr {[llength $outside] == 0}] "[llength $outside] macros outside the core [lrange $outside 0 3]"
+result [expr {[llength $outside] == 0}] "[llength $outside] macros outside the die [lrange $outside 0 3]"
 result [expr {[llength $off_grid] == 0}] "[llength $off_grid] macros off the site and row grid [lrange $off_grid 0 3]"
 result [expr {[llength $off_track] == 0}] "[llength $off_track] macro signal pins off the M4 tracks [lrange $off_track 0 3]"
 
