@@ -16,7 +16,7 @@ export INSTANCES_FILE ?= $(SYNTH_DIR)/instances.txt
 STAGE = flow/stage.sh
 
 .PHONY: reset_x clock_switch scan_shift bench_4bank handoff ci signoff synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
-        place cts shift_hold global_route detail_route eco final gds route flow picture figures model clean
+        place cts shift_hold global_route detail_route shift_eco eco final gds route flow picture figures model clean
 
 # SYNTHESIS
 synth:
@@ -69,7 +69,9 @@ $(eval $(call layout_stage,global_route,10_global_route,shift_hold,9_shift_hold,
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT GRT_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
 $(eval $(call layout_stage,detail_route,11_detail_route,global_route,10_global_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES) signoff/pending,\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER DRT_END_ITERATION KEEPOUT_LAYERS EXTRACT_COMMAND))
-$(eval $(call layout_stage,eco,12_eco,detail_route,11_detail_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES),\
+$(eval $(call layout_stage,shift_eco,11_shift_eco,detail_route,11_detail_route,flow/eco.tcl flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES),\
+  $(ROUTE_SETTINGS) SHIFT_SDC MIN_CLOCK_LAYER ROUTE_ADJUSTMENT DRT_END_ITERATION ECO_HOLD_MARGIN KEEPOUT_LAYERS EXTRACT_COMMAND))
+$(eval $(call layout_stage,eco,12_eco,shift_eco,11_shift_eco,flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES),\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT DRT_END_ITERATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN KEEPOUT_LAYERS \
   EXTRACT_COMMAND))
 $(eval $(call layout_stage,final,final,eco,12_eco,flow/corners.tcl flow/figures.tcl,\

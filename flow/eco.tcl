@@ -1,3 +1,7 @@
+# A shift-mode session names its constraints and mode before this script.
+if {![info exists ::eco_mode]} {
+    set ::eco_mode func
+}
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 
@@ -28,13 +32,19 @@ source $::env(FLOW_DIR)/routed_parasitics.tcl
 # the detailed routing stage.
 set spef [file rootname $::env(STAGE_OUTPUT)].spef
 load_routed_parasitics [file rootname $::env(STAGE_INPUT)].def $spef
-report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
-set hold_before [sta::worst_slack -min]
-read_sdc $::env(SDC_FILE)
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1
-set wns_before [sta::worst_slack -max]
-set tns_before [sta::total_negative_slack -max]
-puts [format "eco: before wns_ps %.1f tns_ps %.1f hold_ff_ps %.1f" $wns_before $tns_before $hold_before]
+if {$::eco_mode eq "shift"} {
+    report_checks -path_delay min -group_path_count 5 -digits 1
+    set hold_before [sta::worst_slack -min]
+    puts [format "eco: before shift_hold_ps %.1f" $hold_before]
+} else {
+    report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
+    set hold_before [sta::worst_slack -min]
+    read_sdc $::env(SDC_FILE)
+    report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1
+    set wns_before [sta::worst_slack -max]
+    set tns_before [sta::total_negative_slack -max]
+    puts [format "eco: before wns_ps %.1f tns_ps %.1f hold_ff_ps %.1f" $wns_before $tns_before $hold_before]
+}
 
 # REPAIR
 # Only the endpoints under the margins are repaired, by resizing first and
@@ -45,13 +55,15 @@ global_route -start_incremental
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$wns_before < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap} -skip_last_gasp
-    if {[sta::worst_slack -max] < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap buffer} -skip_last_gasp
+if {$::eco_mode eq "func"} {
+    if {$wns_before < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap} -skip_last_gasp
+        if {[sta::worst_slack -max] < $setup_margin} {
+            repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap buffer} -skip_last_gasp
+        }
     }
+    read_sdc $::env(ROUTE_SDC)
 }
-read_sdc $::env(ROUTE_SDC)
 if {[sta::worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
 }
@@ -161,6 +173,14 @@ set antennas [check_antennas -report_file $::env(FLOW_BUILD)/logs/antenna_eco.rp
 
 # TIMING ON EXTRACTED WIRES
 load_routed_parasitics [file rootname $::env(STAGE_OUTPUT)].def $spef
+if {$::eco_mode eq "shift"} {
+    report_checks -path_delay min -group_path_count 5 -digits 1
+    set ::figures_legal 1
+    source $::env(FLOW_DIR)/figures.tcl
+    puts [format "figures: shift_hold_ps %.1f %s router_drc %d antennas %d eco_cells %d eco_nets %d" \
+        [sta::worst_slack -min] $line $violations $antennas [dict size $changed] $destroyed]
+    return
+}
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
 report_sram_leads
 clock_figures
