@@ -103,10 +103,46 @@ In the router's session on the release database, functional setup at SS reads 5.
 and 9.9 ps on the new one, and hold at FF 6.8 and 6.6 ps, against sign-off's 10.7 and 6.6 ps. The rest of the
 setup difference is the router's timer.
 
+Routed stages on the new extraction
+-----------------------------------
+
+From the release's global route database, ``make final`` ran detailed routing, the ECO and the final stage
+again with the new extraction, with ``ROUTE_THREADS=3`` in place of 8. Then ``signoff run --only slack``
+timed the new layout, and ``make views`` wrote its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - new extraction
+   * - detailed routing setup at SS, router's timer (ps)
+     - -3.9
+     - 2.0
+   * - ECO cells new, resized or moved
+     - 58
+     - 27
+   * - ECO nets routed again
+     - 161
+     - 92
+   * - ECO setup at SS after repair, router's timer (ps)
+     - 5.8
+     - 10.1
+   * - sign-off setup, func SS (ps)
+     - 10.7
+     - 10.2
+   * - sign-off hold, func FF (ps)
+     - 6.6
+     - 6.6
+
+The sign-off slack check passed 72 of 72 items. ``check_spef`` read 249.321 pF in both the delivered SPEF
+and sign-off's (+0.00%), and the views check passed with every row within 0.4 ps
+(``func SS setup 10.51 10.17 +0.33``). The ECO now changes fewer cells because it no longer repairs
+slack that only the router's extraction lacked.
+
 Not checked
 -----------
 
-- The detailed routing, ECO and final stages were not run again with the new extraction. The ECO, whose
-  setup margin is 10 ps, will see about 4 ps more slack than before and may change fewer cells.
-- The timing models and ``make model_check`` were not rerun on the new SPEF.
+- Only the slack check of the sign-off command ran on the new layout, not the whole run.
+- ``make model_check`` was not rerun on the new SPEF. The timing models were written on it.
 - Extraction now takes about a minute in each routed stage and each views session.
