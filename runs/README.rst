@@ -209,6 +209,26 @@ without taps.
      - 0
      - 127,315
      - 63.63%
+   * - 22:02 (24th)
+     - rows off the south and north die edges, routed stages on sign-off's extraction
+     - GDS
+     - +10.9
+     - 0.0
+     - +3.7
+     -
+     - 0
+     - 127,490
+     - 63.68%
+   * - 22:14 (24th)
+     - as 22:02, with the shift ECO ahead of the functional ECO (release 1.1 layout)
+     - GDS
+     - +8.0
+     - 0.0
+     - +6.4
+     -
+     - 0
+     - 128,036
+     - 63.74%
 
 Records:
 
@@ -229,3 +249,6 @@ Records:
 - Clock switch without short pulses (change after freeze, and the rebuild): ``2026-12-24-clock-switch.rst``
 - Power breakdown of the sign-off workload, and what the IR drop counts: ``2026-12-24-power-breakdown.rst``
 - Release 1.0 runs (candidate 865331e: SIGNOFF FAIL on the record check only; release cae853f: SIGNOFF PASS): ``2026-12-24-release.rst``
+- The delivered SPEF from sign-off's extraction: ``2026-12-24-spef-extraction.rst``
+- Layout inside the outline, supply pins the top can reach, and the shift ECO: ``2026-12-24-outline-and-pins.rst``
+- Releases, by commit: ``releases.rst``

@@ -114,10 +114,12 @@ the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, macros, pins, power grid, scan swap, global placement, scan stitch and detailed placement into `build/flow/`, each stage restarting from the last one whose inputs changed |
-| `make gds` | the placement, then clock tree, shift-mode hold, global and detailed routing, the ECO repair on the routed wires, final database and GDS |
+| `make gds` | the placement, then clock tree, shift-mode hold, global and detailed routing, the shift-mode and functional ECO repairs on the routed wires, final database and GDS |
 | `make views` | hand-off views of the final database in `build/flow/views/`: abstract, netlist, SPEF, timing models and SDC |
-| `make check_abstract` | the abstract in an empty top, against the routed DEF |
-| `make model_check` | the timing models against flat timing of the delivered netlist and SPEF |
+| `make check_abstract` | the abstract in an empty top, against the routed DEF, every shape inside the outline and every supply pin reached by a top-level grid |
+| `make check_outline` | every shape of the routed GDS, cells included, inside the die |
+| `make spef_check SIGNOFF_REPORT=...` | each delivered SPEF against sign-off's extraction, within 1% of total capacitance |
+| `make model_check` | the timing models against flat timing of the delivered netlist and SPEF; fails on any arc more than 1 ps optimistic |
 | `make views_check SIGNOFF_REPORT=...` | each delivered SDC on the delivered netlist and SPEF, against a sign-off run's slack |
 | `make handoff_views` | every hand-off file in `build/handoff/` |
 | `make handoff` | regenerates the BIST map, scan chain and pin map pages in `doc/handoff/` |
