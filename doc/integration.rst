@@ -255,9 +255,9 @@ and capture and change it only as the Clocks section says.
 Power and IR drop
 -----------------
 
-The sustained workload of the testbench draws 269.1 mW at the typical corner (0.7 V, ``core_clk`` at
-1.2 GHz), measured by sign-off on the routed layout with extracted parasitics and the simulated activity of
-every pin over the whole 13.6 us run, reset and the initialisation walk included.
+The sustained workload of the testbench draws 270.0 mW at the typical corner (0.7 V, ``core_clk`` at
+1.2 GHz), measured by sign-off in the release run of commit ``a9b38a7`` on the routed layout with
+extracted parasitics and the simulated activity of every pin over the whole 13.6 us run, reset and the initialisation walk included.
 
 .. list-table::
    :header-rows: 1
@@ -267,23 +267,23 @@ every pin over the whole 13.6 us run, reset and the initialisation walk included
    * - SRAM macros, estimate
      - 216.2
    * - registers
-     - 27.8
+     - 27.7
    * - clock network
-     - 11.7
+     - 12.1
    * - combinational logic
-     - 13.5
+     - 14.0
 
 The SRAM figure is the kit's typical-only views (about 108 mW, nearly all clock-pin power) with the
 specification's 4 mW for each 256x128 macro and 1.5 mW for each 256x32 macro (108 mW) added on top, which is
 how sign-off counts a macro's stated power. Both parts are estimates, and the SRAM share is likely overstated
 by up to 108 mW.
 
-The block's static IR drop at that power is 1.93% on ``VDD`` (13.5 mV) and 2.06% on ``VSS`` (14.4 mV), against
+The block's static IR drop at that power is 1.74% on ``VDD`` (12.2 mV) and 1.92% on ``VSS`` (13.5 mV), against
 its limit of 3%. It is computed from ideal supplies at 35 ``VDD`` and 30 ``VSS`` feed points on the M9 straps,
 one under each assumed package bump: a bump of each supply every 50 um in x and y, the first ``VDD`` bump 25 um
 from the south-west corner in both directions and the ``VSS`` bumps offset 25 um from them, with a column
 of ``VDD`` bumps at the east edge. The drop from the chip's supply to those points (package, bumps and any
-grid above the block) belongs to the chip and adds to the block's own, which leaves it about 0.9% (6 mV) of
+grid above the block) belongs to the chip and adds to the block's own, which leaves it about 1.1% (7.5 mV) of
 the 3%. If the chip feeds the block elsewhere or more sparsely, the block's drop must be computed again with
 those feed points.
 

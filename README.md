@@ -9,33 +9,40 @@ released lock line straight from its releaser to the next waiter. It is one flat
 
 The routed clock tree of the same layout, over the macros and the keep-out, is in `doc/images/clock_tree.png`.
 
-Release 1.0 is commit `cae853f`. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
-it, with an empty build folder, read **SIGNOFF PASS** with nothing pending and no check left out: 29 checks
-passed in the `func`, `bist` and `shift` modes at the slow, typical and fast corners, and every own check
-passed, 20 of 20 steps (run record "Release 1.0 runs", second run, 14:11 to 16:27 on 24 December). An earlier
-candidate, commit `865331e`, failed the record check alone, which was then renewed. The SRAM timing
-and power rest on the kit's typical-only views, so those figures are estimates.
+Release 1.0, commit `cae853f`, is the signed-off release: `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout of it, with an empty build folder, read **SIGNOFF PASS** (run record "Release 1.0 runs"). Its
+layout, views and figures are in that record and in the releases table, `runs/releases.rst`.
+
+The release 1.1 candidate, commit `a9b38a7`, holds the corrections that chip integration needs: no shape
+past the outline, supply pins clear of obstructions, timing models under one derate convention and no arc
+more than 1 ps optimistic, the delivered SPEF equal to sign-off's extraction, and a shift-mode hold repair
+after routing. Its release run read **SIGNOFF FAIL** on one check, `gatesim`: the testbench's AXI4-Lite
+reset check fails on the routed netlist from one of the three random power-up states (run record
+"Release 1.1 candidate run"). Every other check passed (28 passed, 5 not applicable, record 20 of 20), and
+every own step passed (20 of 21; the one failed step is the sign-off command). It is not signed off. The
+SRAM timing and power rest on the kit's typical-only views, so those figures are estimates.
 
 ## Targets and results
 
-Every figure comes from the release run on commit `cae853f`, unless the row names another run. The layout
-is the flow run of that checkout (the same DEF as the flow run of 05:00 in `runs/README.rst`, which the pictures
-show).
+Every figure comes from the release run of the 1.1 candidate, commit `a9b38a7` (24 December, 22:56 to
+02:02), unless the row names another run. The layout is the flow run of that checkout (the same DEF as the flow
+run of 22:14 in `runs/README.rst`, which the pictures show).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | requests per cycle, 8 banks | at least 1.5 | 1.802 | release run (bench workload) |
 | requests per cycle, 4 banks | at least 1.2 | 1.357 | `make bench_4bank`, own checks |
 | BIST, March C- on all 32 macros | under 40,000 cycles | 2,716 | release run (bench) |
-| outline | 325.134 x 260.280 um (goal) | 84,626 um2 | release run (goals 5 of 5) |
+| outline | 325.134 x 260.280 um (goal) | 84,626 um2, no shape past it | release run (goals 5 of 5), `make check_outline` |
 | SLVT share, utilization, keep-out, scan chains, collars, port buffers | the plan's targets | all pass | own checks of the release run |
-| setup, every mode, SS/TT/FF | no negative slack | pass; worst register path +10.7 ps (func, SS); the switch latch borrows in shift (slack 0) | release run (slack 72 of 72) |
-| hold, every mode | no negative slack | +6.6 ps (func, FF) | release run |
-| SRAM clock lead at FF (R10) | at least 60 ps | 67.1 ps | flow, 05:00 |
-| static IR drop | at most 3% | 1.93% VDD, 2.06% VSS at 269.1 mW | release run |
+| setup, every mode, SS/TT/FF | no negative slack | pass; worst register path +8.2 ps (func, SS); the switch latch borrows in shift (slack 0) | release run (slack 72 of 72) |
+| hold, every mode | no negative slack | +6.4 ps (func, FF); shift +18.8 ps at SS | release run |
+| SRAM clock lead at FF (R10) | at least 60 ps | 67.6 ps | flow, 22:14 |
+| static IR drop | at most 3% | 1.92% at 270.0 mW | release run |
 | DRC, LVS | clean | 0 violations, LVS pass | release run |
-| equivalence, gatesim, coverage, mutants | pass | pass (lines 99.5%, branches 98.8%, mutants 100%) | release run |
-| clock switch root pulses | none short | 0 in 16 seeds | `make clock_switch` |
+| equivalence, coverage, mutants | pass | pass (lines 99.5%, branches 98.8%, mutants 100%) | release run |
+| gate-level simulation | pass | **fail**: 12 of 24, the routed netlist from random power-up state 2 | release run |
+| clock switch root pulses | none short | 0 in 16 seeds | `make clock_switch`, own checks |
 | record check | within 2% | 20 of 20 figures | release run |
 
 SRAM timing and power use the kit's typical-only views (10% derate on timing), so every SRAM figure, and the
@@ -43,7 +50,7 @@ power and IR figures, are estimates. Sign-off adds the specification's 4 mW for 
 for each 256x32 macro to the typical views' own SRAM power (run record "Power breakdown of the sign-off
 workload").
 
-## Release 1.0
+## Release 1.1 candidate
 
 Delivered, by `make handoff_views` into `build/handoff/` with checksums: the routed GDS, the abstract LEF, the
 final netlist, the SPEF of each corner, SS and FF Liberty models of the functional and shift modes, the SDC
@@ -52,48 +59,87 @@ of each of the three modes, the BIST map and the scan chain definition. The inte
 
 Checked, in the release run:
 
-- the sign-off command, every check under the release bars (29 passed, 5 not applicable, none pending)
+- the sign-off command, every check under the release bars (28 passed, 5 not applicable, `gatesim` failed)
 - the project's own checks: floorplan and scan targets, macros, Vt mix, BIST collar placement, port buffers,
-  scan shift through all 16 chains, the four-state reset check, the clock switch's root pulse check (16
-  seeds, 0 short pulses), the 4-bank workload, equivalence of the routed netlist to the RTL
-- the hand-off views: the abstract in an empty top against the routed DEF (`make check_abstract`), the timing
-  models against flat timing of the delivered netlist and SPEF (`make model_check`), and each delivered SDC
-  alone on the delivered netlist and SPEF against the run's slack (`make views_check`)
+  every shape of the routed GDS inside the die, scan shift through all 16 chains, the four-state reset
+  check, the clock switch's root pulse check, the 4-bank workload, equivalence of the routed netlist to the RTL
+- the hand-off views: the abstract in an empty top against the routed DEF, with a top-level grid landing on
+  every supply pin (`make check_abstract`), the timing models against flat timing of the delivered netlist
+  and SPEF (`make model_check`), each SPEF against sign-off's extraction (`make spef_check`), and each
+  delivered SDC alone on the delivered netlist and SPEF against the run's slack (`make views_check`)
 
-CI passed on a clean clone with an empty HOME (17 steps, 0 failed), on `a60657d` (the release plus the
-record's renewed hold figure) and on `b69d28f` (with this README).
+CI passed on a clean clone of `a9b38a7` with an empty HOME (18 steps, 0 failed).
+
+### What changed since 1.0
+
+The RTL, the constraints' intent, the outline and every target are those of release 1.0.
+
+- The rows on the south and north die edges are removed, so no rail, via stack or cell reaches past the
+  outline, and the grid stage stops on any grid shape outside the die (run record "Layout inside the outline,
+  supply pins the top can reach").
+- The abstract cuts every pin's shape out of the obstruction on its layer. On M9 the top may land vias from
+  its own grid anywhere on the straps and route nothing else over the block.
+- The routed stages and the delivered SPEF use the same extraction as sign-off, OpenROAD's extractor with the
+  platform's rules and via resistances, in place of the router's own (run record "The delivered SPEF from
+  sign-off's extraction").
+- Every arc of the timing models carries the block's derates, and the models are completed against flat
+  timing where the model writer drops the full adders' carry-to-sum arcs, so the top sets no derate on the
+  block (hand-off page "Timing models").
+- A shift ECO stage repairs shift-mode hold on the routed wires, ahead of the functional ECO.
+- Synthesis's growth at the clock switch change is the spread of its mapping from one RTL text to the next,
+  not a cost of the switch (run record "Clock switch without short pulses", section "Where synthesis grew").
+  No constraint that synthesis reads was wrong, and none changed.
+
+| figure | release 1.0 | 1.1 candidate |
+|---|---|---|
+| shapes past the outline | up to 0.063 um (cells), 0.027 um (grid) | none |
+| supply pins under an obstruction | 115 of 115 | 0 |
+| worst optimism of a timing model arc | 47.2 ps (clock to output, SS) | under 1 ps |
+| delivered SPEF against sign-off's extraction | +7.36% | +0.00% |
+| views check, worst row not explained by the reference register | -7.1 ps (allowed as extraction) | none; every row within 0.8 ps |
+| setup, func SS | +10.7 ps | +8.2 ps |
+| hold, func FF | +6.6 ps | +6.4 ps |
+| hold, shift SS | +16.2 ps | +18.8 ps |
+| placed cells | 115,105 | 115,849 |
+| wire length | 1.416 m | 1.415 m |
+| power | 269.1 mW | 270.0 mW |
+| IR drop | 2.06% | 1.92% |
+| gate-level simulation | 24 of 24 | 12 of 24 |
 
 Known and not fixed:
 
+- Gate-level simulation of the routed netlist fails from random power-up state 2 in all 12 tests: "AXI4-Lite
+  ready or valid high while cfg_rst_n is low" at cycle 6. The synthesized netlist and the other states pass.
+  The likely cause is in the testbench: at power-up it counts the configuration reset's 6-cycle allowance
+  from cycle 0, while the core reset's count starts at the clock switch's set (`SWITCH_SET_CYCLES`), and the
+  configuration reset needs two `cfg_clk` edges after the root opens. This was read from the testbench and
+  not confirmed by a run. The new layout's netlist draws other random start values than 1.0's, which is why
+  the state was not met before. The test stays in, and 1.1 is not signed off until it passes.
 - The clock switch check has no metastability model, and its cell delays are random rather than the
   layout's. A core reset that arrives within the wire skew between the scan-side latch's and its gate's clock
   pins, a few ps, is not covered by the latch. A `scan_clk` stopped high holds the root high until it falls,
   so the integration notes require it to idle low.
-- The change to the clock switch made synthesis map 1,071 more instances than at the freeze (13.8% SLVT
-  against 11.5%). The growth follows the change, but synthesis's worst path moved into the TST's compare
-  logic, which the change does not touch; why was not found (run record "Clock switch without short pulses",
-  last section).
-- The least SRAM clock lead after routing is 67.1 ps at FF (bank 3 or 7), 7 ps over the 60 ps of design
-  review R10. Routing takes 5 to 10 ps off the lead that the tree stage sets, and nothing keeps it.
-- The timing models' hold on the request flits is up to 9 ps (SS) lower than flat timing, which is
-  optimistic, and `mesh_req0_valid`'s setup up to 21 ps higher. Their clock-to-output and insertion delays
-  carry no derate, and the reset ports have no usable arc. The integration notes say how the top must
-  handle each. The delivered SPEF holds 7.4% more capacitance than sign-off's own extraction.
+- The least SRAM clock lead after routing is 67.6 ps at FF, 7.6 ps over the 60 ps of design review R10.
+  Routing takes 5 to 10 ps off the lead that the tree stage sets, and nothing keeps it.
+- The timing models are completed against flat timing at a 20 ps clock slew, at data slews of 5 to 320 ps
+  and at 5 fF. Other clock slews, loads above 20 fF and a top-level session with the models loaded were not
+  checked, and the completion and the check use the same timer. The reset ports have no arc in the
+  functional models: the top applies the SDC's 400 ps bound, which `make model_check` gives at the pin.
+- The shift ECO puts hold buffers on capture paths into the TST, which the functional ECO then repairs for
+  setup (1,422 cells changed). BIST mode is not repaired after routing; sign-off times it.
 - The pipeline model cannot reach the case where the grant queue's limit stops a dispatch (it needs 4 TST
   entries and 4 requests, which runs past five minutes); the bench's held-grant-channel runs cover it.
-- Sign-off's `rtl` check leaves 284 of 57,143 compare points (the TST's ack counters) to 20,000 random
+- Sign-off's `rtl` check leaves 271 of 57,143 compare points (the TST's ack counters) to 20,000 random
   cycles, and the equivalence checks compare with `scan_en` low only.
-- The ECO stage repairs functional mode only; BIST and shift modes are left to sign-off.
-- The sign-off workload draws about 269 mW, twice the plan's 138 mW, because sign-off adds the specification's
+- The sign-off workload draws about 270 mW, twice the plan's 138 mW, because sign-off adds the specification's
   108 mW of SRAM power to the typical views' own 108 mW. The SRAM share is likely overstated by up to that
   much.
-- DRC reads 179 of 891 windows a draw. Two draws were clean on the frozen layout, one on the release layout.
-- The grid's rails and via stacks reach up to 0.027 um beyond the outline, and the abstract's M9
-  obstruction covers its supply pins.
+- DRC reads 179 of 891 windows a draw.
+- Shapes touch the outline without crossing it: the M7 straps and their pins on the south edge, the M5 pins on
+  the north edge, and the rails, M8 straps and row-end cells on the west and east edges.
 
-Not run: a top-level session with the delivered views loaded (so the top's handling of derates and of the
-reset bound is not exercised), the TT corner for the views, a BIST-mode timing model, metastability in the
-clock switch check, and DRC on more than two draws of windows.
+Not run: a top-level timing session with the delivered views loaded, the TT corner for the views, a
+BIST-mode timing model, metastability in the clock switch check, and DRC on more than a few draws of windows.
 
 ## RTL
 
