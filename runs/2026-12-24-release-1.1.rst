@@ -36,6 +36,30 @@ costs one more root cycle would miss the allowance. This cause was read from the
 was not confirmed by a run. The routed netlist of 1.1 has other instances than 1.0's, so the simulator draws
 other start values for the same seed, and 1.0's release run never met the state. The test stays in as it is.
 
+Cause, confirmed by simulation
+------------------------------
+
+The candidate's routed netlist was simulated again from state 2 (test ``bist``) with every edge of the first
+14 core cycles printed: the root clock, ``cfg_clk``, the divider flop, the two synchronizer stages of the
+configuration reset and the AXI4-Lite handshake outputs. The pins fall at 0.1 ns. The switch passes the root
+from the core edge that ends cycle 2, its set. The divider flop takes its first value there, so the first
+``cfg_clk`` pulse in the tile's phase rises on the edge that ends cycle 4, one ``cfg_clk`` cycle after the set.
+The first stage samples the pin on that edge, the second stage on the edge that ends cycle 6, and the
+readies and valids are low from the falling edge in cycle 7. In this start state ``bvalid`` and ``rvalid``
+came up high, and the bench, counting 6 cycles from cycle 0, judged them at the falling edge in cycle 6.
+
+The specification ("Reset", "Minimum length") counts the configuration reset from the clock switch's set and
+gives ``cfg_clk`` one of its cycles there, after power-up, to come into phase, then one edge to meet the pin
+and two synchronizer stages. That puts the outputs low by cycle 11; the netlist had them low at cycle 7. The
+bench's count was stricter than the specification at power-up only. It now counts the configuration reset's
+power-up allowance from the switch's set plus one ``cfg_clk`` cycle (``CFG_CLOCK_START_CYCLES``), as it
+already counted the core reset from the set, and keeps 6 core cycles for every later ``cfg_rst_n``. The test
+and its check stay in with that count.
+
+With the corrected bench, the candidate's routed netlist passed all 12 gate-level tests from the all-ones
+state and from random states 1 to 10 (132 runs, the sign-off command's gate-level bench and options). The RTL
+bench, coverage and mutants passed under the sign-off command (``--only bench,coverage,mutants``).
+
 Other figures of the run: setup +8.2 ps (func, SS), +13.5 ps (bist, SS), slack 0 in shift (the switch latch
 borrows); hold +6.4 ps (func and bist, FF), +18.8 ps (shift, SS); power 270.0 mW (216.2 macros, estimate;
 registers 27.7, clock 12.1, combinational 14.0); IR drop 1.74% on VDD and 1.92% on VSS; DRC 0 on 179 of 891

@@ -18,6 +18,7 @@ module auklet_dir_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 16;        // 8 cfg_clk cycles
   localparam int SWITCH_SET_CYCLES = 2;        // core_clk falls before the switch first passes core_clk
+  localparam int CFG_CLOCK_START_CYCLES = 2;   // one cfg_clk cycle from the switch's set to cfg_clk in phase
   localparam int LATENCY_LIMIT = 8;
   localparam int BIST_LIMIT = 40000;
 
@@ -2348,7 +2349,11 @@ module auklet_dir_tb;
     core_rst_n = 0;
     cfg_rst_n = 0;
     reset_fall_edge = 1 + SWITCH_SET_CYCLES;
-    cfg_reset_fall = 0;
+    // cfg_clk runs only once the switch is set, and its first pulse in the tile's phase may come one cfg_clk
+    // cycle after that (specification, "Minimum length", the clock row), so at power-up the configuration
+    // reset's edges count from there. The check below then allows the edge that meets the pin and the two
+    // synchronizer stages, as it does for a cfg_rst_n alone.
+    cfg_reset_fall = 1 + SWITCH_SET_CYCLES + CFG_CLOCK_START_CYCLES;
     mesh_reset();
     core_release_at = CORE_RESET_CYCLES + SWITCH_SET_CYCLES;
     cfg_release_at = CFG_RESET_CYCLES + SWITCH_SET_CYCLES;
