@@ -48,7 +48,7 @@ The first stage samples the pin on that edge, the second stage on the edge that 
 readies and valids are low from the falling edge in cycle 7. In this start state ``bvalid`` and ``rvalid``
 came up high, and the bench, counting 6 cycles from cycle 0, judged them at the falling edge in cycle 6.
 
-The specification ("Reset", "Minimum length") counts the configuration reset from the clock switch's set and
+The specification ("Resets", "Minimum length") counts the configuration reset from the clock switch's set and
 gives ``cfg_clk`` one of its cycles there, after power-up, to come into phase, then one edge to meet the pin
 and two synchronizer stages. That puts the outputs low by cycle 11; the netlist had them low at cycle 7. The
 bench's count was stricter than the specification at power-up only. It now counts the configuration reset's
