@@ -256,7 +256,7 @@ Power and IR drop
 -----------------
 
 The sustained workload of the testbench draws 270.0 mW at the typical corner (0.7 V, ``core_clk`` at
-1.2 GHz), measured by sign-off in the release run of commit ``a9b38a7`` on the routed layout with
+1.2 GHz), measured by sign-off in the release run of release 1.1, commit ``b5d628e``, on the routed layout with
 extracted parasitics and the simulated activity of every pin over the whole 13.6 us run, reset and the initialisation walk included.
 
 .. list-table::

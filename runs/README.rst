@@ -253,3 +253,4 @@ Records:
 - Layout inside the outline, supply pins the top can reach, and the shift ECO: ``2026-12-24-outline-and-pins.rst``
 - Releases, by commit: ``releases.rst``
 - Release 1.1 candidate run (a9b38a7: SIGNOFF FAIL on gatesim only): ``2026-12-24-release-1.1.rst``
+- Release 1.1 run (b5d628e: SIGNOFF PASS): ``2026-12-25-release-1.1.rst``

@@ -22,3 +22,9 @@ A release is named by the commit that was signed off. Its run record holds the s
      - layout inside the outline, supply pins clear of obstructions, derated and completed timing models, the
        SPEF of sign-off's extraction, a shift ECO; not signed off (``gatesim`` failed from one power-up state)
      - "Release 1.1 candidate run"
+   * - 1.1
+     - ``b5d628e``
+     - 2026-12-25
+     - the candidate's layout and views; the testbench counts the configuration reset's power-up allowance as
+       the specification does; SIGNOFF PASS under the release bars
+     - "Release 1.1 run"

@@ -9,24 +9,17 @@ released lock line straight from its releaser to the next waiter. It is one flat
 
 The routed clock tree of the same layout, over the macros and the keep-out, is in `doc/images/clock_tree.png`.
 
-Release 1.0, commit `cae853f`, is the signed-off release: `make signoff SIGNOFF_ARGS=--release` on a clean
-checkout of it, with an empty build folder, read **SIGNOFF PASS** (run record "Release 1.0 runs"). Its
-layout, views and figures are in that record and in the releases table, `runs/releases.rst`.
-
-The release 1.1 candidate, commit `a9b38a7`, holds the corrections that chip integration needs: no shape
-past the outline, supply pins clear of obstructions, timing models under one derate convention and no arc
-more than 1 ps optimistic, the delivered SPEF equal to sign-off's extraction, and a shift-mode hold repair
-after routing. Its release run read **SIGNOFF FAIL** on one check, `gatesim`: the testbench's AXI4-Lite
-reset check fails on the routed netlist from one of the three random power-up states (run record
-"Release 1.1 candidate run"). Every other check passed (28 passed, 5 not applicable, record 20 of 20), and
-every own step passed (20 of 21; the one failed step is the sign-off command). It is not signed off. The
-SRAM timing and power rest on the kit's typical-only views, so those figures are estimates.
+Release 1.1, commit `b5d628e`, is the signed-off release: `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout of it, with an empty build folder, read **SIGNOFF PASS** with nothing pending, and every own step
+passed (run record "Release 1.1 run"). Release 1.0, commit `cae853f`, stays buildable from its commit; the table
+of releases in `runs/` ("Releases") lists both. The SRAM timing and power rest on the kit's typical-only
+views, so those figures are estimates.
 
 ## Targets and results
 
-Every figure comes from the release run of the 1.1 candidate, commit `a9b38a7` (24 December, 22:56 to
-02:02), unless the row names another run. The layout is the flow run of that checkout (the same DEF as the flow
-run of 22:14 in `runs/README.rst`, which the pictures show).
+Every figure comes from the release run of release 1.1, commit `b5d628e` (25 December, 03:35 to 06:40),
+unless the row names another run. The layout is the flow run of that checkout, the same as the flow run of
+22:14 on 24 December in the table of runs, which the pictures show.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,7 +34,7 @@ run of 22:14 in `runs/README.rst`, which the pictures show).
 | static IR drop | at most 3% | 1.92% at 270.0 mW | release run |
 | DRC, LVS | clean | 0 violations, LVS pass | release run |
 | equivalence, coverage, mutants | pass | pass (lines 99.5%, branches 98.8%, mutants 100%) | release run |
-| gate-level simulation | pass | **fail**: 12 of 24, the routed netlist from random power-up state 2 | release run |
+| gate-level simulation | pass | pass: 24 of 24, both netlists from the all-ones state and random states 1 to 3 | release run |
 | clock switch root pulses | none short | 0 in 16 seeds | `make clock_switch`, own checks |
 | record check | within 2% | 20 of 20 figures | release run |
 
@@ -50,7 +43,7 @@ power and IR figures, are estimates. Sign-off adds the specification's 4 mW for 
 for each 256x32 macro to the typical views' own SRAM power (run record "Power breakdown of the sign-off
 workload").
 
-## Release 1.1 candidate
+## Release 1.1
 
 Delivered, by `make handoff_views` into `build/handoff/` with checksums: the routed GDS, the abstract LEF, the
 final netlist, the SPEF of each corner, SS and FF Liberty models of the functional and shift modes, the SDC
@@ -59,7 +52,7 @@ of each of the three modes, the BIST map and the scan chain definition. The inte
 
 Checked, in the release run:
 
-- the sign-off command, every check under the release bars (28 passed, 5 not applicable, `gatesim` failed)
+- the sign-off command, every check under the release bars (29 passed, 5 not applicable, nothing pending)
 - the project's own checks: floorplan and scan targets, macros, Vt mix, BIST collar placement, port buffers,
   every shape of the routed GDS inside the die, scan shift through all 16 chains, the four-state reset
   check, the clock switch's root pulse check, the 4-bank workload, equivalence of the routed netlist to the RTL
@@ -68,12 +61,18 @@ Checked, in the release run:
   and SPEF (`make model_check`), each SPEF against sign-off's extraction (`make spef_check`), and each
   delivered SDC alone on the delivered netlist and SPEF against the run's slack (`make views_check`)
 
-CI passed on a clean clone of `a9b38a7` with an empty HOME (18 steps, 0 failed).
+All 21 own steps passed. CI passed on a clean clone of `b5d628e` with an empty HOME (18 steps, 0 failed).
 
 ### What changed since 1.0
 
 The RTL, the constraints' intent, the outline and every target are those of release 1.0.
 
+- The testbench counts the configuration reset's allowance at power-up from the clock switch's set plus one
+  `cfg_clk` cycle, as the specification's minimum-length table does. It had counted from cycle 0, which the
+  specification does not ask, and the routed netlist failed it from one random start state: its AXI4-Lite
+  valids were low at cycle 7, against the specification's cycle 11 and the old count's cycle 6 (run record
+  "Release 1.1 candidate run", section "Cause, confirmed by simulation"). Every later `cfg_rst_n` keeps the
+  6-cycle allowance.
 - The rows on the south and north die edges are removed, so no rail, via stack or cell reaches past the
   outline, and the grid stage stops on any grid shape outside the die (run record "Layout inside the outline,
   supply pins the top can reach").
@@ -90,7 +89,7 @@ The RTL, the constraints' intent, the outline and every target are those of rele
   not a cost of the switch (run record "Clock switch without short pulses", section "Where synthesis grew").
   No constraint that synthesis reads was wrong, and none changed.
 
-| figure | release 1.0 | 1.1 candidate |
+| figure | release 1.0 | release 1.1 |
 |---|---|---|
 | shapes past the outline | up to 0.063 um (cells), 0.027 um (grid) | none |
 | supply pins under an obstruction | 115 of 115 | 0 |
@@ -104,17 +103,12 @@ The RTL, the constraints' intent, the outline and every target are those of rele
 | wire length | 1.416 m | 1.415 m |
 | power | 269.1 mW | 270.0 mW |
 | IR drop | 2.06% | 1.92% |
-| gate-level simulation | 24 of 24 | 12 of 24 |
+| gate-level simulation | 24 of 24 | 24 of 24 |
 
 Known and not fixed:
 
-- Gate-level simulation of the routed netlist fails from random power-up state 2 in all 12 tests: "AXI4-Lite
-  ready or valid high while cfg_rst_n is low" at cycle 6. The synthesized netlist and the other states pass.
-  The likely cause is in the testbench: at power-up it counts the configuration reset's 6-cycle allowance
-  from cycle 0, while the core reset's count starts at the clock switch's set (`SWITCH_SET_CYCLES`), and the
-  configuration reset needs two `cfg_clk` edges after the root opens. This was read from the testbench and
-  not confirmed by a run. The new layout's netlist draws other random start values than 1.0's, which is why
-  the state was not met before. The test stays in, and 1.1 is not signed off until it passes.
+- At power-up the testbench allows the configuration reset the specification's count, to cycle 11, while
+  the routed netlist has its AXI4-Lite outputs low at cycle 7; the 4 cycles between are not checked.
 - The clock switch check has no metastability model, and its cell delays are random rather than the
   layout's. A core reset that arrives within the wire skew between the scan-side latch's and its gate's clock
   pins, a few ps, is not covered by the latch. A `scan_clk` stopped high holds the root high until it falls,
