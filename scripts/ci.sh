@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
+# A full disk fails every later step with write errors: stop first, naming the cause.
+scripts/check_disk.sh build 12 || exit 1
+
 # FUNCTION
 # The bench, coverage and mutants run beside the layout flow, on 4 cores.
 background function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4

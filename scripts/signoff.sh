@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
+# A full disk fails every later step with write errors: stop first, naming the cause.
+scripts/check_disk.sh build 25 || exit 1
+
 step flow make gds
 step views make views
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for the record check of later runs.
