@@ -259,6 +259,18 @@ views_check: views spef_check
 	python3 scripts/check_views_slack.py $(SIGNOFF_REPORT) --views $(VIEWS_DIR) --design $(DESIGN_NAME) \
 	  --modes "$(MODES)" --out $(FLOW_BUILD)/views_check --jobs $(THREADS) -- $(TIMING_COMMAND) flow/check_sdc.tcl
 
+# A top-level timing session with the delivered views: a top that puts the block's pins on its ports, links the
+# block to its abstract and timing model, and gives the ports the delivered SDC's budgets with the reference
+# registers as virtual clocks, plus what the integration notes ask of a top. Each mode and corner against flat
+# timing of the delivered netlist and SPEF under the delivered SDC. TOP_CHECK_ARGS=--no-multicycle leaves the
+# AXI4-Lite multicycle paths out of the top's SDC.
+TOP_CHECK_TABLE ?= doc/handoff/top_check_table.rst
+.PHONY: top_check
+top_check: views
+	rm -rf $(FLOW_BUILD)/top_check
+	python3 scripts/top_check.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --out $(FLOW_BUILD)/top_check \
+	  --jobs $(THREADS) --rst $(TOP_CHECK_TABLE) --commit "$(LAYOUT_COMMIT)" $(TOP_CHECK_ARGS) -- $(TIMING_COMMAND)
+
 # One folder with every file that chip integration receives: the layout, its
 # abstract, netlist and parasitics, every timing model and SDC, the BIST map and
 # the scan chains.

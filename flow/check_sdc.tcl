@@ -29,13 +29,7 @@ foreach macro $::env(MACRO_MASTERS) {
 }
 
 # DELIVERED NETLIST
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(MACRO_MASTERS) {
-    read_lef $platform/lef/$macro.lef
-}
+source flow/view_lefs.tcl
 read_verilog $views/$design.v
 link_design $design
 

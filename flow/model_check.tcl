@@ -5,14 +5,7 @@ set slew $::env(MODEL_CHECK_SLEW)
 set load $::env(MODEL_CHECK_LOAD)
 
 # DELIVERED NETLIST
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(MACRO_MASTERS) {
-    read_lef $platform/lef/$macro.lef
-}
+source flow/view_lefs.tcl
 source flow/view_libraries.tcl
 read_verilog $views/$design.v
 link_design $design

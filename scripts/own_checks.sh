@@ -14,11 +14,14 @@ step clock_switch make clock_switch
 step bench_4bank make bench_4bank
 
 # HAND-OFF VIEWS
-# The abstract as a top sees it, the GDS inside the outline, and the timing models against flat timing of the delivered netlist and SPEF
+# The abstract as a top sees it, the GDS inside the outline, the timing models against flat timing of the delivered netlist and SPEF,
+# and the views in a top-level timing session
 step views make views
 step check_abstract make check_abstract
 step check_outline make check_outline
 step model_check make model_check
+# The views in a top-level timing session, against flat timing under the delivered SDC
+step top_check make top_check
 
 # EQUIVALENCE
 # The routed netlist against the RTL
