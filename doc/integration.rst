@@ -342,7 +342,8 @@ corners loaded the FF model takes the SS clock-to-output and would hide hold mis
 The BIST map and the scan chain definition are generated from the final design. The bit order of
 ``BIST_FAIL`` is fixed by the interface specification and does not depend on the layout.
 
-- The SDCs hold no driving cell on the inputs and 5 fF on the outputs, as the block's sign-off does. Each port
+- The SDCs drive every input from a ``BUFx4_ASAP7_75t_L`` and load every output with 5 fF, as the block's
+  sign-off does. Each port
   delay names the register whose clock arrival it counts from, and the file's header gives that arrival at SS
   and FF. The sign-off run chooses that register again at each corner, so its slack can differ from the
   delivered SDC's by a few ps.
@@ -372,9 +373,9 @@ the top adds its own.
 
 The functional models carry no arc on ``core_rst_n`` and ``cfg_rst_n``. The delivered SDC bounds each to
 400 ps after the launching ``core_clk`` edge, without clock latency, with no hold check, and the top must
-apply that bound itself. Seen from the top, the reset must reach the block's pin no later than 181 ps (SS)
-and 281 ps (FF) after the launching ``core_clk`` edge, clock latency not counted, as ``make model_check``
-gives it. A Liberty check arc can't hold this bound, because the top's timer would check it against the
+apply that bound itself. Seen from the top, the reset must reach the block's pin no later than 168.6 ps (SS)
+and 274.0 ps (FF) after the launching ``core_clk`` edge, clock latency not counted, as ``make model_check``
+gives it in the table below (row "resets"). A Liberty check arc can't hold this bound, because the top's timer would check it against the
 capturing edge a period later, with its own clock latency and uncertainty. In the shift models both pins are
 ordinary inputs timed against ``scan_clk``.
 
@@ -385,6 +386,70 @@ step corrects, and the full tables. The least pessimism of each port group follo
 wrote it.
 
 .. include:: handoff/timing_models_table.rst
+
+At the top
+~~~~~~~~~~
+
+The functional models relate the AXI4-Lite pins to ``core_clk``, because ``cfg_clk`` is ``core_clk`` divided
+inside the block. ``cfg_clk`` rises only at the ``core_clk`` edges at which an AXI4-Lite cycle begins, as
+``cfg_clk_phase`` marks them. The block therefore captures its AXI4-Lite inputs at the second ``core_clk``
+edge after the top's AXI4-Lite registers launch them, and changes its AXI4-Lite outputs only after an edge
+that begins an AXI4-Lite cycle. The top's timer cannot see this through the models: it pairs each launch by
+a 600 MHz register with the next ``core_clk`` edge at the block's pin, and each capture by such a register
+with the ``core_clk`` edge just before it, which leaves half the real time. The top gives these pins
+multicycle paths, with the hold checks left at the launching edge (``u_dir`` is the block's instance):
+
+.. code-block:: tcl
+
+   set axi_inputs [get_pins -filter "direction == input" \
+       {u_dir/cfg_aw* u_dir/cfg_w* u_dir/cfg_ar* u_dir/cfg_bready u_dir/cfg_rready}]
+   set axi_outputs [get_pins -filter "direction == output" \
+       {u_dir/cfg_aw* u_dir/cfg_w* u_dir/cfg_b* u_dir/cfg_ar* u_dir/cfg_r*}]
+   set_multicycle_path -setup 2 -end -to $axi_inputs
+   set_multicycle_path -hold 1 -end -to $axi_inputs
+   set_multicycle_path -setup 2 -start -through $axi_outputs
+   set_multicycle_path -hold 1 -start -through $axi_outputs
+
+These hold only with ``cfg_clk_phase`` of the right parity (see Clocks). Without them, the top-level check
+below reads -414.3 ps of setup slack at the AXI4-Lite inputs and -347.8 ps at the outputs at SS, where flat
+timing of the block reads +492.7 and +570.0 ps.
+
+The port budgets count from the clock arrival at a reference register, which each delivered SDC names in its
+header with its arrival at SS and FF. A top whose port registers are clocked together with that register
+gets the budgets: 330 ps outside the block for ``core_clk`` ports and 830 ps for the AXI4-Lite ports.
+
+``make top_check`` runs a top-level timing session with the delivered views, one mode and corner a session.
+Its top puts every pin of the block on a top port of the same name and links the block to its abstract and
+timing model alone. The top's SDC gives those ports the delivered SDC's driving cell, load, case analysis and
+budgets, with each reference register replaced by a virtual clock whose source latency is that register's
+clock arrival (late where an input is launched, early where it is checked for hold and at outputs, as the
+block's SDC counts them), and adds the reset bound at the block's pin and the multicycle paths above. It
+compares the worst setup and hold slack at every port with flat timing of the delivered netlist and SPEF
+under the delivered SDC, and fails on a port that flat timing times and the top does not, on negative slack,
+and on a top slack more than 1 ps above flat timing's.
+
+On the release 1.1 views it finds every timed port at the top, with positive slack at both corners in both
+modes, and it fails: the models are optimistic by more than 1 ps at some ports under the SDC's own port
+environment, which ``make model_check`` does not use (it reads every input at 20 ps and every output at
+5 fF, clocks included).
+
+- Functional mode: the hold of 7 ``mesh_ack`` inputs, by up to 3.7 ps at SS and 3.0 ps at FF, and of two
+  credit inputs by up to 1.1 ps at SS. At ``mesh_ack_flit[3]`` (SS), the driving cell drives the model's
+  lumped 8.8 fF pin in 12.5 ps with a 28.8 ps slew, and the routed port wire in flat timing in 17.1 ps with
+  a 33.4 ps slew. The model then requires the data at the pin from 519.8 ps, flat timing from 528.1 ps;
+  the 4.7 ps later arrival in flat timing leaves 3.7 ps of the difference.
+- Shift mode: nearly every timed port, by 4.1 to 7.3 ps at SS and 3.3 to 3.6 ps at FF, at the setup of
+  inputs (with over 4.5 ns of slack) and the hold of outputs. The driving cell gives ``scan_clk``'s 11.6 fF
+  pin a 41.7 ps slew at SS in the top session, and the models are completed at a 20 ps clock slew.
+
+Until the models are completed for a driven port and clock, the top should keep 4 ps more hold margin at
+the ``mesh_ack`` inputs, and in shift mode 5 ps more at the block's outputs, than the models give. The open
+timer leaves the AXI4-Lite registers unclocked in shift mode, behind the clock gate whose test enable is held
+at 1, so those ports have no flat figure to compare with there; sign-off times them. The table gives each
+port group's slack at the top and in flat timing, at the pin with the least slack at the top, or where the
+group fails, at the pin most optimistic, as ``make top_check`` wrote it.
+
+.. include:: handoff/top_check_table.rst
 
 ``make views EARLY_VIEWS=1`` writes the views from a database that is not yet routed, so that the top can
 start early. No SPEF is written then, and the models rest on placement estimates. Their clock latency differs

@@ -254,3 +254,4 @@ Records:
 - Releases, by commit: ``releases.rst``
 - Release 1.1 candidate run (a9b38a7: SIGNOFF FAIL on gatesim only): ``2026-12-24-release-1.1.rst``
 - Release 1.1 run (b5d628e: SIGNOFF PASS): ``2026-12-25-release-1.1.rst``
+- Top-level timing session with the delivered views of release 1.1: ``2026-12-25-top-check.rst``

@@ -13,7 +13,9 @@ Release 1.1, commit `b5d628e`, is the signed-off release: `make signoff SIGNOFF_
 checkout of it, with an empty build folder, read **SIGNOFF PASS** with nothing pending, and every own step
 passed (run record "Release 1.1 run"). Release 1.0, commit `cae853f`, stays buildable from its commit; the table
 of releases in `runs/` ("Releases") lists both. The SRAM timing and power rest on the kit's typical-only
-views, so those figures are estimates.
+views, so those figures are estimates. Since the release one own check has been added and is open: the
+top-level timing session with the delivered views (`make top_check`, run record "Top-level timing session with
+the delivered views"), which finds the release's timing models up to 3.7 ps optimistic in functional mode.
 
 ## Targets and results
 
@@ -116,9 +118,17 @@ Known and not fixed:
 - The least SRAM clock lead after routing is 67.6 ps at FF, 7.6 ps over the 60 ps of design review R10.
   Routing takes 5 to 10 ps off the lead that the tree stage sets, and nothing keeps it.
 - The timing models are completed against flat timing at a 20 ps clock slew, at data slews of 5 to 320 ps
-  and at 5 fF. Other clock slews, loads above 20 fF and a top-level session with the models loaded were not
-  checked, and the completion and the check use the same timer. The reset ports have no arc in the
-  functional models: the top applies the SDC's 400 ps bound, which `make model_check` gives at the pin.
+  and at 5 fF. In a top-level session under the delivered SDC's own port environment (a driving cell on each
+  input), `make top_check` finds them optimistic by more than its 1 ps: at the functional hold of 7 `mesh_ack`
+  inputs by up to 3.7 ps (SS) and of two credit inputs by up to 1.1 ps, and in shift mode at nearly every port
+  by 3.3 to 7.3 ps (input setup, with over 4.5 ns of slack, and output hold), where the clock pin's slew at the
+  top is twice the 20 ps at which the models are completed. The check stays in and is listed in
+  `signoff/pending`; the integration notes ask the top for 4 ps more hold margin at the `mesh_ack` inputs and
+  5 ps at the shift-mode outputs ("At the top"). Loads above 20 fF were not checked. The reset ports have no
+  arc in the functional models: the top applies the SDC's 400 ps bound, which `make model_check` gives at the
+  pin.
+- The models relate the AXI4-Lite pins to `core_clk`, so a top needs multicycle paths on them, which the
+  integration notes give; without them the top-level session reads -414 ps of setup slack there.
 - The shift ECO puts hold buffers on capture paths into the TST, which the functional ECO then repairs for
   setup (1,422 cells changed). BIST mode is not repaired after routing; sign-off times it.
 - The pipeline model cannot reach the case where the grant queue's limit stops a dispatch (it needs 4 TST
@@ -132,7 +142,7 @@ Known and not fixed:
 - Shapes touch the outline without crossing it: the M7 straps and their pins on the south edge, the M5 pins on
   the north edge, and the rails, M8 straps and row-end cells on the west and east edges.
 
-Not run: a top-level timing session with the delivered views loaded, the TT corner for the views, a
+Not run: a top-level session with the views and a real top's clock tree, the TT corner for the views, a
 BIST-mode timing model, metastability in the clock switch check, and DRC on more than a few draws of windows.
 
 ## RTL
@@ -160,6 +170,7 @@ the `signoff` command, which is the project's sign-off.
 | `make check_outline` | every shape of the routed GDS, cells included, inside the die |
 | `make spef_check SIGNOFF_REPORT=...` | each delivered SPEF against sign-off's extraction, within 1% of total capacitance |
 | `make model_check` | the timing models against flat timing of the delivered netlist and SPEF; fails on any arc more than 1 ps optimistic |
+| `make top_check` | a top-level timing session with the delivered views, each port's slack against flat timing under the delivered SDC; fails on a port more than 1 ps optimistic (open, see below) |
 | `make views_check SIGNOFF_REPORT=...` | each delivered SDC on the delivered netlist and SPEF, against a sign-off run's slack |
 | `make handoff_views` | every hand-off file in `build/handoff/` |
 | `make handoff` | regenerates the BIST map, scan chain and pin map pages in `doc/handoff/` |
@@ -173,7 +184,8 @@ the `signoff` command, which is the project's sign-off.
 | `make ci` | the test command: everything CI runs (`.ci/run`) |
 | `signoff run signoff/auklet_dir.toml` | sign-off |
 
-`build/` is best made a link to a cache folder. Every result is rebuilt from committed files.
+`build/` is best made a link to a cache folder. Every result is rebuilt from committed files. CI needs 12 GB
+free there and the full sign-off run 25 GB; each stops first, naming the cause, when less is free.
 
 ## Layout of the repository
 
