@@ -38,24 +38,25 @@ Runs
      - top SDC
      - result
      - what it showed
-   * - 08:53
-     - without the AXI4-Lite multicycle paths (``TOP_CHECK_ARGS=--no-multicycle``)
-     - FAIL, 927 failures
-     - setup slack at SS of -414.3 ps at the AXI4-Lite inputs (``cfg_awvalid``) and -347.8 ps at the
-       outputs (``cfg_rdata[31]``), where flat timing reads +492.7 and +570.0 ps; at FF -230.7 and -190.7 ps
-   * - 09:02
+   * - 09:26
      - as the integration notes give it
      - FAIL, 783 failures, all of them optimism over 1 ps
      - every port that flat timing times is timed at the top, with positive slack; the AXI4-Lite ports read
        +419.0 ps (inputs) and +485.5 ps (outputs) at SS, 73.7 and 84.5 ps below flat timing
+   * - 09:38
+     - without the AXI4-Lite multicycle paths (``TOP_CHECK_ARGS=--no-multicycle``)
+     - FAIL, 927 failures
+     - least setup slack at SS of -414.3 ps at the AXI4-Lite inputs (``cfg_awvalid``) and -347.8 ps at the
+       outputs (``cfg_rdata[31]``), where flat timing reads +492.7 and +570.0 ps; at FF -230.7 and -190.7 ps
 
-The first run is the check's failure on a bad input: the top's timer pairs each launch of a 600 MHz register
-with the next ``core_clk`` edge at the block's pin, half the time that the block's ``cfg_clk`` gives.
+Both ran the check as committed, on 4 threads, in about 10 minutes each. The second run is the check's failure
+on a bad input: the top's timer pairs each launch of a 600 MHz register with the next ``core_clk`` edge at the
+block's pin, half the time that the block's ``cfg_clk`` gives.
 
 Where the models are optimistic
 -------------------------------
 
-Optimism over 1 ps in the second run, by mode, corner and port group (top slack less flat slack, worst pin):
+Optimism over 1 ps in the run of 09:26, by mode, corner and port group (top slack less flat slack, worst pin):
 
 .. list-table::
    :header-rows: 1
