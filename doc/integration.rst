@@ -440,7 +440,8 @@ environment, which ``make model_check`` does not use (it reads every input at 20
   the 4.7 ps later arrival in flat timing leaves 3.7 ps of the difference.
 - Shift mode: nearly every timed port, by 4.1 to 7.3 ps at SS and 3.3 to 3.6 ps at FF, at the setup of
   inputs (with over 4.5 ns of slack) and the hold of outputs. The driving cell gives ``scan_clk``'s 11.6 fF
-  pin a 41.7 ps slew at SS in the top session, and the models are completed at a 20 ps clock slew.
+  pin a 41.7 ps slew at SS in the top session, and the models are completed at a 20 ps clock slew. With
+  ``scan_clk`` at 20 ps in both sessions, the outputs' hold agreed within 0.4 ps at the ports tried.
 
 Until the models are completed for a driven port and clock, the top should keep 4 ps more hold margin at
 the ``mesh_ack`` inputs, and in shift mode 5 ps more at the block's outputs, than the models give. The open

@@ -89,7 +89,13 @@ port.
 In shift mode the offset is nearly the same at every port, so it lies at the clock pin. In the top session the
 driving cell gives ``scan_clk``'s 11.6 fF pin a 41.7 ps slew at SS (``scan_out[0]``, hold), twice the 20 ps
 clock slew at which the models are completed; the functional models' ``core_clk`` pin, 1.8 fF, gets 14.6 ps.
-The shift-mode flat paths were not read one by one.
+To test that, six ports were timed again at SS in shift mode with ``scan_clk`` at a 20 ps transition in place
+of the driving cell, in the top and in flat timing alike, with the top's virtual clocks moved to the reference
+arrival that flat timing then gives (20.2 ps earlier late, 17.9 ps early). The outputs' hold then agreed within
+0.4 ps (``scan_out[0]``, ``mesh_fwd_flit[21]``) and the inputs' setup within 0.7 ps (``scan_in[4]``,
+``mesh_req1_flit[5]``), where the full run had read 4.5 to 4.7 ps. ``mesh_gnt_credit``'s setup stayed 3.3 ps
+optimistic and ``mesh_ack_flit[3]``'s hold 2.9 ps, as at the functional ``mesh_ack`` inputs. The other shift-mode
+ports were not timed this way.
 
 The check stays in, and the item is listed in ``signoff/pending``. The integration notes ("At the top") give the
 top the multicycle paths and ask it for 4 ps more hold margin at the ``mesh_ack`` inputs, and 5 ps in shift mode
