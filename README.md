@@ -170,7 +170,7 @@ the `signoff` command, which is the project's sign-off.
 | `make check_outline` | every shape of the routed GDS, cells included, inside the die |
 | `make spef_check SIGNOFF_REPORT=...` | each delivered SPEF against sign-off's extraction, within 1% of total capacitance |
 | `make model_check` | the timing models against flat timing of the delivered netlist and SPEF; fails on any arc more than 1 ps optimistic |
-| `make top_check` | a top-level timing session with the delivered views, each port's slack against flat timing under the delivered SDC; fails on a port more than 1 ps optimistic (open, see below) |
+| `make top_check` | a top-level timing session with the delivered views, each port's slack against flat timing under the delivered SDC; fails on a port more than 1 ps optimistic (open: "Known and not fixed") |
 | `make views_check SIGNOFF_REPORT=...` | each delivered SDC on the delivered netlist and SPEF, against a sign-off run's slack |
 | `make handoff_views` | every hand-off file in `build/handoff/` |
 | `make handoff` | regenerates the BIST map, scan chain and pin map pages in `doc/handoff/` |
