@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work. Every fin
 case that breaks the plan, and each was fixed in the plan before the units were written. Findings R1 to R11
 come from that review. R12 to R16 come from a second review of the plan with those fixes in place. R17 comes from the sign-off IR
 analysis of the routed layout, and changed the plan's power grid. R18 comes from a read of the clock switch
-testbench's counts on the frozen RTL, and changed the switch and its specification.
+testbench's counts on the frozen RTL, and changed the switch and its specification. R20 and R21 come from the
+review of the power-recovery plan of release 1.2, and R22 to R28 from a review of its microarchitecture
+section "Clock gating" by reviewers who got only the requirements and the microarchitecture.
 
 A finding is closed when the test or run named for it has passed. Until then it is open, and the row says
 so. The bench runs are named by the behaviour they cover. The protocol models run with ``make model``.
@@ -218,3 +220,89 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - closed: ``make clock_switch`` passed on 8 RTL seeds and 8 seeds with cell delays with 0 short pulses
        (run record "Clock switch without short pulses"). The frozen switch failed all 8 RTL seeds with 7 to
        16 short pulses each, and the changed switch without the first-stage terms failed 6 of 8
+   * - R20
+     - A read that adds cluster 5 to an S line in way 2 changes only sharer macro 1. Which macros change is
+       known only after the tag compare (read data about 240 ps after the edge, way select about 390 ps), so
+       no register loaded at the read edge can gate the write-back clocks, and the plan's 705 ps budget for
+       the one-cycle SRAM path held neither the gate's delay nor its setup.
+     - high
+     - Write-back enables decoded way by way from the compare, the state and the operation, in parallel with
+       the merge. The SRAM gate's enable ends the one-cycle path, timed at SS in ``func`` and ``bist``. Read
+       enables and the waiter's stay registered. If the path does not close, every write-back cycle clocks
+       all three 128-bit macros.
+     - Slack of the SRAM gates' enables at SS in ``func`` and ``bist`` (sign-off slack). Locked bench runs.
+     - open until the release run of 1.2
+   * - R21
+     - After gating, the sustained workload clocks tag and sharer macros in about 45% of cycles and waiter
+       macros in far fewer, so the macro power that sign-off's IR analysis sees falls from about 216 to
+       about 150 mW, while BIST still clocks all 32 macros in every cycle. Sign-off's IR figure then no
+       longer bounds BIST mode.
+     - medium
+     - A static IR analysis of the same grid at the BIST run's activity, against 3% a rail, recorded
+       beside sign-off's.
+     - The project's own IR run at BIST activity.
+     - open until the release run of 1.2
+   * - R22
+     - Were the case flags of cycle 5 (``e_grant``, ``e_forward``, ``e_evict``, ``e_queue``, ``e_handoff``,
+       the node flags) in the cycle-5 group gated by ``d_valid``, they would hold from one operation to the
+       next. An acquire that enqueues, then a release with waiters two cycles later, would write the
+       acquire's tail node again in the release's cycle 4 and read the wrong head; a full grant queue with
+       ``e_grant`` held would overwrite the oldest grant.
+     - high
+     - The groups hold data fields only. Every valid bit, case flag and pointer stays free-running and is
+       loaded in every cycle, as in release 1.1, and the section says so.
+     - Locked bench runs covering races, cases and random traffic on the gated RTL. Equivalence of the
+       routed netlist to the RTL.
+     - closed for the RTL: the bench passed 16 of 16 runs on the gated RTL (1.802 requests a cycle,
+       latency 6, BIST 2,716 cycles)
+   * - R23
+     - A waiter read enable taken from the operation type held in ``a_op`` stays high from cycle 3 until the
+       next dispatch, which clocks the waiter macro up to 18 times for one release.
+     - low
+     - The read enable is ``d_valid`` with the operation type, high in cycle 4 only.
+     - The share of cycles in which each macro's gate is enabled, from the workload's activity.
+     - open until the power tables of 1.2
+   * - R24
+     - The BIST repeater's enable (the bus differs from the repeater) puts a 14-bit compare and the gate's
+       setup at the end of the bus wire from the controller to the farthest bank, the path the repeater
+       exists to shorten.
+     - low
+     - Kept, because the compare is exact and its slack is large. After the tree its enable had 74 ps of
+       setup slack at SS, against 31 ps at the worst SRAM gate.
+     - Sign-off slack in ``func`` and ``bist``.
+     - open until the release run of 1.2
+   * - R25
+     - The target needs 54 mW off 270 mW, while registers, clock tree and other logic draw 53.8 mW together,
+       so nearly the whole saving comes from the SRAM views' clock energy, 1.345 pJ on every edge whatever
+       ``ce_in`` does. An SRAM whose power drops with ``ce_in`` would save far less than sign-off shows.
+     - medium
+     - The saving is reported in two parts: the part that rests on the SRAM views' clock energy, marked as
+       an estimate, and the registers' and the clock tree's part.
+     - Power tables of release 1.2, before and after, by unit and macro type.
+     - open until the power tables of 1.2
+   * - R26
+     - 45% is not an upper bound on a macro's clocked cycles: acquire and handoff completions and replays
+       after a bounce are bank operations beyond the 1.802 requests a cycle, and each reads all three 128-bit
+       macros.
+     - low
+     - The share of clocked cycles is measured for each macro kind in the sustained workload, and the power
+       figure is sign-off's, not derived from 45%.
+     - Power tables of release 1.2.
+     - open until the power tables of 1.2
+   * - R27
+     - The rule for a gate's enable left out the insertion delay of the tree below the gate. A group of a few
+       hundred registers needs two buffer levels under its gate, 50 to 70 ps at SS, so its enable must settle
+       about 100 ps before the registers' edge, not 45.
+     - low
+     - The rule includes the insertion delay, and every gated enable comes from registers through a few
+       gates. Enables from the TST's cycle-1 accept and from the valid inputs stay ungated.
+     - Sign-off slack at every clock gating check in every mode.
+     - open until the release run of 1.2
+   * - R28
+     - The section gave the one-cycle SRAM path's margin as about 80 ps without the 25 ps setup uncertainty
+       and without saying what the 705 ps budget holds.
+     - low
+     - The section gives the measured enable slack after the tree and after routing in place of the
+       budget arithmetic.
+     - Slack of the SRAM gates' enables in the flow and in sign-off.
+     - open until the release run of 1.2

@@ -502,6 +502,168 @@ and waits until the earlier grant is at the port. Its invalidations therefore al
 The channels are still unordered in the mesh, and the cluster rule in the interface specification covers the
 rest.
 
+Clock gating
+------------
+
+Every clock below the root passes a gate when its registers or its SRAM have nothing to load. Each gate is the
+kit's integrated clock gate (``clock_gate``): a latch that is open while the clock is low holds the enable,
+and the gated clock is the clock ANDed with the latch output. An enable may therefore settle any time before
+the rising edge and may glitch while the clock is high. Every gate's test enable is ``scan_en``, so shift
+clocks every register and SRAM, and capture uses the functional enables. The ``cfg_clk`` gate of the
+divider keeps ``test_mode`` as its test enable. The function is unchanged cycle for cycle at every port.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM wrapper puts a gate at its macro's clock pin, enabled by the chip enable that drives ``ce_in``,
+after the BIST mux. In functional mode this is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clocked in
+   * - tag
+     - cycle 3 of every operation (read), cycle 4 when a tag, state or transient code changes (write-back),
+       and every cycle of the initialisation walk
+   * - sharer 0, sharer 1
+     - cycle 3 of every operation, and cycle 4 when one of its two ways changes
+   * - waiter
+     - cycle 4 of a release (head read), cycle 5 of a queued acquire (tail write)
+
+In BIST the collar's bus enable drives the gate, so March C- sees every edge that it saw without gating. The
+read enable of the tag and sharer SRAMs is the cycle-2 register ``a_valid``. The waiter's read enable is
+``d_valid`` with the operation type of ``a_op``, so it is high in cycle 4 only, and its write enable is the
+cycle-5 register ``e_queue``.
+
+The write-back enables are decoded way by way from the tag compare, the way state and the operation, in
+parallel with the merge of the new row, and never by comparing old and new words. A read that adds a sharer
+to a line in S rewrites only the sharer macro that holds its way, and the tag macro is written only for an
+install, an acquire of an S line, a release by the owner, an acquire completion or a handoff completion.
+These enables are known only about 390 ps after the SRAM's clock edge at SS, after the tag compare. The
+one-cycle SRAM path (macro clock to read data, compare, write enable) therefore ends at the gate's enable
+input, whose clock leads the macro's clock pin by the gate's own delay (about 25 ps at SS). The gate's setup
+(about 20 ps) and that lead join the path's 705 ps budget of the plan and leave about 80 ps of the 833 ps
+period. The SRAM-to-enable paths are timed at SS in ``func`` and ``bist`` like every other path. Were they
+not to close, the fallback is to clock all three 128-bit macros in every write-back cycle
+(``a_valid | d_valid``), which keeps most of the saving.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+A group is 8 or more registers with one load condition. Its gate's enable is that condition, ORed with the
+group's synchronous reset where it has one, so a reset of the minimum length still clears every gated
+register. The registers keep their reset and drop their load multiplexer, except in the TST, where the gate
+opens for the two entries that an allocation can take and the allocation still selects. The groups hold data
+fields only. Every valid bit, case flag and pointer of a stage (``e_valid``, ``e_grant``, ``e_forward``,
+``e_evict``, ``e_queue``, ``e_handoff``, the node take and give flags, ``f_handoff``) stays free-running and
+is loaded in every cycle, so no flag outlives its operation. Of the groups below, the free bitmap, the BIST
+repeater, the collars, the read data, the counters and the BIST controller have a reset. The queue slots, the
+victim entries and the stage fields have none, as before, because their valid bits and pointers are reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - registers
+     - gate enable
+   * - bank
+     - address stage ``a_op``
+     - 69
+     - ``dispatch``
+   * - bank
+     - data stage (victim compare, free node)
+     - 20
+     - ``a_valid``
+   * - bank
+     - cycle-5 stage (outcome, selected half, line, IDs)
+     - 196
+     - ``d_valid``
+   * - bank
+     - internal queue slot, each of 2
+     - 69
+     - ``int_valid`` and the write pointer
+   * - bank
+     - grant queue slot, each of 3
+     - 66
+     - ``e_grant`` and the write pointer
+   * - bank
+     - forward queue slot, each of 2
+     - 120
+     - ``e_forward`` and the write pointer
+   * - bank
+     - victim table entry, each of 4
+     - 39
+     - ``e_evict`` and the entry's slot bit
+   * - bank
+     - handoff waiter (``f_id``, ``f_waiter``)
+     - 19
+     - ``e_handoff``
+   * - bank
+     - TST update data
+     - 22
+     - ``f_handoff | e_valid``
+   * - bank
+     - free node bitmap
+     - 256
+     - reset, or a node taken or given in cycle 5
+   * - bank
+     - BIST bus repeater
+     - 14
+     - reset, or the bus differs from the repeater
+   * - bank
+     - the four collars' select, mismatch and fail flags
+     - 12
+     - reset, the bus select or compare enable, or a collar's select or mismatch still set
+   * - TST
+     - request fields of an entry (line, type, requester, request ID, bank), each of 32
+     - 57
+     - the entry is the lowest or the highest free entry
+   * - egress
+     - grant output register
+     - 138
+     - a grant flit is sent
+   * - egress
+     - forward output register
+     - 128
+     - a forward flit is sent
+   * - AXI4-Lite slave
+     - read data and response (``cfg_clk``)
+     - 34
+     - reset, or a read address held
+   * - AXI4-Lite slave
+     - error and retry counters (core clock)
+     - 48
+     - core reset, a counter clear, or an increment
+   * - BIST controller
+     - sequencer and bus register
+     - 33
+     - reset, a start, a run under way, or a bus not yet cleared
+
+Each bank has 23 gates with its SRAMs', and the slice about 220 with about 12,900 of its 17,700 registers
+behind them. A gate's enable must settle earlier than a register's data by the gate's delay, its setup and
+the insertion delay of the tree below it, about 100 ps at SS for a group of a few hundred registers. Every
+enable above comes from registers through a few gates. Left free-running are the registers whose load
+condition arrives too late for that: the new queue slots, loaded by the TST's cycle-1 accept, and the ingress
+buffers, loaded from the valid inputs within the port budget. So are the TST's state
+and flag bits, each with several load conditions, the AXI4-Lite address and write channels, and every valid
+bit, pointer and counter that changes in most cycles.
+
+The sustained workload dispatches 0.225 operations a bank a cycle, so a bank's tag and sharer SRAMs are
+clocked in at most 45% of cycles and its waiter SRAM in far fewer, while the BIST run still clocks all 32 in
+every cycle.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built through the gates. Each register group's gate is placed by the placer at its group, and the
+tree builder balances the gated branches against the free ones. Each SRAM's gate stands beside its macro's
+clock pin and drives only that pin, in the place of the buffer that stood there. The SRAM gates come off the
+tree while it is built and are joined again, bank by bank, from the level that gives the macros their lead
+over the bank's registers (design review R10), measured at the macro pins, so the gate's delay is inside the
+lead.
+
 Initialisation
 --------------
 

@@ -49,8 +49,8 @@ module auklet_dir #(
 
   input          scan_clk,
   input          test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input          scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output [15:0]  scan_out
@@ -229,6 +229,7 @@ module auklet_dir #(
     .NUM_BANKS (NUM_BANKS)
   ) u_tst (
     .clk            (root_clk),
+    .test_en        (scan_en),
     .rst            (core_rst),
     .init_done      (init_done),
     .hold           (hold_requests),
@@ -287,6 +288,7 @@ module auklet_dir #(
     for (b = 0; b < NUM_BANKS; b = b + 1) begin : g_bank
       dir_bank u_bank (
         .clk           (root_clk),
+        .test_en       (scan_en),
         .rst           (core_rst),
         .new0_valid    (new0_valid[b]),
         .new0_here     (new0_here[b]),
@@ -325,6 +327,7 @@ module auklet_dir #(
     .NUM_BANKS (NUM_BANKS)
   ) u_egress (
     .clk             (root_clk),
+    .test_en         (scan_en),
     .rst             (core_rst),
     .gnt_valid       (gnt_valid),
     .gnt_slot        (gnt_slot),
@@ -357,6 +360,7 @@ module auklet_dir #(
     .NUM_BANKS (NUM_BANKS)
   ) u_mbist (
     .clk           (root_clk),
+    .test_en       (scan_en),
     .rst           (core_rst),
     .start         (bist_start),
     .core_idle     (core_idle),
@@ -384,6 +388,7 @@ module auklet_dir #(
     .cfg_rst         (cfg_rst),
     .core_clk        (root_clk),
     .core_rst        (core_rst),
+    .test_en         (scan_en),
     .cfg_awvalid     (cfg_awvalid),
     .cfg_awready     (cfg_awready),
     .cfg_awaddr      (cfg_awaddr),

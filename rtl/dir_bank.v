@@ -1,6 +1,7 @@
 // One directory bank: queues, SRAM read-modify-write pipeline, waiter queues and responses.
 module dir_bank (
   input          clk,
+  input          test_en,
   input          rst,
 
   input          new0_valid,
@@ -105,17 +106,33 @@ module dir_bank (
   end
 
   // INTERNAL QUEUE
-  reg [68:0] int_slots [0:1];
+  wire [68:0] int_slots [0:1];
   reg        int_write_ptr;
   reg        int_read_ptr;
   reg [1:0]  int_fill;
   wire       take_int;
 
-  always @(posedge clk) begin
-    if (int_valid) begin
-      int_slots[int_write_ptr] <= int_op;
+  genvar j;
+  generate
+    for (j = 0; j < 2; j = j + 1) begin : g_int_slot
+      wire slot_clk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (int_valid & (int_write_ptr == j)),
+        .test_en (test_en),
+        .gclk    (slot_clk)
+      );
+
+      reg [68:0] slot;
+
+      always @(posedge slot_clk) begin
+        slot <= int_op;
+      end
+
+      assign int_slots[j] = slot;
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
@@ -172,10 +189,17 @@ module dir_bank (
     end
   end
 
-  always @(posedge clk) begin
-    if (dispatch) begin
-      a_op <= take_int ? int_slots[int_read_ptr] : {8'd0, OP_REQUEST, new_slots[new_read_ptr]};
-    end
+  wire a_op_clk;
+
+  clock_gate u_a_op_gate (
+    .clk     (clk),
+    .en      (dispatch),
+    .test_en (test_en),
+    .gclk    (a_op_clk)
+  );
+
+  always @(posedge a_op_clk) begin
+    a_op <= take_int ? int_slots[int_read_ptr] : {8'd0, OP_REQUEST, new_slots[new_read_ptr]};
   end
 
   wire [7:0]  a_next = a_op[68:61];
@@ -190,7 +214,17 @@ module dir_bank (
   // BIST REPEATER
   reg [13:0] bist_q;
 
-  always @(posedge clk) begin
+  // The repeater is clocked only in reset and when the bus changes, which it does only during BIST.
+  wire bist_clk;
+
+  clock_gate u_bist_gate (
+    .clk     (clk),
+    .en      (rst | (bist_bus != bist_q)),
+    .test_en (test_en),
+    .gclk    (bist_clk)
+  );
+
+  always @(posedge bist_clk) begin
     if (rst) begin
       bist_q <= 14'd0;
     end else begin
@@ -202,8 +236,8 @@ module dir_bank (
   // The previous operation writes its victim slot at the end of this cycle, so its eviction is compared from
   // its own cycle-5 registers and its slot is counted as taken.
   reg  [3:0]  victim_valid;
-  reg  [33:0] victim_line [0:3];
-  reg  [4:0]  victim_owner [0:3];
+  wire [33:0] victim_line [0:3];
+  wire [4:0]  victim_owner [0:3];
   wire [3:0]  victim_match;
   wire [3:0]  victim_taken;
   wire [3:0]  victim_free;
@@ -213,7 +247,6 @@ module dir_bank (
   reg  [33:0] e_victim_line;
   reg  [4:0]  e_id;
 
-  genvar j;
   generate
     for (j = 0; j < 4; j = j + 1) begin : g_victim
       assign victim_match[j] = victim_valid[j] & (victim_line[j] == a_line[37:4]);
@@ -287,16 +320,35 @@ module dir_bank (
     end
   end
 
-  always @(posedge clk) begin
-    if (a_valid) begin
-      d_victim_hit <= (|victim_match) | pending_match;
-      d_victim_blocker <= victim_blocker;
-      d_victim_full <= &victim_taken;
-      d_victim_slot <= victim_free;
-      d_node_ok <= |group_any;
-      d_node <= first_node;
-    end
+  wire d_stage_clk;
+
+  clock_gate u_d_stage_gate (
+    .clk     (clk),
+    .en      (a_valid),
+    .test_en (test_en),
+    .gclk    (d_stage_clk)
+  );
+
+  always @(posedge d_stage_clk) begin
+    d_victim_hit <= (|victim_match) | pending_match;
+    d_victim_blocker <= victim_blocker;
+    d_victim_full <= &victim_taken;
+    d_victim_slot <= victim_free;
+    d_node_ok <= |group_any;
+    d_node <= first_node;
   end
+
+  // COLLAR CLOCK
+  // The collars' registers change only in BIST, in reset, or while a select or a mismatch is still set.
+  wire [3:0] collar_busy;
+  wire       collar_clk;
+
+  clock_gate u_collar_gate (
+    .clk     (clk),
+    .en      (rst | bist_q[13] | bist_q[1] | (|collar_busy)),
+    .test_en (test_en),
+    .gclk    (collar_clk)
+  );
 
   // SRAMS
   wire [127:0] tag_rdata;
@@ -321,6 +373,8 @@ module dir_bank (
     .WIDTH (128)
   ) u_tag (
     .clk        (clk),
+    .test_en    (test_en),
+    .register_clk (collar_clk),
     .rst        (rst),
     .func_ce    (walking | a_valid | tag_we),
     .func_we    (walking | tag_we),
@@ -328,13 +382,16 @@ module dir_bank (
     .func_wdata (tag_wdata),
     .func_rdata (tag_rdata),
     .bist_bus   (bist_q),
-    .fail       (bist_fail[0])
+    .fail       (bist_fail[0]),
+    .busy       (collar_busy[0])
   );
 
   mbist_collar #(
     .WIDTH (128)
   ) u_sharer0 (
     .clk        (clk),
+    .test_en    (test_en),
+    .register_clk (collar_clk),
     .rst        (rst),
     .func_ce    (a_valid | sharer0_we),
     .func_we    (sharer0_we),
@@ -342,13 +399,16 @@ module dir_bank (
     .func_wdata (sharer0_wdata),
     .func_rdata (sharer0_rdata),
     .bist_bus   (bist_q),
-    .fail       (bist_fail[1])
+    .fail       (bist_fail[1]),
+    .busy       (collar_busy[1])
   );
 
   mbist_collar #(
     .WIDTH (128)
   ) u_sharer1 (
     .clk        (clk),
+    .test_en    (test_en),
+    .register_clk (collar_clk),
     .rst        (rst),
     .func_ce    (a_valid | sharer1_we),
     .func_we    (sharer1_we),
@@ -356,13 +416,16 @@ module dir_bank (
     .func_wdata (sharer1_wdata),
     .func_rdata (sharer1_rdata),
     .bist_bus   (bist_q),
-    .fail       (bist_fail[2])
+    .fail       (bist_fail[2]),
+    .busy       (collar_busy[2])
   );
 
   mbist_collar #(
     .WIDTH (32)
   ) u_waiter (
     .clk        (clk),
+    .test_en    (test_en),
+    .register_clk (collar_clk),
     .rst        (rst),
     .func_ce    (waiter_read | w_write),
     .func_we    (w_write),
@@ -370,7 +433,8 @@ module dir_bank (
     .func_wdata ({10'd0, w_data}),
     .func_rdata (waiter_rdata),
     .bist_bus   (bist_q),
-    .fail       (bist_fail[3])
+    .fail       (bist_fail[3]),
+    .busy       (collar_busy[3])
   );
 
   // CYCLE 4: WAY DECODE
@@ -606,24 +670,31 @@ module dir_bank (
     end
   end
 
-  always @(posedge clk) begin
-    if (d_valid) begin
-      e_grant_type <= grant_type;
-      e_busy <= read_busy;
-      e_invalidate <= acquire_invalidate;
-      e_outcome <= outcome;
-      e_half <= select_half;
-      e_victim_line <= {select_tag, a_set};
-      e_victim_slot <= d_victim_slot;
-      e_line <= a_line;
-      e_id <= a_id;
-      e_requester <= a_requester;
-      e_request_id <= a_request_id;
-      e_node <= d_node;
-      e_head <= head_node;
-      e_tail <= tail_node;
-      e_blocker <= d_victim_blocker;
-    end
+  wire e_stage_clk;
+
+  clock_gate u_e_stage_gate (
+    .clk     (clk),
+    .en      (d_valid),
+    .test_en (test_en),
+    .gclk    (e_stage_clk)
+  );
+
+  always @(posedge e_stage_clk) begin
+    e_grant_type <= grant_type;
+    e_busy <= read_busy;
+    e_invalidate <= acquire_invalidate;
+    e_outcome <= outcome;
+    e_half <= select_half;
+    e_victim_line <= {select_tag, a_set};
+    e_victim_slot <= d_victim_slot;
+    e_line <= a_line;
+    e_id <= a_id;
+    e_requester <= a_requester;
+    e_request_id <= a_request_id;
+    e_node <= d_node;
+    e_head <= head_node;
+    e_tail <= tail_node;
+    e_blocker <= d_victim_blocker;
   end
 
   // CYCLE 5: GRANT
@@ -640,16 +711,31 @@ module dir_bank (
   // GRANT QUEUE
   // Three entries, because a grant leaves in cycle 6 at the earliest and its reservation is held from
   // dispatch until then. With two, a bank dispatching every other cycle stalls on every third operation.
-  reg [65:0] grant_slots [0:2];
+  wire [65:0] grant_slots [0:2];
   reg [1:0]  grant_write_ptr;
   reg [1:0]  grant_read_ptr;
   reg [1:0]  grant_fill;
 
-  always @(posedge clk) begin
-    if (e_grant) begin
-      grant_slots[grant_write_ptr] <= {e_id, e_line, grant_owner, e_grant_type, e_request_id, e_requester};
+  generate
+    for (j = 0; j < 3; j = j + 1) begin : g_grant_slot
+      wire slot_clk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (e_grant & (grant_write_ptr == j)),
+        .test_en (test_en),
+        .gclk    (slot_clk)
+      );
+
+      reg [65:0] slot;
+
+      always @(posedge slot_clk) begin
+        slot <= {e_id, e_line, grant_owner, e_grant_type, e_request_id, e_requester};
+      end
+
+      assign grant_slots[j] = slot;
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
@@ -672,17 +758,32 @@ module dir_bank (
   assign gnt_id = grant_slots[grant_read_ptr][65:61];
 
   // FORWARD QUEUE
-  reg [119:0] forward_slots [0:1];
+  wire [119:0] forward_slots [0:1];
   reg         forward_write_ptr;
   reg         forward_read_ptr;
   reg [1:0]   forward_fill;
   reg         forward_any;
 
-  always @(posedge clk) begin
-    if (e_forward) begin
-      forward_slots[forward_write_ptr] <= forward_entry;
+  generate
+    for (j = 0; j < 2; j = j + 1) begin : g_forward_slot
+      wire slot_clk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (e_forward & (forward_write_ptr == j)),
+        .test_en (test_en),
+        .gclk    (slot_clk)
+      );
+
+      reg [119:0] slot;
+
+      always @(posedge slot_clk) begin
+        slot <= forward_entry;
+      end
+
+      assign forward_slots[j] = slot;
     end
-  end
+  endgenerate
 
   wire [1:0] forward_fill_next = forward_fill + {1'b0, e_forward} - {1'b0, fwd_pop};
 
@@ -732,11 +833,18 @@ module dir_bank (
     end
   end
 
-  always @(posedge clk) begin
-    if (e_handoff) begin
-      f_id <= e_id;
-      f_waiter <= {waiter_rdata[5:0], waiter_rdata[21:14]};
-    end
+  wire f_stage_clk;
+
+  clock_gate u_f_stage_gate (
+    .clk     (clk),
+    .en      (e_handoff),
+    .test_en (test_en),
+    .gclk    (f_stage_clk)
+  );
+
+  always @(posedge f_stage_clk) begin
+    f_id <= e_id;
+    f_waiter <= {waiter_rdata[5:0], waiter_rdata[21:14]};
   end
 
   reg        upd_valid_q;
@@ -750,12 +858,17 @@ module dir_bank (
     end
   end
 
-  always @(posedge clk) begin
-    if (f_handoff) begin
-      upd_data_q <= {f_id, UPDATE_WAITER, f_waiter};
-    end else if (e_valid) begin
-      upd_data_q <= {e_id, e_outcome, 9'd0, e_blocker};
-    end
+  wire update_clk;
+
+  clock_gate u_update_gate (
+    .clk     (clk),
+    .en      (f_handoff | e_valid),
+    .test_en (test_en),
+    .gclk    (update_clk)
+  );
+
+  always @(posedge update_clk) begin
+    upd_data_q <= f_handoff ? {f_id, UPDATE_WAITER, f_waiter} : {e_id, e_outcome, 9'd0, e_blocker};
   end
 
   assign upd_valid = upd_valid_q;
@@ -774,17 +887,41 @@ module dir_bank (
     end
   end
 
-  always @(posedge clk) begin
-    for (i = 0; i < 4; i = i + 1) begin
-      if (e_evict & e_victim_slot[i]) begin
-        victim_line[i] <= e_victim_line;
-        victim_owner[i] <= e_id;
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : g_victim_entry
+      wire entry_clk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (e_evict & e_victim_slot[j]),
+        .test_en (test_en),
+        .gclk    (entry_clk)
+      );
+
+      reg [33:0] entry_line;
+      reg [4:0]  entry_owner;
+
+      always @(posedge entry_clk) begin
+        entry_line <= e_victim_line;
+        entry_owner <= e_id;
       end
+
+      assign victim_line[j] = entry_line;
+      assign victim_owner[j] = entry_owner;
     end
-  end
+  endgenerate
 
   // FREE BITMAP
-  always @(posedge clk) begin
+  wire node_clk;
+
+  clock_gate u_node_gate (
+    .clk     (clk),
+    .en      (rst | e_take_node | e_give_node),
+    .test_en (test_en),
+    .gclk    (node_clk)
+  );
+
+  always @(posedge node_clk) begin
     if (rst) begin
       node_free <= {256{1'b1}};
     end else begin

@@ -6,6 +6,7 @@ module dir_cfg #(
   input         cfg_rst,
   input         core_clk,
   input         core_rst,
+  input         test_en,
 
   input         cfg_awvalid,
   output        cfg_awready,
@@ -178,8 +179,6 @@ module dir_cfg #(
       ar_full <= 1'b0;
       ar_word <= 10'd0;
       rvalid_q <= 1'b0;
-      rresp_q <= RESP_OKAY;
-      rdata_q <= 32'd0;
     end else begin
       if (ar_take) begin
         ar_full <= 1'b1;
@@ -190,11 +189,29 @@ module dir_cfg #(
 
       if (ar_full) begin
         rvalid_q <= 1'b1;
-        rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-        rdata_q <= read_value;
       end else if (cfg_rready) begin
         rvalid_q <= 1'b0;
       end
+    end
+  end
+
+  // READ DATA
+  wire read_clk;
+
+  clock_gate u_read_gate (
+    .clk     (cfg_clk),
+    .en      (cfg_rst | ar_full),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    if (cfg_rst) begin
+      rresp_q <= RESP_OKAY;
+      rdata_q <= 32'd0;
+    end else begin
+      rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      rdata_q <= read_value;
     end
   end
 
@@ -231,7 +248,16 @@ module dir_cfg #(
   wire [16:0] err_ack_sum = {1'b0, err_ack_count} + {16'd0, err_ack_inc};
   wire [16:0] retry_sum = {1'b0, retry_count} + {15'd0, retry_inc};
 
-  always @(posedge core_clk) begin
+  wire count_clk;
+
+  clock_gate u_count_gate (
+    .clk     (core_clk),
+    .en      (core_rst | clear_q | (|err_req_inc) | err_ack_inc | (|retry_inc)),
+    .test_en (test_en),
+    .gclk    (count_clk)
+  );
+
+  always @(posedge count_clk) begin
     if (core_rst | clear_q) begin
       err_req_count <= 16'd0;
       err_ack_count <= 16'd0;

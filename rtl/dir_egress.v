@@ -3,6 +3,7 @@ module dir_egress #(
   parameter NUM_BANKS = 8
 ) (
   input                      clk,
+  input                      test_en,
   input                      rst,
 
   input  [NUM_BANKS-1:0]     gnt_valid,
@@ -119,13 +120,20 @@ module dir_egress #(
     end
   end
 
-  always @(posedge clk) begin
-    if (gnt_send) begin
-      gnt_out_flit[63:0] <= {2'b00, slot0, 1'b1};
-      gnt_out_flit[127:64] <= second ? {2'b00, slot1, 1'b1} : 64'd0;
-      gnt_out_id0 <= slot0_id;
-      gnt_out_id1 <= slot1_id;
-    end
+  wire gnt_out_clk;
+
+  clock_gate u_gnt_out_gate (
+    .clk     (clk),
+    .en      (gnt_send),
+    .test_en (test_en),
+    .gclk    (gnt_out_clk)
+  );
+
+  always @(posedge gnt_out_clk) begin
+    gnt_out_flit[63:0] <= {2'b00, slot0, 1'b1};
+    gnt_out_flit[127:64] <= second ? {2'b00, slot1, 1'b1} : 64'd0;
+    gnt_out_id0 <= slot0_id;
+    gnt_out_id1 <= slot1_id;
   end
 
   assign mesh_gnt_valid = gnt_out_valid;
@@ -183,10 +191,17 @@ module dir_egress #(
     end
   end
 
-  always @(posedge clk) begin
-    if (fwd_send) begin
-      fwd_out_flit <= {fwd_entry[119:56], 7'd0, fwd_entry[55:1], 1'b0, fwd_entry[0]};
-    end
+  wire fwd_out_clk;
+
+  clock_gate u_fwd_out_gate (
+    .clk     (clk),
+    .en      (fwd_send),
+    .test_en (test_en),
+    .gclk    (fwd_out_clk)
+  );
+
+  always @(posedge fwd_out_clk) begin
+    fwd_out_flit <= {fwd_entry[119:56], 7'd0, fwd_entry[55:1], 1'b0, fwd_entry[0]};
   end
 
   assign mesh_fwd_valid = fwd_out_valid;

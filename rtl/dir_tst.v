@@ -3,6 +3,7 @@ module dir_tst #(
   parameter NUM_BANKS = 8
 ) (
   input                       clk,
+  input                       test_en,
   input                       rst,
   input                       init_done,
   input                       hold,
@@ -94,11 +95,11 @@ module dir_tst #(
 
   // ENTRIES
   reg [31:0]          valid;
-  reg [37:0]          line [0:31];
-  reg [1:0]           request_type [0:31];
-  reg [5:0]           requester [0:31];
-  reg [7:0]           request_id [0:31];
-  reg [BANK_BITS-1:0] bank [0:31];
+  wire [37:0]          line [0:31];
+  wire [1:0]           request_type [0:31];
+  wire [5:0]           requester [0:31];
+  wire [7:0]           request_id [0:31];
+  wire [BANK_BITS-1:0] bank [0:31];
   reg [1:0]           state [0:31];
   reg [1:0]           op [0:31];
   reg [4:0]           wait_on [0:31];
@@ -440,19 +441,9 @@ module dir_tst #(
     for (e = 0; e < 32; e = e + 1) begin
       // ALLOCATION
       if (alloc0[e]) begin
-        line[e] <= line0;
-        request_type[e] <= req0_flit[1:0];
-        requester[e] <= req0_flit[7:2];
-        request_id[e] <= req0_flit[15:8];
-        bank[e] <= bank0;
         state[e] <= match0 ? WAIT : BANK;
         wait_on[e] <= target0;
       end else if (alloc1[e]) begin
-        line[e] <= line1;
-        request_type[e] <= req1_flit[1:0];
-        requester[e] <= req1_flit[7:2];
-        request_id[e] <= req1_flit[15:8];
-        bank[e] <= bank1;
         state[e] <= match1 ? WAIT : BANK;
         wait_on[e] <= target1;
       end
@@ -496,6 +487,50 @@ module dir_tst #(
       end
     end
   end
+
+  // REQUEST FIELDS OF AN ENTRY
+  // Only the lowest and highest free entries can be allocated in a cycle, so only their clocks run. The
+  // allocation still selects the write, because the one-hot vectors are ready long before the late accept.
+  genvar g;
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : g_entry
+      wire                 entry_clk;
+      reg  [37:0]          entry_line;
+      reg  [1:0]           entry_type;
+      reg  [5:0]           entry_requester;
+      reg  [7:0]           entry_request_id;
+      reg  [BANK_BITS-1:0] entry_bank;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (low_free_onehot[g] | high_free_onehot[g]),
+        .test_en (test_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        if (alloc0[g]) begin
+          entry_line <= line0;
+          entry_type <= req0_flit[1:0];
+          entry_requester <= req0_flit[7:2];
+          entry_request_id <= req0_flit[15:8];
+          entry_bank <= bank0;
+        end else if (alloc1[g]) begin
+          entry_line <= line1;
+          entry_type <= req1_flit[1:0];
+          entry_requester <= req1_flit[7:2];
+          entry_request_id <= req1_flit[15:8];
+          entry_bank <= bank1;
+        end
+      end
+
+      assign line[g] = entry_line;
+      assign request_type[g] = entry_type;
+      assign requester[g] = entry_requester;
+      assign request_id[g] = entry_request_id;
+      assign bank[g] = entry_bank;
+    end
+  endgenerate
 
   // FLAGS
   wire [31:0] gone0 = gone_valid[0] ? (32'd1 << gone_id[4:0]) : 32'd0;

@@ -3,6 +3,8 @@ module mbist_collar #(
   parameter WIDTH = 128
 ) (
   input              clk,
+  input              test_en,
+  input              register_clk,   // gated, runs in BIST and reset
   input              rst,
   input              func_ce,
   input              func_we,
@@ -10,7 +12,8 @@ module mbist_collar #(
   input  [WIDTH-1:0] func_wdata,
   output [WIDTH-1:0] func_rdata,
   input  [13:0]      bist_bus,
-  output             fail
+  output             fail,
+  output             busy
 );
 
   // BUS FIELDS
@@ -25,7 +28,7 @@ module mbist_collar #(
   // LOCAL SELECT
   reg bist_sel;
 
-  always @(posedge clk) begin
+  always @(posedge register_clk) begin
     if (rst) begin
       bist_sel <= 1'b0;
     end else begin
@@ -44,21 +47,23 @@ module mbist_collar #(
   generate
     if (WIDTH == 128) begin : g_wide
       sram_256x128 u_sram (
-        .clk   (clk),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .addr  (ram_addr),
-        .wdata (ram_wdata),
-        .rdata (func_rdata)
+        .clk     (clk),
+        .test_en (test_en),
+        .ce      (ram_ce),
+        .we      (ram_we),
+        .addr    (ram_addr),
+        .wdata   (ram_wdata),
+        .rdata   (func_rdata)
       );
     end else begin : g_narrow
       sram_256x32 u_sram (
-        .clk   (clk),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .addr  (ram_addr),
-        .wdata (ram_wdata),
-        .rdata (func_rdata)
+        .clk     (clk),
+        .test_en (test_en),
+        .ce      (ram_ce),
+        .we      (ram_we),
+        .addr    (ram_addr),
+        .wdata   (ram_wdata),
+        .rdata   (func_rdata)
       );
     end
   endgenerate
@@ -68,7 +73,7 @@ module mbist_collar #(
   reg mismatch;
   reg fail_q;
 
-  always @(posedge clk) begin
+  always @(posedge register_clk) begin
     if (rst) begin
       mismatch <= 1'b0;
       fail_q <= 1'b0;
@@ -79,5 +84,6 @@ module mbist_collar #(
   end
 
   assign fail = fail_q;
+  assign busy = bist_sel | mismatch;
 
 endmodule

@@ -5,6 +5,7 @@ module mbist_ctrl #(
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input         clk,
+  input         test_en,
   input         rst,
   input         start,
   input         core_idle,
@@ -46,8 +47,19 @@ module mbist_ctrl #(
   wire [7:0] op_addr = descending ? ~count : count;
   wire last_step  = (element == 3'd5) & (count == 8'd255);
 
+  // CLOCK GATE
+  // Outside a run the controller holds its state and a cleared bus, and only a start or a reset changes them.
+  wire ctrl_clk;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (rst | start | ((state != IDLE) & (state != FINISHED)) | (bus_q != 14'd0)),
+    .test_en (test_en),
+    .gclk    (ctrl_clk)
+  );
+
   // SEQUENCER
-  always @(posedge clk) begin
+  always @(posedge ctrl_clk) begin
     if (rst) begin
       state <= IDLE;
       wait_count <= 4'd0;
@@ -114,7 +126,7 @@ module mbist_ctrl #(
   wire bus_we   = bus_q[11];
   wire bus_data = bus_q[2];
 
-  always @(posedge clk) begin
+  always @(posedge ctrl_clk) begin
     if (rst) begin
       bus_q <= 14'd0;
     end else begin

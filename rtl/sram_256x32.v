@@ -1,6 +1,7 @@
 // Waiter node memory on the kit's 256x32 macro.
 module sram_256x32 (
   input         clk,
+  input         test_en,
   input         ce,
   input         we,
   input  [7:0]  addr,
@@ -8,8 +9,19 @@ module sram_256x32 (
   output [31:0] rdata
 );
 
-  fakeram7_256x32 u_macro (
+  // CLOCK GATE
+  wire macro_clk;
+
+  clock_gate u_clock_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (test_en),
+    .gclk    (macro_clk)
+  );
+
+  // MACRO
+  fakeram7_256x32 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
