@@ -97,10 +97,9 @@ proc measure_sram_leads {} {
     }
 }
 
-# Buffer chain from a tree net to the SRAM pins of a bank: a buffer beside
-# each SRAM's pin, fed from a chain with one buffer every step (um) on the
-# straight line from the net's driver to the pins' centre. Returns the
-# chain's cells.
+# Buffer chain from a tree net to the SRAM clock gates of a bank, with one
+# buffer every step (um) on the straight line from the net's driver to the
+# gates' centre. Returns the chain's cells.
 proc build_sram_chain {net iterms buffer step name} {
     global block dbu
     set x 0
@@ -112,12 +111,7 @@ proc build_sram_chain {net iterms buffer step name} {
         incr x $px
         incr y $py
         $iterm connect $net
-        set pin [get_pins [[$iterm getInst] getName]/clk]
-        set inst [insert_buffer -buffer_cell $buffer -load_pins $pin \
-            -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-            -buffer_name ${name}_pin -net_name ${name}_pin]
-        lappend chain [$block findInst [get_full_name $inst]]
-        lappend loads [get_pins [get_full_name $inst]/A]
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     set x1 [expr {double($x) / [llength $iterms] / $dbu}]
     set y1 [expr {double($y) / [llength $iterms] / $dbu}]
@@ -189,18 +183,25 @@ proc connect_sram_clocks {pins buffer step lead window} {
         set x [expr {double($x) / $count}]
         set y [expr {double($y) / $count}]
 
-        # the branch of the bank register nearest the SRAMs, followed up
-        set nearest ""
-        set best 1e18
+        # the branch of the bank register nearest the SRAMs, followed up to the
+        # root, from a register that no register group's clock gate serves
+        set candidates {}
         foreach pin $bank_clock_pins($bank) {
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> px py
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$distance < $best} {
-                set best $distance
-                set nearest $pin
+            lappend candidates [list [expr {abs($px - $x) + abs($py - $y)}] $pin]
+        }
+        set levels {}
+        foreach candidate [lsort -real -index 0 $candidates] {
+            set path [clock_path_up [lindex $candidate 1]]
+            set top [[[[lindex $path end 0] getFirstOutput] getInst] getMaster]
+            if {![string match ICG* [$top getName]]} {
+                set levels [lrange $path 1 end]
+                break
             }
         }
-        set levels [lrange [clock_path_up $nearest] 1 end]
+        if {[llength $levels] == 0} {
+            error "bank $bank: every register is behind a clock gate"
+        }
 
         set chain {}
         foreach level $levels {

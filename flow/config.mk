@@ -74,6 +74,8 @@ export SRAM_CLOCK_LEAD  = 75
 export SRAM_CLOCK_TRIM  = 10
 # SRAM clock chains: one buffer every step (um) from the tree to the SRAMs
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# each SRAM's clock gate drives its macro's clock pin, about 25 fF with the wire
+export SRAM_GATE_CELL   = ICGx4_ASAP7_75t_L
 export SRAM_CLOCK_STEP  = 70
 # delay at the root ahead of the registers, so that the far banks' SRAMs can lead
 export ROOT_DELAY_BUFFER = BUFx2_ASAP7_75t_L

@@ -53,18 +53,26 @@ $gate_inst setLocation $x [expr {$y - [[$gate_inst getMaster] getHeight]}]
 $gate_inst setPlacementStatus PLACED
 puts "clock gate [$gate_inst getName] moved beside [$root_driver getName]"
 
-# SRAM CLOCK PINS
-# The SRAMs come off the tree while it is built and join it again, bank by
-# bank, at a level early enough for their hold.
+# SRAM CLOCK GATES
+# Each SRAM's clock gate comes off the tree while it is built and joins it
+# again, bank by bank, at a level early enough for the SRAM's hold. The gate
+# drives the macro's clock pin alone, so it takes the drive of the buffer that
+# stood there and is held beside the pin.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
+        set gate_inst [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate_inst getMaster] getName]]} {
+            error "the clock pin of [$inst getName] is not driven by a clock gate"
+        }
+        $gate_inst swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+        set pin [$gate_inst findITerm CLK]
         lappend sram_pins $pin
         $pin disconnect
     }
 }
-puts "[llength $sram_pins] SRAM clock pins taken off the root"
+detailed_placement
+puts "[llength $sram_pins] SRAM clock gates taken off the root"
 
 # TREE
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_TOOL_ARGS)
