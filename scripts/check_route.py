@@ -6,6 +6,8 @@ CHECKS = [
     ("router_drc", "router_drc", lambda value: value > 0),
     ("wns_ps", "routed_setup", lambda value: value < 0),
     ("hold_ff_ps", "routed_hold", lambda value: value < 0),
+    # The SRAM clock pins must lead their bank's registers by 60 ps at FF for the SRAMs' input hold (R10).
+    ("sram_lead_ps", "sram_lead", lambda value: value < 60),
 ]
 
 runs = sys.argv[1] if len(sys.argv) > 1 else "build/flow/runs.txt"
