@@ -122,6 +122,38 @@ scan_shift:
 bench_4bank:
 	tools/bench_4bank.sh
 
+# Static IR drop at the BIST run's activity, against the specification's limit on each rail. The routed netlist
+# runs the testbench's BIST test, and the March window gives the activity. The feed points, the limit and the
+# macro figures are read from the sign-off configuration. The parasitics are the flow's last extraction, of the
+# database that the final stage fills. IR_TEST=workload takes the whole workload run, as sign-off does.
+IR_TEST ?= bist
+IR_DIR ?= build/ir/$(IR_TEST)
+IR_DEF ?= $(FLOW_BUILD)/final.def
+IR_NETLIST ?= $(FLOW_BUILD)/final.v
+IR_SPEF ?= $(FLOW_BUILD)/12_eco.spef
+IR_ACTIVITY ?= $(IR_DIR)/sim/$(IR_TEST)_pins.saif
+IR_SUPPLY ?= 0.7
+IR_CONFIG = signoff/$(DESIGN_NAME).toml
+IR_LIMITS = signoff/$(DESIGN_NAME).limits.toml
+IR_LIMIT_PCT ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(IR_LIMITS)", "rb"))["limits"]["ir_drop_pct"])')
+IR_MACRO_MW ?= $(shell python3 -c 'import tomllib; \
+  print(*(f"{k} {v}" for k, v in tomllib.load(open("$(IR_LIMITS)", "rb"))["power"]["macro_mw"].items()))')
+.PHONY: ir_bist
+$(IR_DIR)/sim/$(IR_TEST)_pins.saif: $(IR_NETLIST) tools/ir_activity.sh scripts/march_window.py scripts/saif_pins.py
+	THREADS=$(THREADS) IR_SIM_DIR=$(IR_DIR)/sim IR_TEST=$(IR_TEST) tools/ir_activity.sh $(IR_NETLIST)
+
+ir_bist: $(IR_ACTIVITY)
+	@mkdir -p $(IR_DIR)/sources
+	python3 scripts/ir_sources.py $(IR_CONFIG) --net VDD --voltage $(IR_SUPPLY) --size $(M9_STRAP_WIDTH) \
+	  --out $(IR_DIR)/sources/VDD.vsrc
+	python3 scripts/ir_sources.py $(IR_CONFIG) --net VSS --voltage 0 --size $(M9_STRAP_WIDTH) \
+	  --out $(IR_DIR)/sources/VSS.vsrc
+	IR_DEF=$(IR_DEF) IR_SPEF=$(IR_SPEF) IR_SDC=constraints/common.sdc IR_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_SCOPE=auklet_dir_tb/dut IR_SOURCES=$(IR_DIR)/sources IR_OUT=$(IR_DIR) IR_SUPPLY=$(IR_SUPPLY) \
+	  IR_MACRO_MW="$(IR_MACRO_MW)" openroad -exit -no_init -no_splash -threads $(THREADS) scripts/ir_drop.tcl \
+	  > $(IR_DIR)/ir.log 2>&1 || { tail -5 $(IR_DIR)/ir.log; exit 1; }
+	python3 scripts/check_ir.py $(IR_DIR)/ir.log --supply $(IR_SUPPLY) --limit "$(IR_LIMIT_PCT)"
+
 # HAND-OFF NOTES
 HANDOFF_DEF ?= $(lastword $(wildcard $(FLOW_BUILD)/8_place.def $(FLOW_BUILD)/final.def))
 HANDOFF_FIGURES ?= build/signoff/auklet_dir/report.json

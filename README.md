@@ -176,6 +176,7 @@ the `signoff` command, which is the project's sign-off.
 | `make handoff` | regenerates the BIST map, scan chain and pin map pages in `doc/handoff/` |
 | `make scan_shift` | shifts a pattern through every chain of the last layout netlist |
 | `make bench_4bank` | the 4-bank workload, at least 1.2 requests a cycle |
+| `make ir_bist` | static IR drop of the routed layout at the BIST run's activity, at most 3% a rail (`IR_TEST=workload` for the workload) |
 | `make reset_x` | four-state reset check of the top |
 | `make clock_switch` | root pulse check of the clock switch, on the RTL and with cell delays |
 | `make equiv` | equivalence of the last layout netlist (the routed one after `make gds`) with the RTL |
