@@ -122,6 +122,19 @@ scan_shift:
 bench_4bank:
 	tools/bench_4bank.sh
 
+# Power by unit of the routed layout: sign-off's workload, and the own analysis
+# of the lightest bench run and of BIST on simulations of the routed netlist.
+# power_compare renders two such summaries side by side.
+POWER_RUNS ?= latency bist
+POWER_BEFORE ?= runs/power_units_1.1.csv
+POWER_AFTER ?= build/power/power_units.csv
+.PHONY: power_units power_compare
+power_units:
+	THREADS=$(THREADS) POWER_RUNS="$(POWER_RUNS)" scripts/power_units.sh
+
+power_compare:
+	python3 scripts/power_units.py compare $(POWER_BEFORE) $(POWER_AFTER)
+
 # HAND-OFF NOTES
 HANDOFF_DEF ?= $(lastword $(wildcard $(FLOW_BUILD)/8_place.def $(FLOW_BUILD)/final.def))
 HANDOFF_FIGURES ?= build/signoff/auklet_dir/report.json
