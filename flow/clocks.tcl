@@ -358,3 +358,58 @@ proc shorten_switch_clock {port stages} {
     }
     return $removed
 }
+
+# Splits a register group's clock gate whose registers spread over more than
+# span um: the registers are halved at the median of the longer side until
+# each part fits, and every part but the first gets a copy of the gate, with
+# the same clock, enable and test enable, at the part's centre. Returns the
+# number of copies made.
+proc split_clock_gate {gate span} {
+    global block dbu
+    set parts [list [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]]
+    set done {}
+    while {[llength $parts]} {
+        set parts [lassign $parts part]
+        set xs [lmap iterm $part { lindex [$iterm getAvgXY] 1 }]
+        set ys [lmap iterm $part { lindex [$iterm getAvgXY] 2 }]
+        set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+        set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {max($width, $height) <= $span || [llength $part] < 2} {
+            lappend done $part
+            continue
+        }
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sorted [lsort -command [list apply {{axis a b} {
+            expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+        }} $axis] $part]
+        set half [expr {[llength $sorted] / 2}]
+        lappend parts [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+
+    set master [$gate getMaster]
+    set copies 0
+    foreach part [lrange $done 1 end] {
+        incr copies
+        set name "[$gate getName]_split$copies"
+        set copy [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_gclk"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        set x 0
+        set y 0
+        foreach iterm $part {
+            lassign [$iterm getAvgXY] -> px py
+            incr x $px
+            incr y $py
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+        $copy setPlacementStatus PLACED
+    }
+    return $copies
+}

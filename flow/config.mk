@@ -74,6 +74,8 @@ export SRAM_CLOCK_LEAD  = 75
 export SRAM_CLOCK_TRIM  = 10
 # SRAM clock chains: one buffer every step (um) from the tree to the SRAMs
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# in um: a register group spread wider than this gets a copy of its clock gate for each part
+export GATE_SPAN        = 80
 # each SRAM's clock gate drives its macro's clock pin, about 25 fF with the wire
 export SRAM_GATE_CELL   = ICGx4_ASAP7_75t_L
 export SRAM_CLOCK_STEP  = 70

@@ -53,6 +53,29 @@ $gate_inst setLocation $x [expr {$y - [[$gate_inst getMaster] getHeight]}]
 $gate_inst setPlacementStatus PLACED
 puts "clock gate [$gate_inst getName] moved beside [$root_driver getName]"
 
+# SPREAD REGISTER GROUPS
+# A group's registers go where their logic pulls them, and some spread over a
+# bank or more. Its gate is copied for each part of the group within reach, so
+# that each part gets a short tree of its own.
+set copies 0
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $gate_inst} {
+        continue
+    }
+    set loads [[[$inst findITerm GCLK] getNet] getITerms]
+    if {[llength $loads] < 3 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        continue
+    }
+    set made [split_clock_gate $inst $::env(GATE_SPAN)]
+    if {$made > 0} {
+        incr split
+        incr copies $made
+    }
+}
+detailed_placement
+puts "$split register clock gates split, $copies copies added"
+
 # SRAM CLOCK GATES
 # Each SRAM's clock gate comes off the tree while it is built and joins it
 # again, bank by bank, at a level early enough for the SRAM's hold. The gate
