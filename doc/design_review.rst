@@ -267,8 +267,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        setup at the end of the bus wire from the controller to the farthest bank, the path the repeater
        exists to shorten.
      - low
-     - Kept, because the compare is exact and its slack is large. After the tree its enable had 74 ps of
-       setup slack at SS, against 31 ps at the worst SRAM gate.
+     - Kept, because the compare is exact and its slack is large. After routing its enable had 115 ps of
+       setup slack at SS, against 45 ps at the worst SRAM gate.
      - Sign-off slack in ``func`` and ``bist``.
      - open until the release run of 1.2
    * - R25

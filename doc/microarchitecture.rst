@@ -542,11 +542,12 @@ to a line in S rewrites only the sharer macro that holds its way, and the tag ma
 install, an acquire of an S line, a release by the owner, an acquire completion or a handoff completion.
 These enables are known only about 390 ps after the SRAM's clock edge at SS, after the tag compare. The
 one-cycle SRAM path (macro clock to read data, compare, write enable) therefore ends at the gate's enable
-input, whose clock leads the macro's clock pin by the gate's own delay (about 25 ps at SS). The gate's setup
-(about 20 ps) and that lead join the path's 705 ps budget of the plan and leave about 80 ps of the 833 ps
-period. The SRAM-to-enable paths are timed at SS in ``func`` and ``bist`` like every other path. Were they
-not to close, the fallback is to clock all three 128-bit macros in every write-back cycle
-(``a_valid | d_valid``), which keeps most of the saving.
+input, whose clock leads the macro's clock pin by the gate's own delay, and the gate's setup (53 ps at SS)
+comes off it as well. The SRAM gates' enables are timed at SS in ``func`` and ``bist`` like every other path.
+On the routed layout of the development runs the worst had 45 ps of setup slack in ``func``, on a path from
+``a_op`` through the write-back decode, and 174 ps in ``bist``. Were they not to close, the fallback is to
+clock all three 128-bit macros in every write-back cycle (``a_valid | d_valid``), which keeps most of the
+saving.
 
 Register groups
 ~~~~~~~~~~~~~~~
@@ -658,7 +659,9 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built through the gates. Each register group's gate is placed by the placer at its group, and the
-tree builder balances the gated branches against the free ones. Each SRAM's gate stands beside its macro's
+tree builder balances the gated branches against the free ones. The placer spreads some groups over a bank or
+more, so ahead of the tree a group spread wider than 80 um gets a copy of its gate, with the same clock, enable
+and test enable, for each part of the group within 80 um. Each SRAM's gate stands beside its macro's
 clock pin and drives only that pin, in the place of the buffer that stood there. The SRAM gates come off the
 tree while it is built and are joined again, bank by bank, from the level that gives the macros their lead
 over the bank's registers (design review R10), measured at the macro pins, so the gate's delay is inside the

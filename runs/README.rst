@@ -229,6 +229,46 @@ without taps.
      - 0
      - 128,036
      - 63.74%
+   * - 12:22 (25th)
+     - release 1.1 RTL with SRAM clock gates only
+     - clock tree
+     - +2.3
+     - 0.0
+     - +5.4
+     -
+     -
+     - 126,034
+     - 63.44%
+   * - 12:30 (25th)
+     - SRAM and register clock gates; SRAM chains hung under register gates (fault)
+     - clock tree
+     - +3.7
+     - 0.0
+     - +5.9
+     -
+     -
+     - 120,258
+     - 62.84%
+   * - 12:42 (25th)
+     - as 12:30, SRAM chains from ungated register branches
+     - GDS
+     - +8.9
+     - 0.0
+     - +8.2
+     -
+     - 0
+     - 126,498
+     - 63.60%
+   * - 12:58 (25th)
+     - as 12:42, spread register groups' gates copied within 80 um
+     - GDS
+     - +15.1
+     - 0.0
+     - +7.4
+     -
+     - 0
+     - 125,177
+     - 63.62%
 
 Records:
 
@@ -255,3 +295,6 @@ Records:
 - Release 1.1 candidate run (a9b38a7: SIGNOFF FAIL on gatesim only): ``2026-12-24-release-1.1.rst``
 - Release 1.1 run (b5d628e: SIGNOFF PASS): ``2026-12-25-release-1.1.rst``
 - Top-level timing session with the delivered views of release 1.1: ``2026-12-25-top-check.rst``
+- Clock gating for release 1.2 (RTL, clock tree through the gates, gate copies, equivalence, power):
+  ``2026-12-25-clock-gating.rst``
+- Power by unit before clock gating (release 1.1): ``2026-12-25-power-before.rst``

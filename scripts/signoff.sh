@@ -15,6 +15,8 @@ source scripts/own_checks.sh
 
 # The delivered SDC of each mode against this run's slack, then the hand-off pages and folder
 step views_check make views_check SIGNOFF_REPORT=build/signoff/auklet_dir/report.json
+# Power by unit from this run's workload analysis, and the lightest bench run and BIST on the routed netlist
+step power_units make power_units
 step handoff make handoff HANDOFF_FIGURES=build/signoff/auklet_dir/report.json
 step handoff_views make handoff_views
 finish

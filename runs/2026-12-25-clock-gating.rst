@@ -1,0 +1,117 @@
+Clock gating for release 1.2
+============================
+
+Release 1.1 clocks every macro and every register in every cycle. Sign-off's workload power of that layout is
+270.0 mW, of which the SRAM views charge about 107 mW on clock edges whatever ``ce_in`` does (run record
+"Power by unit before clock gating"). These runs add the clock gates of the microarchitecture's section "Clock
+gating" and take them through the layout. All runs of 25 December, in ``build/flow/runs.txt`` order.
+
+RTL
+---
+
+Each SRAM wrapper has a gate at its macro's clock pin, enabled by the chip enable after the BIST mux. The
+register groups of the section's table have a gate each, 222 gates in all with the divider's. The load
+multiplexers of the gated groups go, so synthesis gave 89,067 instances, against 101,622 for release 1.1.
+
+The locked bench passed 16 of 16 runs on the gated RTL, with the figures of 1.1 (``signoff run --only
+lock,design,bench``, 75 s of bench): 1.802 requests a cycle, uncontended latency 6, BIST in 2,716 cycles.
+Coverage and mutants passed as well (``--only ...,coverage,mutants``, mutants 386 s).
+
+Clock tree
+----------
+
+The SRAM clock chains of release 1.1 end in a buffer at each macro pin. With the gates, each chain ends at the
+macro's gate instead (sized to ICGx4), which drives the macro's pin alone.
+
+The first tree run (12:30) hung several banks' SRAM chains under a register group's gate. The chain search
+walks up from the bank register nearest the SRAMs and stops at any cell that is not a buffer, and the nearest
+register was now behind a gate. Bank 0 read a lead of -3.8 ps "even from the top of the tree", bank 2 found no
+branch at all, and an SRAM hung under the ``a_op`` gate would have been clocked only on dispatch. The search
+now takes the nearest register whose branch reaches the root through buffers alone, and fails the stage if a
+bank has none.
+
+The placer spreads some groups far: the cycle-5 stage of bank 7 spanned 162 x 204 um, and the TST entries
+about 100 um. The tree stage therefore copies a group's gate for each part of the group within 80 um (halving
+at the median of the longer side), with the same clock, enable and test enable. Counted on the 12:42
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - span (um)
+     - gates split
+     - copies
+   * - 50
+     - 126
+     - 407
+   * - 60
+     - 114
+     - 313
+   * - 80
+     - 89
+     - 171
+   * - 100
+     - 60
+     - 93
+
+80 um was taken, which leaves a leaf buffer and one level above it under each gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (22:14, 24th)
+     - gates (12:42)
+     - gates with copies (12:58)
+   * - setup after routing and ECO, SS
+     - +8.0 ps
+     - +8.9 ps
+     - +15.1 ps
+   * - hold at FF
+     - +6.4 ps
+     - +8.2 ps
+     - +7.4 ps
+   * - least SRAM lead at FF
+     - 67.6 ps
+     - 72.8 ps
+     - 73.1 ps
+   * - skew at FF
+     - 20.6 ps
+     - 26.7 ps
+     - 23.6 ps
+   * - shift ECO cells
+     - 382
+     - 2,179
+     - 1,194
+   * - placed cells
+     - 128,036
+     - 126,498
+     - 125,177
+   * - router DRC
+     - 0
+     - 0
+     - 0
+
+The worst enable of an SRAM gate after routing had 45.3 ps of setup slack at SS in ``func`` (the sharer 1 gate
+of bank 1, a path from ``a_op`` through the write-back decode), and 174.4 ps in ``bist``. The BIST repeaters'
+gates had 115.5 ps, the least of any register group's gate in both modes. These come from the flow's own
+timing of the 12:58 layout with its extraction, not from sign-off.
+
+Equivalence
+-----------
+
+Without copies the routed netlist was proved equal to the RTL in 31 s. With copies the checker gave exit 2:
+it pairs clock gates like registers and found no partner for the 171 copies, also with clock gates read as
+enables. The netlist that the check reads now has each copy merged into its original once their clock, enable
+and test enable are seen to be one function, and it was proved equal in 36 s. A copy whose enable was moved to
+another gate's net stopped the check. Sign-off's ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed on
+the 12:58 layout with its copies, and the own checks of floorplan, collars, port buffers, Vt mix (18.5% SLVT),
+scan shift (16 chains) and the four-state reset check passed on the 12:42 layout.
+
+Power
+-----
+
+Sign-off's power and IR on the 12:42 layout (``--only power,ir``): 170.55 mW, against 270.0 mW for release
+1.1, and 1.30% of IR drop. Macros 139.3 mW (31.3 mW from the SRAM views and the specification's 108.0), registers
+10.6, clock 8.1, other logic 12.6. The SRAM part rests on typical-only views whose clock energy ignores
+``ce_in``, so it is an estimate. The tables by unit, before and after, come from the release run.
