@@ -56,6 +56,11 @@ placement:
 
 80 um was taken, which leaves a leaf buffer and one level above it under each gate.
 
+At 13:56 the four queue-slot loops of the bank were written through one gated register module, which changes
+no logic. Synthesis then mapped the TST's cycle-1 compare differently, and the routed layout missed setup by
+8.8 ps on ``mesh_req1_flit[35]`` to ``u_tst.same1[19]`` after the ECO. The change was taken back, and the
+12:58 layout came out again to the picosecond at detailed routing (+15.9 ps).
+
 .. list-table::
    :header-rows: 1
 

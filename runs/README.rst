@@ -269,6 +269,16 @@ without taps.
      - 0
      - 125,177
      - 63.62%
+   * - 13:56 (25th)
+     - as 12:58, with the queue slots written through one gated register module (reverted)
+     - GDS
+     - -8.8
+     - -0.070
+     - +7.9
+     -
+     - 0
+     - 125,964
+     - 63.66%
 
 Records:
 
