@@ -62,7 +62,11 @@ if {$::eco_mode eq "func"} {
             repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap buffer} -skip_last_gasp
         }
     }
+    # The functional constraints hold scan_en constant, and the timer then
+    # reports no slew on its tree, which sign-off still judges. So slew,
+    # capacitance and fanout are repaired with the layout constraints.
     read_sdc $::env(ROUTE_SDC)
+    repair_design
 }
 if {[sta::worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
@@ -184,9 +188,9 @@ if {$::eco_mode eq "shift"} {
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
 report_sram_leads
 clock_figures
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 read_sdc $::env(SDC_FILE)
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 set ::figures_timing 1
 set ::figures_legal 1
 source $::env(FLOW_DIR)/figures.tcl

@@ -279,6 +279,16 @@ without taps.
      - 0
      - 125,964
      - 63.66%
+   * - 14:27 (25th)
+     - as 12:58, with slew repaired under the layout constraints in the ECO
+     - GDS
+     - +15.1
+     - 0.0
+     - +7.4
+     -
+     - 0
+     - 125,178
+     - 63.62%
 
 Records:
 
