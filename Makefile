@@ -61,7 +61,7 @@ EXTRACT_FILES = flow/extract.tcl flow/routed_parasitics.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) ROUTE_THREADS DONT_USE_CELLS ROUTE_SDC COLLAR_REACH MACRO_HALO
 
 $(eval $(call layout_stage,cts,9_cts,detail_place,8_place,flow/collars.tcl flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
-  $(ROUTE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS SRAM_CLOCK_LEAD SRAM_CLOCK_TRIM SRAM_CLOCK_BUFFER SRAM_GATE_CELL SRAM_CLOCK_STEP \
+  $(ROUTE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS SRAM_CLOCK_LEAD SRAM_CLOCK_TRIM SRAM_CLOCK_BUFFER SRAM_GATE_CELL GATE_SPAN SRAM_CLOCK_STEP \
   ROOT_DELAY_BUFFER ROOT_DELAY_COUNT CTS_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
 $(eval $(call layout_stage,shift_hold,9_shift_hold,cts,9_cts,flow/collars.tcl flow/corners.tcl,\
   $(ROUTE_SETTINGS) SHIFT_SDC HOLD_MARGIN KEEPOUT_LAYERS))
@@ -121,6 +121,19 @@ scan_shift:
 # 4-bank throughput, outside sign-off
 bench_4bank:
 	tools/bench_4bank.sh
+
+# Power by unit of the routed layout: sign-off's workload, and the own analysis
+# of the lightest bench run and of BIST on simulations of the routed netlist.
+# power_compare renders two such summaries side by side.
+POWER_RUNS ?= latency bist
+POWER_BEFORE ?= runs/power_units_1.1.csv
+POWER_AFTER ?= build/power/power_units.csv
+.PHONY: power_units power_compare
+power_units:
+	THREADS=$(THREADS) POWER_RUNS="$(POWER_RUNS)" scripts/power_units.sh
+
+power_compare:
+	python3 scripts/power_units.py compare $(POWER_BEFORE) $(POWER_AFTER)
 
 # Static IR drop at the BIST run's activity, against the specification's limit on each rail. The routed netlist
 # runs the testbench's BIST test, and the March window gives the activity. The feed points, the limit and the
