@@ -17,6 +17,8 @@ source scripts/own_checks.sh
 step views_check make views_check SIGNOFF_REPORT=build/signoff/auklet_dir/report.json
 # Power by unit from this run's workload analysis, and the lightest bench run and BIST on the routed netlist
 step power_units make power_units
+# Static IR drop at the BIST run's activity, where every macro is clocked in every cycle (R21)
+step ir_bist make ir_bist
 step handoff make handoff HANDOFF_FIGURES=build/signoff/auklet_dir/report.json
 step handoff_views make handoff_views
 finish
