@@ -231,7 +231,9 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        enables and the waiter's stay registered. If the path does not close, every write-back cycle clocks
        all three 128-bit macros.
      - Slack of the SRAM gates' enables at SS in ``func`` and ``bist`` (sign-off slack). Locked bench runs.
-     - open until the release run of 1.2
+     - open until the release run of 1.2. Sign-off's slack check passed 66 of 66 items, every gating check
+       included, on the development layout of 12:58 (run record "Clock gating for release 1.2"), and the
+       flow's worst SRAM gate enable had 45 ps at SS
    * - R21
      - After gating, the sustained workload clocks tag and sharer macros in about 45% of cycles and waiter
        macros in far fewer, so the macro power that sign-off's IR analysis sees falls from about 216 to
@@ -240,8 +242,9 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - medium
      - A static IR analysis of the same grid at the BIST run's activity, against 3% a rail, recorded
        beside sign-off's.
-     - The project's own IR run at BIST activity.
-     - open until the release run of 1.2
+     - The project's own IR run at BIST activity (``make ir_bist``).
+     - open until the release run of 1.2. On the development layout of 14:27: 1.74% on ``VDD`` and 1.91% on
+       ``VSS`` at 245.0 mW in the March window (estimate), against sign-off's 1.30% at the workload
    * - R22
      - Were the case flags of cycle 5 (``e_grant``, ``e_forward``, ``e_evict``, ``e_queue``, ``e_handoff``,
        the node flags) in the cycle-5 group gated by ``d_valid``, they would hold from one operation to the
@@ -270,7 +273,7 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - Kept, because the compare is exact and its slack is large. After routing its enable had 115 ps of
        setup slack at SS, against 45 ps at the worst SRAM gate.
      - Sign-off slack in ``func`` and ``bist``.
-     - open until the release run of 1.2
+     - open until the release run of 1.2; 115 ps of setup slack in the flow on the 12:58 layout
    * - R25
      - The target needs 54 mW off 270 mW, while registers, clock tree and other logic draw 53.8 mW together,
        so nearly the whole saving comes from the SRAM views' clock energy, 1.345 pJ on every edge whatever
@@ -297,7 +300,7 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - The rule includes the insertion delay, and every gated enable comes from registers through a few
        gates. Enables from the TST's cycle-1 accept and from the valid inputs stay ungated.
      - Sign-off slack at every clock gating check in every mode.
-     - open until the release run of 1.2
+     - open until the release run of 1.2; sign-off's slack check passed on the 12:58 layout
    * - R28
      - The section gave the one-cycle SRAM path's margin as about 80 ps without the 25 ps setup uncertainty
        and without saying what the 705 ps budget holds.

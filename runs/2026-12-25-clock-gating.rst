@@ -124,7 +124,103 @@ scan shift (16 chains) and the four-state reset check passed on the 12:42 layout
 Power
 -----
 
-Sign-off's power and IR on the 12:42 layout (``--only power,ir``): 170.55 mW, against 270.0 mW for release
-1.1, and 1.30% of IR drop. Macros 139.3 mW (31.3 mW from the SRAM views and the specification's 108.0), registers
-10.6, clock 8.1, other logic 12.6. The SRAM part rests on typical-only views whose clock energy ignores
-``ce_in``, so it is an estimate. The tables by unit, before and after, come from the release run.
+Sign-off's power and IR on the 12:42 layout (``--only power,ir``) read 170.55 mW and 1.30%, and on the 14:27
+layout 172.40 mW and 1.30% (``--only power,ir`` at 15:30), against 270.0 mW and 1.92% for release 1.1. The
+tables by unit come from ``make power_units`` on the 14:27 layout and that sign-off folder
+(``runs/power_units_1.2_dev.csv``), against release 1.1's (``runs/power_units_1.1.csv``). The workload is
+sign-off's; the latency run, the lightest functional bench run, and the BIST run are the project's own
+analysis of simulations of the routed netlist, averaged over the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (mW)
+     - workload, 1.1
+     - workload, gated
+     - latency, 1.1
+     - latency, gated
+     - BIST run, 1.1
+     - BIST run, gated
+   * - TST
+     - 8.8
+     - 6.8
+     - 5.2
+     - 2.7
+     - 5.5
+     - 3.1
+   * - 8 banks' logic
+     - 26.4
+     - 12.0
+     - 19.8
+     - 4.2
+     - 21.7
+     - 6.5
+   * - ingress and egress
+     - 4.7
+     - 4.2
+     - 2.1
+     - 1.6
+     - 2.3
+     - 1.9
+   * - AXI4-Lite, BIST controller, collars, clock switch
+     - 1.1
+     - 1.1
+     - 0.4
+     - 0.2
+     - 5.0
+     - 5.4
+   * - clock tree
+     - 12.1
+     - 8.6
+     - 12.1
+     - 7.9
+     - 12.1
+     - 8.0
+   * - port buffers and scan latches
+     - 0.6
+     - 0.5
+     - 0.0
+     - 0.0
+     - 0.1
+     - 0.1
+   * - 256x128 SRAM views, estimate
+     - 81.3
+     - 29.7
+     - 80.6
+     - 7.0
+     - 80.8
+     - 47.4
+   * - 256x32 SRAM views, estimate
+     - 26.9
+     - 1.6
+     - 26.9
+     - 1.1
+     - 26.9
+     - 13.9
+   * - specification's SRAM figures
+     - 108.0
+     - 108.0
+     - 108.0
+     - 108.0
+     - 108.0
+     - 108.0
+   * - total
+     - 269.9
+     - 172.4
+     - 255.0
+     - 132.7
+     - 262.4
+     - 194.2
+
+Of the 97.5 mW saved in the workload, 76.9 mW is the SRAM views' clock energy, which they charge on every
+edge whatever ``ce_in`` does. That part is an estimate, and an SRAM whose power drops with ``ce_in`` would
+save far less of it. The registers' and the clock tree's part, which does not rest on the views, is
+20.6 mW: the TST, the banks, ingress and egress and the clock tree. In the workload the tag macros' gates were
+closed at 65.8% of clock edges, the sharer macros' at 67.0% and the waiter macros' at 97.8%, the same shares
+as ``ce_in`` was low in release 1.1 (the enables are the chip enables), so a bank's 128-bit macros are clocked
+in about a third of the cycles (design review R26). BIST clocks every macro while March C- runs, 2,560 of
+the run's 5,221 cycles.
+
+Static IR at the BIST run's activity (``make ir_bist``, design review R21), in the March window, on the
+14:27 layout: 245.0 mW, 1.74% on ``VDD`` (12.2 mV) and 1.91% on ``VSS`` (13.4 mV), against 3% a rail. All
+power and IR figures rest on typical-only SRAM views and are estimates.
