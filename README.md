@@ -17,6 +17,36 @@ views, so those figures are estimates. Since the release one own check has been 
 top-level timing session with the delivered views (`make top_check`, run record "Top-level timing session with
 the delivered views"), which finds the release's timing models up to 3.7 ps optimistic in functional mode.
 
+## Release 1.2 in progress: power recovery by clock gating
+
+The main branch carries release 1.2, which is not yet signed off: its release run has not been made. It gates
+the SRAM and register clocks with the function unchanged cycle for cycle at every port
+(microarchitecture, section "Clock gating"; design review R20 to R28). Each SRAM has a gate at its clock pin,
+enabled by its chip enable after the BIST mux, and 12,900 of the 17,700 registers sit behind gates in groups
+with registered enables. The figures below come from development runs of the layout of 14:27 on 25 December
+(run record "Clock gating for release 1.2", which names each run), not from a release run.
+
+| figure | release 1.1 | 1.2, development | run |
+|---|---|---|---|
+| sign-off workload power | 270.0 mW | 172.4 mW (goal: at most 216) | `signoff run --only power,ir` |
+| of it, SRAM views' clock energy (estimate) | 108.2 mW | 31.3 mW | `make power_units` |
+| of it, logic and clock tree | 53.7 mW | 33.1 mW | `make power_units` |
+| lightest bench run (latency), own analysis | 255.0 mW | 132.7 mW | `make power_units` |
+| BIST run, own analysis | 262.4 mW | 194.2 mW | `make power_units` |
+| static IR, workload / BIST March window | 1.92% / not run | 1.30% / 1.91% | sign-off / `make ir_bist` |
+| setup, func SS (flow) | +8.0 ps | +15.1 ps | flow, 14:27 |
+| hold at FF (flow) | +6.4 ps | +7.4 ps | flow, 14:27 |
+| least SRAM clock lead at FF | 67.6 ps | 73.1 ps (a routed-stage check fails under 60) | flow, 14:27 |
+| requests a cycle, latency, BIST cycles | 1.802, 6, 2,716 | 1.802, 6, 2,716 | locked bench |
+
+Checked on the gated design so far: the locked bench (16 of 16), coverage and mutants; equivalence of the
+routed netlist to the RTL (`make equiv`, with the clock gate copies merged, see `tools/README.rst`); sign-off's
+`equiv`, `rtl`, `structure`, `crossings` and `slack` (66 of 66, every clock gating check included) on the
+12:58 layout, whose `electrical` failure on a `scan_en` branch was then mended in the ECO (14:27); the
+floorplan, collar, port buffer, Vt mix, scan shift and four-state reset checks; CI on a clean clone (19 steps,
+0 failed). Open for the release: the release run itself, the timing models completed for a driven port and
+clock so that `make top_check` passes, and the README's figures from that run.
+
 ## Targets and results
 
 Every figure comes from the release run of release 1.1, commit `b5d628e` (25 December, 03:35 to 06:40),
@@ -152,7 +182,10 @@ the clock switch no longer cuts a root pulse short when a core reset meets a cha
 "Clock switch without short pulses", design review R18). It was rebuilt from synthesis, and equivalence, the
 bench, the four-state reset check, the scan shift and the clock switch check passed again. Its synthesis has
 101,622 instances (13,806 um2 of standard cells, 13.8% SLVT), and the outline stays 325.134 x 260.280 um.
-Nothing after the release changes its RTL, constraints or scripts without a new release.
+
+After release 1.1 the clock gates of release 1.2 were added (microarchitecture, section "Clock gating"). The
+registers behind a gate drop their load multiplexers, so synthesis gives 89,067 instances (12,597 um2 of
+standard cells, 11.7% SLVT) in the same outline. The testbench and the reference model are unchanged.
 
 ## Using it
 
@@ -180,6 +213,8 @@ the `signoff` command, which is the project's sign-off.
 | `make reset_x` | four-state reset check of the top |
 | `make clock_switch` | root pulse check of the clock switch, on the RTL and with cell delays |
 | `make equiv` | equivalence of the last layout netlist (the routed one after `make gds`) with the RTL |
+| `make power_units` | power by unit and macro type of a sign-off run's workload, and the own analysis of the latency and BIST bench runs on the routed netlist (`make power_compare` puts two summaries side by side) |
+| `make ir_bist` | static IR drop of the grid at the BIST run's activity, at most 3% a rail |
 | `make signoff` | everything from a clean build to GDS, the views, the sign-off command, the own checks and the hand-off (`SIGNOFF_ARGS=--release` for the release bars, `--record` renews `runs/signoff.csv`) |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`; outside CI) |
 | `make ci` | the test command: everything CI runs (`.ci/run`) |
