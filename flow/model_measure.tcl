@@ -49,12 +49,30 @@ proc keep {key value worse} {
     }
 }
 
+# The capturing edge of a check, as an ideal edge time: the target clock's edge
+# nearest the required time less the clock's delay and the check's margin. What
+# the required time holds beyond these (uncertainty, reconvergence credit, a
+# generated clock's source latency) is well under half a period.
+proc target_time {path_end side} {
+    set period [[$path_end target_clk] period]
+    set edge [[$path_end target_clk_edge] time]
+    set sign [expr {$side eq "max" ? 1 : -1}]
+    set estimate [expr {[$path_end data_required_time] - [$path_end target_clk_delay] + $sign * [$path_end margin]}]
+    return [expr {$edge + round(($estimate - $edge) / $period) * $period}]
+}
+
 # MEASUREMENT
+# Each input's arrival at the start of its paths is kept in starts. Where
+# origins holds an arrival for the same input, edge and side, setup and hold
+# count from there instead: from a port's arrival ahead of its driving cell,
+# taken while the port is not yet driven.
+set origins {}
 proc measure {} {
-    global figures constants insertion clock_ports
+    global figures constants insertion clock_ports starts origins
     set figures {}
     set constants {}
     set insertion {}
+    set starts {}
     set clock_names [dict values $clock_ports]
 
     # INPUTS
@@ -72,16 +90,28 @@ proc measure {} {
         foreach data {rise fall} {
             foreach side {max min} {
                 foreach path_end [find_timing_paths -${data}_from $port -path_delay $side -group_path_count 10000 -endpoint_path_count 1] {
-                    set arrival [[lindex [$path_end points] 0] arrival]
+                    set arrival [[[$path_end path] start_path] arrival]
+                    set start [list $name $data $side]
+                    if {[dict exists $starts $start] && [dict get $starts $start] ne $arrival} {
+                        dict set starts $start several
+                    } else {
+                        dict set starts $start $arrival
+                    }
+                    if {[dict exists $origins $start]} {
+                        set arrival [dict get $origins $start]
+                        if {$arrival eq "several"} {
+                            error "$name: its $data $side paths start at different arrivals, which no one origin stands for"
+                        }
+                    }
                     if {[$path_end is_output_delay]} {
                         error "$name reaches the output [get_full_name [$path_end pin]] through logic, which the comparison does not cover"
                     }
                     lassign [port_edge [$path_end target_clk] [edge_name [[$path_end target_clk_edge] transition]]] clock edge
                     if {$side eq "max"} {
-                        set target [expr {[$path_end is_path_delay] ? 0 : [$path_end target_clk_time]}]
+                        set target [expr {[$path_end is_path_delay] ? 0 : [target_time $path_end $side]}]
                         keep [list $name setup $clock $edge $data] [expr {$target - $arrival - [$path_end slack]}] max
                     } else {
-                        keep [list $name hold $clock $edge $data] [expr {$arrival - [$path_end slack] - [$path_end target_clk_time]}] max
+                        keep [list $name hold $clock $edge $data] [expr {$arrival - [$path_end slack] - [target_time $path_end $side]}] max
                     }
                 }
             }
@@ -95,7 +125,7 @@ proc measure {} {
         foreach data {rise fall} {
             foreach {side quantity} {max late min early} {
                 foreach path_end [find_timing_paths -${data}_to $port -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
-                    if {![regexp { (\S+) ([\^v]) crpr_pin} [[$path_end path] tag] -> launch mark]} {
+                    if {![regexp { (\S+) ([\^v]) (?:clk_src \S+ )?crpr_pin} [[$path_end path] tag] -> launch mark]} {
                         error "$name: no launching clock in the path's tag [[$path_end path] tag]"
                     }
                     set launch [lindex [all_clocks] [lsearch -exact [lmap clock [all_clocks] {get_name $clock}] $launch]]
@@ -146,8 +176,8 @@ proc measure {} {
 
 # RECORD
 # One line per arc and per insertion edge, in the units of the figures file
-# that flow/model_check.py and flow/model_derate.py read.
-proc write_figures {path corner slew load {clock_slew ""}} {
+# that flow/model_check.py and flow/model_finish.py read.
+proc write_figures {path corner slew load {clock_slew ""} {drive ""}} {
     global figures constants insertion
     if {$clock_slew eq ""} {
         set clock_slew $slew
@@ -158,6 +188,9 @@ proc write_figures {path corner slew load {clock_slew ""}} {
     puts $out "slew $slew"
     puts $out "clock_slew $clock_slew"
     puts $out "load $load"
+    if {$drive ne ""} {
+        puts $out "drive $drive"
+    }
     dict for {key value} $figures {
         puts $out "arc [join $key] [ps $value]"
     }
@@ -171,4 +204,44 @@ proc write_figures {path corner slew load {clock_slew ""}} {
     }
     close $out
     puts "[dict size $figures] arcs, [llength [dict keys $insertion]] insertion edges, [expr {[llength $constants] / 2}] constant ports"
+}
+
+# PORT BOUNDS
+# At each timed input and edge, the latest and the earliest arrival that meet
+# every check, from the port's slack and its arrival ahead of any driving cell;
+# at each output, the latest and the earliest arrival. So the figures of one
+# timer can be set against another's under the same constraints. The graph
+# must be timed already.
+proc write_port_bounds {path} {
+    global clock_ports
+    set clock_names [dict values $clock_ports]
+    set out [open $path w]
+    foreach port [get_ports -filter "direction == input || direction == output" *] {
+        set name [get_full_name $port]
+        if {$name in $clock_names} continue
+        set input [expr {[get_property $port direction] eq "input"}]
+        set pin [sta::get_port_pin_error port $port]
+        foreach side {max min} sign {1 -1} {
+            foreach data {rise fall} {
+                set arrival [get_property $pin arrival_${side}_$data]
+                if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+                    continue
+                }
+                if {!$input} {
+                    puts $out "arrival $name $data $side [format %.3f $arrival]"
+                    continue
+                }
+                set slack [get_property $pin slack_${side}_$data]
+                if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                    continue
+                }
+                # A port on no timed path may read the slack of a required time of 0
+                set bound [expr {$arrival + $sign * $slack}]
+                if {abs($bound) > 0.01} {
+                    puts $out "bound $name $data $side [format %.3f $bound]"
+                }
+            }
+        }
+    }
+    close $out
 }
