@@ -149,12 +149,16 @@ MODEL_SDC_func = constraints/views.sdc
 MODEL_SDC_shift = constraints/views_shift.sdc
 MODES = func bist shift
 
-# Every arc of a model is set against flat timing at one input slew (ps) and
-# output load (fF) when the model is written.
+# Every arc of a model is set against flat timing at each pair of a clock slew
+# and a data slew of MODEL_SLEWS (ps), at one output load (fF), and where a top
+# reads it under the delivered SDC's driving cells. MODEL_SLEW is the reference
+# slew of the figures that do not depend on it.
 MODEL_SLEW ?= 20
+MODEL_SLEWS ?= 5 10 20 40 80 160 320
 MODEL_LOAD ?= 5
-MODEL_SETTINGS = $(VIEWS_SETTINGS) MODEL_SLEW MODEL_LOAD
-MODEL_SCRIPTS = flow/timing_model.tcl flow/model_measure.tcl flow/model_finish.py flow/model_check.py flow/view_libraries.tcl
+MODEL_SETTINGS = $(VIEWS_SETTINGS) MODEL_SLEW MODEL_SLEWS MODEL_LOAD TIMING_COMMAND
+MODEL_SCRIPTS = flow/timing_model.tcl flow/model_measure.tcl flow/model_finish.py flow/model_check.py flow/model_top.tcl flow/model_bounds.tcl \
+  flow/view_libraries.tcl flow/view_lefs.tcl
 
 .PHONY: views views_ss views_ff model_check abstract $(MODES:%=views_sdc_%)
 
@@ -173,14 +177,18 @@ views_$(1): final
 	   $(PNR_COMMAND) flow/views.tcl
 endef
 
+# The model's session also times the ports in the open timer, and a top with
+# the abstract and the draft model under the mode's delivered SDC, for the slews
+# that the SDC's driving cells give at the block's pins.
 define views_model
 .PHONY: views_$(1)_$(2)
-views_$(1)_$(2): views_$(2)
+views_$(1)_$(2): views_$(2) views_sdc_$(1) abstract
 	@STAGE_OUTPUT=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib VIEWS_INPUT=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) \
 	 VIEWS_SDC=$(MODEL_SDC_$(1)) VIEW_CORNER=$(2) VIEW_MODE=$(1) \
-	 MODEL_SLEW=$(MODEL_SLEW) MODEL_LOAD=$(MODEL_LOAD) \
-	 $(STAGE) views_$(1)_$(2) views_$(2) "$(MODEL_SCRIPTS) $(SDC_DEPS)" \
-	   "$(foreach v,$(MODEL_SETTINGS),$(v)=$($(v)))" $(FLOW_BUILD)/logs/views_$(1)_$(2).log -- \
+	 MODEL_SLEW=$(MODEL_SLEW) MODEL_SLEWS="$(MODEL_SLEWS)" MODEL_LOAD=$(MODEL_LOAD) \
+	 MODEL_DRIVE_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc MODEL_TIMING_COMMAND="$(TIMING_COMMAND)" \
+	 $(STAGE) views_$(1)_$(2) views_$(2) "$(MODEL_SCRIPTS) $(SDC_DEPS) $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc \
+	   $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v" "$(foreach v,$(MODEL_SETTINGS),$(v)=$($(v)))" $(FLOW_BUILD)/logs/views_$(1)_$(2).log -- \
 	   $(PNR_COMMAND) flow/timing_model.tcl
 endef
 

@@ -213,7 +213,7 @@ def read_flat(path, one_slew=True):
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         fields = line.split()
         try:
-            if fields[0] in ("corner", "slew", "clock_slew", "load") and len(fields) == 2:
+            if fields[0] in ("corner", "slew", "clock_slew", "load", "drive") and len(fields) == 2:
                 settings[fields[0]] = fields[1]
             elif fields[0] == "constant" and len(fields) == 3:
                 constants[fields[1]] = fields[2]
