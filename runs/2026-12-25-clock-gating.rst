@@ -102,8 +102,9 @@ of bank 1, a path from ``a_op`` through the write-back decode), and 174.4 ps in 
 gates had 115.5 ps, the least of any register group's gate in both modes. These come from the flow's own
 timing of the 12:58 layout with its extraction, not from sign-off.
 
-Sign-off's timing groups on the 12:58 layout (``--only slack,electrical,clocks,...``) passed 66 of 66 slack
-items, every clock gating check included, but failed ``electrical`` on 12 pins of one branch of the
+Sign-off's timing and layout groups on the 12:58 layout (``--only
+slack,electrical,clocks,sdc,constrained,exceptions,placement,routing``) passed 66 of 66 slack items, every
+clock gating check included, and every other group, but failed ``electrical`` on 12 pins of one branch of the
 ``scan_en`` tree in bank 7: a BUFx2 drove two BUFx12f and a BUFx3 over a long wire, 0.415 ns of slew at SS
 against the library's 0.32 ns, in every mode. The flow judged slew only under the functional constraints,
 which hold ``scan_en`` constant, so its timer reported nothing there. The functional ECO now repairs slew,

@@ -41,8 +41,8 @@ with registered enables. The figures below come from development runs of the lay
 
 Checked on the gated design so far: the locked bench (16 of 16), coverage and mutants; equivalence of the
 routed netlist to the RTL (`make equiv`, with the clock gate copies merged, see `tools/README.rst`); sign-off's
-`equiv`, `rtl`, `structure`, `crossings` and `slack` (66 of 66, every clock gating check included) on the
-12:58 layout, whose `electrical` failure on a `scan_en` branch was then mended in the ECO (14:27); the
+`equiv`, `rtl`, `structure`, `crossings`, `placement`, `routing`, `clocks`, `sdc`, `constrained`,
+`exceptions` and `slack` (66 of 66, every clock gating check included) on the 12:58 layout, whose `electrical` failure on a `scan_en` branch was then mended in the ECO (14:27); the
 floorplan, collar, port buffer, Vt mix, scan shift and four-state reset checks; CI on a clean clone (19 steps,
 0 failed). Open for the release: the release run itself, the timing models completed for a driven port and
 clock so that `make top_check` passes, and the README's figures from that run.
