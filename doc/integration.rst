@@ -360,10 +360,18 @@ Timing models
 ~~~~~~~~~~~~~
 
 The models are written without a driving cell on the ports, because a model counts the clock port's driver
-into every arc, and the top adds its own. Their tables are indexed by input slew and output load. The
-functional models hold ``test_mode`` and ``scan_en`` low, so the scan inputs have no arcs there, and input bits
-that no logic reads have no arcs either. The output tables include the port's own wire, so they are read at
-the top's load plus the model's output-pin capacitance (up to 8.6 fF).
+into every arc, and the top adds its own. Their tables are indexed by input slew and output load, the setup
+and hold tables by the clock pin's slew and the data pin's slew. The functional models hold ``test_mode`` and
+``scan_en`` low, so the scan inputs have no arcs there, and input bits that no logic reads have no arcs
+either. The output tables include the port's own wire, so they are read at the top's load plus the model's
+output-pin capacitance (up to 8.6 fF).
+
+Each table is set against flat timing at 49 pairs of clock and data slews from 5 to 320 ps, and at the point
+where a top reads it under the delivered SDC's driving cells (``BUFx4_ASAP7_75t_L`` on every input). That
+point carries the part of the block's port wire that a lumped Liberty pin cannot: under that driver flat timing
+needs up to 3.7 ps more hold at the ``mesh_ack`` inputs, and the 11.6 fF of wire at ``scan_clk`` brings the
+shift-mode clock about 4.5 ps earlier, than the same tables read with ideal ramps give. A top that drives the
+pins otherwise reads the tables at other points, where this part is not counted.
 
 Every arc of the four models, setup, hold, clock to output and insertion delay alike, carries the block's own
 derates (1.05 late and 0.95 early on cells and nets, 1.10 and 0.90 on the SRAMs). The top must set no derate
@@ -411,7 +419,7 @@ multicycle paths, with the hold checks left at the launching edge (``u_dir`` is 
    set_multicycle_path -hold 1 -start -through $axi_outputs
 
 These hold only with ``cfg_clk_phase`` of the right parity (see Clocks). Without them, the top-level check
-below reads -414.3 ps of setup slack at the AXI4-Lite inputs and -347.8 ps at the outputs at SS, where flat
+below reads -414.6 ps of setup slack at the AXI4-Lite inputs and -348.0 ps at the outputs at SS, where flat
 timing of the block reads +492.7 and +570.0 ps.
 
 The port budgets count from the clock arrival at a reference register, which each delivered SDC names in its
@@ -428,27 +436,30 @@ compares the worst setup and hold slack at every port with flat timing of the de
 under the delivered SDC, and fails on a port that flat timing times and the top does not, on negative slack,
 and on a top slack more than 1 ps above flat timing's.
 
-On the release 1.1 views it finds every timed port at the top, with positive slack at both corners in both
-modes, and it fails: the models are optimistic by more than 1 ps at some ports under the SDC's own port
-environment, which ``make model_check`` does not use (it reads every input at 20 ps and every output at
-5 fF, clocks included).
+On the release 1.1 views the check failed: the models were optimistic by more than 1 ps under the SDC's own
+port environment, at the functional hold of 7 ``mesh_ack`` inputs by up to 3.7 ps and in shift mode at nearly
+every port by 3.3 to 7.3 ps, because a lumped pin stands for the port wire under the driving cell at the data
+and clock pins alike. The models are now completed at the point that a top reads under the SDC's driving
+cells (see Timing models), and the check passes in both modes at both corners. No port is more than 0.01 ps
+optimistic, so a top with this port environment needs no hold margin at these pins beyond its own uncertainty.
 
-- Functional mode: the hold of 7 ``mesh_ack`` inputs, by up to 3.7 ps at SS and 3.0 ps at FF, and of two
-  credit inputs by up to 1.1 ps at SS. At ``mesh_ack_flit[3]`` (SS), the driving cell drives the model's
-  lumped 8.8 fF pin in 12.5 ps with a 28.8 ps slew, and the routed port wire in flat timing in 17.1 ps with
-  a 33.4 ps slew. The model then requires the data at the pin from 519.8 ps, flat timing from 528.1 ps;
-  the 4.7 ps later arrival in flat timing leaves 3.7 ps of the difference.
-- Shift mode: nearly every timed port, by 4.1 to 7.3 ps at SS and 3.3 to 3.6 ps at FF, at the setup of
-  inputs (with over 4.5 ns of slack) and the hold of outputs. The driving cell gives ``scan_clk``'s 11.6 fF
-  pin a 41.7 ps slew at SS in the top session, and the models are completed at a 20 ps clock slew. With
-  ``scan_clk`` at 20 ps in both sessions, the outputs' hold agreed within 0.4 ps at the ports tried.
+The open timer leaves the AXI4-Lite registers unclocked in shift mode, behind the clock gate whose test
+enable is held at 1, so those ports have no flat figure to compare with there; sign-off times them. The table
+gives each port group's slack at the top and in flat timing, at the pin with the least slack at the top, or
+where the group fails, at the pin most optimistic, as ``make top_check`` wrote it.
 
-Until the models are completed for a driven port and clock, the top should keep 4 ps more hold margin at
-the ``mesh_ack`` inputs, and in shift mode 5 ps more at the block's outputs, than the models give. The open
-timer leaves the AXI4-Lite registers unclocked in shift mode, behind the clock gate whose test enable is held
-at 1, so those ports have no flat figure to compare with there; sign-off times them. The table gives each
-port group's slack at the top and in flat timing, at the pin with the least slack at the top, or where the
-group fails, at the pin most optimistic, as ``make top_check`` wrote it.
+The Pessimism column is the margin left under this port environment. The closest port of each group reads
+0.0 ps, except where the check's budgets give every port of the group a margin of their own (the first two
+items below, and 1.2 ps at the reset bound). The largest margins are those of release 1.1:
+
+- 83 to 101 ps (SS) and 43 to 56 ps (FF) at the outputs' setup, where flat timing takes the reference
+  register's late clock arrival and the top's virtual clock the early one.
+- 73 ps (SS) and 37 ps (FF) at the AXI4-Lite inputs, where flat timing credits the clock path that the
+  reference register shares with the capturing registers.
+- Up to 13.4 ps (functional, SS) and 16.8 ps (shift, SS) of hold at the request inputs, where the open timer
+  lets the data arrive earlier than the flow's timer, and the models keep the flow's figure.
+- 2 to 3 ps of hold at the other shift-mode inputs, where the driven ``scan_clk`` reaches the tree sooner than
+  an ideal ramp of its slew, and the models keep the ideal ramp's figure.
 
 .. include:: handoff/top_check_table.rst
 

@@ -52,24 +52,54 @@ reconvergence credit in flat timing, and 20 ps is an index point of the constrai
 reconvergence nor table interpolation explains them.
 
 The writer cannot be changed, so ``flow/timing_model.tcl`` keeps its output as a draft in
-``views/model/`` and times the same design flat in the same session, at 20 ps input slew and 5 fF load
-(MODEL_SLEW and MODEL_LOAD), with and without the derates. Setup and hold are also measured at data slews
-of 5, 10, 40, 80, 160 and 320 ps with the clocks at 20 ps. ``flow/model_finish.py`` then writes the
-delivered model from the draft:
+``views/model/`` and times the same design flat in the same session. ``flow/model_finish.py`` then writes the
+delivered model from the draft and those figures.
+
+Flat figures, all at 5 fF on every output (MODEL_LOAD):
+
+* Every arc at each pair of a clock slew and a data slew of 5, 10, 20, 40, 80, 160 and 320 ps (MODEL_SLEWS),
+  49 pairs, with ideal ramps at the ports. The pair at 20 ps (MODEL_SLEW) is the reference.
+* Every arc with the driving cells of the mode's delivered SDC on every input, clocks included. The clock ports
+  are driven first alone, which gives each input's arrival ahead of its driving cell, and setup and hold then
+  count from there, as a top counts them from its own port.
+* The same with the derates removed, for the ratio below.
+* Each driven port's latest and earliest arrival that meet every check (inputs) or its latest and earliest
+  arrival (outputs), in this session and again in the open timer, which sign-off uses, on the delivered
+  netlist and SPEF.
+
+A top session with the abstract and the draft, whose ports lead straight to the block's pins under the same
+driving cells, gives the delay and slew that a top's timer puts at each of the block's input pins.
+
+Finishing, table by table:
 
 * Each clock-to-output and insertion table is scaled by the ratio of flat timing with and without the
   derates for the same arc. On this layout the ratio is 1.05 (late) and 0.95 (early) on every arc, since no
   output path crosses an SRAM.
-* Each column of a setup or hold table is raised by as much as it is still optimistic against flat timing
-  at that data slew, interpolated between the measured slews. A table is never lowered, so pessimism in
-  the draft stays.
-* A clock-to-output or insertion table that is still optimistic at the reference point is moved by that
-  amount.
+* Each point of a table is raised by as much as it is still optimistic against flat timing with ideal ramps,
+  interpolated between the measured slews (setup and hold over both slews, clock-to-output and insertion over
+  the clock slew).
+* The point at which a top reads the table under the delivered SDC's driving cells (the clock pin's slew, and
+  for setup and hold the data pin's slew) is added to the table's axes. It takes the value that flat timing
+  gives with the driving cells, with the top's delays from its ports to the block's pins taken out, where the
+  table would be optimistic there. Where the open timer is worse than the flow's timer at that port, by its
+  bounds, the difference is added. The rest of the table reads as before.
 * The reset ports' arcs are taken out of the functional models (see below).
 
-The session's log gives the number of tables changed and the largest move of each kind. At SS the largest
-were +20.71 ps (setup, ``mesh_req0_valid``) and +8.71 ps (hold, ``mesh_req0_flit[40]``), and at FF +14.20
-and +6.94 ps.
+No table is moved to the optimistic side, so pessimism in the draft stays. The session's log gives the number
+of tables changed and the largest move of each kind, and the largest pessimism left at the added point.
+
+The added point is needed because a Liberty pin is one lumped capacitance. Under the SDC's ``BUFx4_ASAP7_75t_L``
+a top drives the 8.8 fF of ``mesh_ack_flit[3]`` or the 11.6 fF of ``scan_clk`` as a lumped load, while flat
+timing drives the routed port wire, whose resistance lets the driver switch sooner and the far end later.
+With ideal ramps at the same slews the models agree with flat timing (within 0.07 ps at 20 to 80 ps of clock
+slew in shift mode at SS), so the clock slew alone was not the cause. The two timers differ by a few ps on some
+paths: the open timer merges into a gate's output slew the slew of an input that carries no timed arrival, and
+reads the SS clock tree about 0.9 ps later. The run record "Timing models completed for a driven port and
+clock" gives the measurements.
+
+At SS the largest moves were +8.81 ps (hold, ``mesh_req1_flit[26]``) and +7.68 ps (setup,
+``mesh_gnt_credit``) on the grid, and +3.68 ps (hold, ``mesh_ack_flit[3]``) and +7.34 ps (setup in shift mode,
+``mesh_gnt_credit``) at the added point, of which the open timer's share was 3.38 ps.
 
 Reset ports
 -----------
@@ -85,7 +115,7 @@ differed from flat timing by over 300 ps.
 
 ``make model_check`` shows the bound as the top must apply it: the latest arrival at the port, after the
 launching ``core_clk`` edge and without clock latency, that meets the 400 ps at every first stage. It is
-181.1 ps at SS and 281.2 ps at FF (``core_rst_n``), as the table below gives it. In the shift models the
+168.6 ps at SS and 274.0 ps at FF (``core_rst_n``), as the table below gives it. In the shift models the
 reset ports are ordinary inputs timed against ``scan_clk`` and keep their setup and hold arcs.
 
 How the models are checked
@@ -121,9 +151,14 @@ errors, among them::
     ERROR: shift ff: scan_clk insertion, earliest, 4 arcs optimistic by up to 4.4 ps, at fall at port, fall at pin (model 88.4, flat 84.0)
     model check: FAILED, 67 errors
 
-The new models pass, and they also pass at 10 ps and 2 fF, 40 ps and 10 fF, and 80 ps and 20 fF, where the
+The release 1.1 models passed, and also at 10 ps and 2 fF, 40 ps and 10 fF, and 80 ps and 20 fF, where the
 clock slew moves with the data slew. The earlier bad inputs still fail as before: a model with a port's
 timing groups deleted, a missing or truncated model, and a flat figure file with a number replaced by text.
+The models completed for a driven port and clock pass at the same four points.
+
+The check reads the models with ideal ramps at the ports, in the flow's timer. The points that a top reads
+under the delivered SDC's driving cells are compared by ``make top_check``, in the open timer, against flat
+timing of the delivered netlist and SPEF under the delivered SDC (integration notes, "At the top").
 
 Results
 -------
@@ -142,8 +177,11 @@ What was not checked
 
 * The finishing step and the check use the same timer on the same parasitics, the first on the database
   and the second on the delivered netlist. The check therefore confirms the delivered models against flat
-  timing of the delivered netlist, not the timer itself.
-* Setup and hold columns are set at seven data slews with the clocks at 20 ps, and the check ran at four
-  points. Clock slews away from the data slew, and output loads above 20 fF, are not compared.
-* No top is timed with a model loaded, so the top's handling of the models is not exercised.
+  timing of the delivered netlist, not the timer itself. The open timer enters the models only through each
+  port's bounds at the added point, the worst of the port's clock edges for each data edge.
+* The tables are set at 49 pairs of clock and data slews and at the one point that the delivered SDC's driving
+  cells give. Another driving cell, or a top's own tree at a clock pin, reads the tables elsewhere, where the
+  port wire under that driver is not counted. At the ``mesh_ack`` inputs and at ``scan_clk`` the SDC's own
+  driving cell showed up to 3.7 ps and 4.5 ps of it, so such a top may be optimistic by about as much.
+* Clock to output is set against flat timing at 5 fF only. Output loads above 20 fF are not compared.
 * No model of the BIST mode is written or checked.
