@@ -101,6 +101,9 @@ The check stays in, and the item is listed in ``signoff/pending``. The integrati
 top the multicycle paths and ask it for 4 ps more hold margin at the ``mesh_ack`` inputs, and 5 ps in shift mode
 at the block's outputs, until the models are completed for a driven port and clock.
 
+The models were then completed for a driven port and clock, and the check passes since (run record "Timing
+models completed for a driven port and clock").
+
 Also corrected
 --------------
 

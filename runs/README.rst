@@ -255,3 +255,4 @@ Records:
 - Release 1.1 candidate run (a9b38a7: SIGNOFF FAIL on gatesim only): ``2026-12-24-release-1.1.rst``
 - Release 1.1 run (b5d628e: SIGNOFF PASS): ``2026-12-25-release-1.1.rst``
 - Top-level timing session with the delivered views of release 1.1: ``2026-12-25-top-check.rst``
+- Timing models completed for a driven port and clock (``make top_check`` passes): ``2026-12-25-model-completion.rst``
