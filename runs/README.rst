@@ -318,3 +318,4 @@ Records:
 - Clock gating for release 1.2 (RTL, clock tree through the gates, gate copies, equivalence, power):
   ``2026-12-25-clock-gating.rst``
 - Power by unit before clock gating (release 1.1): ``2026-12-25-power-before.rst``
+- Timing models completed for a driven port and clock (``make top_check`` passes): ``2026-12-25-model-completion.rst``
