@@ -319,3 +319,4 @@ Records:
   ``2026-12-25-clock-gating.rst``
 - Power by unit before clock gating (release 1.1): ``2026-12-25-power-before.rst``
 - Timing models completed for a driven port and clock (``make top_check`` passes): ``2026-12-25-model-completion.rst``
+- Static IR drop at the BIST run's activity (``make ir_bist``): ``2026-12-25-ir-bist.rst``

@@ -13,9 +13,11 @@ Release 1.1, commit `b5d628e`, is the signed-off release: `make signoff SIGNOFF_
 checkout of it, with an empty build folder, read **SIGNOFF PASS** with nothing pending, and every own step
 passed (run record "Release 1.1 run"). Release 1.0, commit `cae853f`, stays buildable from its commit; the table
 of releases in `runs/` ("Releases") lists both. The SRAM timing and power rest on the kit's typical-only
-views, so those figures are estimates. Since the release one own check has been added and is open: the
-top-level timing session with the delivered views (`make top_check`, run record "Top-level timing session with
-the delivered views"), which finds the release's timing models up to 3.7 ps optimistic in functional mode.
+views, so those figures are estimates. Since the release one own check has been added: the top-level timing
+session with the delivered views (`make top_check`, run record "Top-level timing session with the delivered
+views"), which found release 1.1's timing models up to 3.7 ps optimistic in functional mode and 7.3 ps in
+shift mode. The models are now completed for the delivered SDC's driven ports and clock, and the check passes
+(run record "Timing models completed for a driven port and clock").
 
 ## Release 1.2 in progress: power recovery by clock gating
 
@@ -39,13 +41,25 @@ with registered enables. The figures below come from development runs of the lay
 | least SRAM clock lead at FF | 67.6 ps | 73.1 ps (a routed-stage check fails under 60) | flow, 14:27 |
 | requests a cycle, latency, BIST cycles | 1.802, 6, 2,716 | 1.802, 6, 2,716 | locked bench |
 
-Checked on the gated design so far: the locked bench (16 of 16), coverage and mutants; equivalence of the
-routed netlist to the RTL (`make equiv`, with the clock gate copies merged, see `tools/README.rst`); sign-off's
-`equiv`, `rtl`, `structure`, `crossings`, `placement`, `routing`, `clocks`, `sdc`, `constrained`,
-`exceptions` and `slack` (66 of 66, every clock gating check included) on the 12:58 layout, whose `electrical` failure on a `scan_en` branch was then mended in the ECO (14:27); the
-floorplan, collar, port buffer, Vt mix, scan shift and four-state reset checks; CI on a clean clone (19 steps,
-0 failed). Open for the release: the release run itself, the timing models completed for a driven port and
-clock so that `make top_check` passes, and the README's figures from that run.
+Checked on the gated design so far:
+
+- the locked bench (16 of 16), coverage and mutants, on the gated RTL
+- equivalence of the routed netlist to the RTL (`make equiv`, with the clock gate copies merged, see
+  `tools/README.rst`)
+- sign-off's `equiv`, `rtl`, `structure`, `crossings`, `placement`, `routing`, `clocks`, `sdc`,
+  `constrained`, `exceptions` and `slack` (66 of 66, every clock gating check included) on the 12:58 layout.
+  Its `electrical` group failed there on 12 pins of one `scan_en` branch (0.415 ns of slew against 0.32 ns),
+  which the ECO now repairs (14:27 layout); the flow's timer, which had read the same 0.415 ns, then read no
+  violation, and sign-off's `electrical` was not run again
+- the floorplan, collar, port buffer, Vt mix, scan shift and four-state reset checks, and CI on a clean
+  clone (19 steps, 0 failed, with `top_check` then still listed as open)
+- the timing models, now completed for the delivered SDC's driven ports and clock: `make top_check` passes on
+  the views of the 14:27 layout in every mode and corner (0 failures, 17:00), and `make model_check` passes
+
+Open for the release: the release run itself (`make signoff SIGNOFF_ARGS=--release` on a clean checkout,
+about 3.5 hours with the slower views), `runs/signoff.csv` renewed with `--record`, and the README's figures
+from that run. Not run on the gated design: sign-off's `gatesim`, `drc`, `lvs`, `antenna`, `grid` and the
+record check, and `make views_check`.
 
 ## Targets and results
 
@@ -147,16 +161,13 @@ Known and not fixed:
   so the integration notes require it to idle low.
 - The least SRAM clock lead after routing is 67.6 ps at FF, 7.6 ps over the 60 ps of design review R10.
   Routing takes 5 to 10 ps off the lead that the tree stage sets, and nothing keeps it.
-- The timing models are completed against flat timing at a 20 ps clock slew, at data slews of 5 to 320 ps
-  and at 5 fF. In a top-level session under the delivered SDC's own port environment (a driving cell on each
-  input), `make top_check` finds them optimistic by more than its 1 ps: at the functional hold of 7 `mesh_ack`
-  inputs by up to 3.7 ps (SS) and of two credit inputs by up to 1.1 ps, and in shift mode at nearly every port
-  by 3.3 to 7.3 ps (input setup, with over 4.5 ns of slack, and output hold), where the clock pin's slew at the
-  top is twice the 20 ps at which the models are completed. The check stays in and is listed in
-  `signoff/pending`; the integration notes ask the top for 4 ps more hold margin at the `mesh_ack` inputs and
-  5 ps at the shift-mode outputs ("At the top"). Loads above 20 fF were not checked. The reset ports have no
-  arc in the functional models: the top applies the SDC's 400 ps bound, which `make model_check` gives at the
-  pin.
+- Release 1.1's timing models are optimistic under the delivered SDC's driving cells, by up to 3.7 ps at the
+  functional hold of the `mesh_ack` inputs and 7.3 ps in shift mode (`make top_check` on its views). The
+  models of the main branch are completed for those drivers and pass the check on the release 1.1 layout and
+  on the development layout of 1.2. A top with another driver, or its own clock tree at the clock pins, reads
+  the tables away from the completed point and may be optimistic by up to 3.7 ps (`mesh_ack`) or 4.5 ps
+  (`scan_clk`). Loads above 20 fF were not checked. The reset ports have no arc in the functional models: the
+  top applies the SDC's 400 ps bound, which `make model_check` gives at the pin.
 - The models relate the AXI4-Lite pins to `core_clk`, so a top needs multicycle paths on them, which the
   integration notes give; without them the top-level session reads -414 ps of setup slack there.
 - The shift ECO puts hold buffers on capture paths into the TST, which the functional ECO then repairs for
@@ -203,7 +214,7 @@ the `signoff` command, which is the project's sign-off.
 | `make check_outline` | every shape of the routed GDS, cells included, inside the die |
 | `make spef_check SIGNOFF_REPORT=...` | each delivered SPEF against sign-off's extraction, within 1% of total capacitance |
 | `make model_check` | the timing models against flat timing of the delivered netlist and SPEF; fails on any arc more than 1 ps optimistic |
-| `make top_check` | a top-level timing session with the delivered views, each port's slack against flat timing under the delivered SDC; fails on a port more than 1 ps optimistic (open: "Known and not fixed") |
+| `make top_check` | a top-level timing session with the delivered views, each port's slack against flat timing under the delivered SDC; fails on a port more than 1 ps optimistic |
 | `make views_check SIGNOFF_REPORT=...` | each delivered SDC on the delivered netlist and SPEF, against a sign-off run's slack |
 | `make handoff_views` | every hand-off file in `build/handoff/` |
 | `make handoff` | regenerates the BIST map, scan chain and pin map pages in `doc/handoff/` |
