@@ -52,7 +52,7 @@ Checked on the gated design so far:
   which the ECO now repairs (14:27 layout); the flow's timer, which had read the same 0.415 ns, then read no
   violation, and sign-off's `electrical` was not run again
 - the floorplan, collar, port buffer, Vt mix, scan shift and four-state reset checks, and CI on a clean
-  clone (19 steps, 0 failed, with `top_check` then still listed as open)
+  clone with an empty HOME (19 steps, 0 failed, `top_check` among them passing, in 65 minutes)
 - the timing models, now completed for the delivered SDC's driven ports and clock: `make top_check` passes on
   the views of the 14:27 layout in every mode and corner (0 failures, 17:00), and `make model_check` passes
 
