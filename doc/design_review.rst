@@ -257,7 +257,7 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - Locked bench runs covering races, cases and random traffic on the gated RTL. Equivalence of the
        routed netlist to the RTL.
      - closed for the RTL: the bench passed 16 of 16 runs on the gated RTL (1.802 requests a cycle,
-       latency 6, BIST 2,716 cycles)
+       latency 7, BIST 2,716 cycles)
    * - R23
      - A waiter read enable taken from the operation type held in ``a_op`` stays high from cycle 3 until the
        next dispatch, which clocks the waiter macro up to 18 times for one release.

@@ -156,7 +156,7 @@ Addresses
 Requests carry a 44-bit physical address. The line address ``L`` is ``addr[43:6]``. The chip interleaves lines
 over its 16 slices by ``L[3:0]``, so every line that reaches this slice has the same ``L[3:0]``, and the slice
 ignores these bits. The set index is ``L[11:4]``, and the tag is ``L[37:12]`` (26 bits). The bank index is an
-XOR fold of ``L[37:4]``:
+XOR fold of ``L[21:4]`` (8 banks) or ``L[15:4]`` (4 banks):
 
 .. code-block:: text
 
@@ -337,8 +337,8 @@ Retries and capacity:
 - A set holds four lines. A request for a line not in its set takes a way in I. With none, it evicts a line
   in S (the lowest way in S). The new line is installed at once and granted as if the set had a free way, and
   the victim's sharers get one invalidation, whose acks the request's transaction counts.
-- A request that finds every way of its set in E or in transition gets a retry grant, and the directory does
-  not change.
+- A read or acquire of a line not in its set that finds every way in E or in transition gets a retry grant,
+  and the directory does not change.
 - Every line in E holds one waiter node more than it has waiters, from a pool of 256 in its bank. An acquire
   that would take a line to E, or queue a waiter, and finds no free node gets a retry grant.
 - Each bank keeps up to 4 evicted lines whose acks are outstanding. A request that needs a victim while all 4
@@ -387,8 +387,8 @@ SLVERR (2), and every other access OKAY (0). Writes to read-only registers chang
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] directory initialised, [1] BIST running, [2] BIST done, [3] any BIST fail, [4] request ports
-       closed
+     - [0] initialisation walk ended since the last core reset (stays set through BIST), [1] BIST running,
+       [2] BIST done, [3] any BIST fail, [4] request ports closed
    * - 0x008
      - ``CONTROL``
      - WO, reads 0
@@ -411,7 +411,9 @@ SLVERR (2), and every other access OKAY (0). Writes to read-only registers chang
      - one bit for each macro, 1 for a failure, in the order of the BIST map
 
 The counters and BIST state live in the core domain. They are cleared by a core reset, and not by
-``cfg_rst_n``.
+``cfg_rst_n``. Counting from the edge that raises the write's ``cfg_bvalid``, a ``CONTROL[1]`` clear acts on the
+second core edge. Error and retry grants valid at the port before that edge, and dropped acks valid at their
+port before the edge ahead of it, are cleared with the rest, and later ones are counted.
 
 BIST map
 --------
@@ -435,11 +437,14 @@ With 4 banks, bits 31:16 read zero.
 Memory BIST
 -----------
 
-A write of ``CONTROL[0]`` starts BIST. The slice stops taking requests out of its request buffers and stops
-returning request credits. Acks are still taken and completed until no transaction is open, and only then
-does March C- run on every macro at once. ``STATUS[1]`` is high from the start write until the end, and
-``STATUS[2]`` rises at the end. A run takes fewer than 40,000 core cycles. BIST overwrites the directory, so the
-request ports stay closed (``STATUS[4]``) until the next core reset. BIST is a bring-up operation.
+A write of ``CONTROL[0]`` starts BIST. A start while BIST runs or after it is done is ignored until the next
+core reset. Counting from the edge that raises the start write's ``cfg_bvalid``, the slice takes no request out
+of its request buffers after the second core edge and returns no request credit after the third. Acks are
+still taken and completed until no transaction is open, and only then does March C- run on every macro at
+once. ``STATUS[1]`` reads 1 in every read whose address is taken after the edge that raises the start write's
+``cfg_bvalid``, until ``STATUS[2]`` rises at the end. A run takes fewer than 40,000 core cycles after the last
+open transaction has ended. BIST overwrites the directory, so the request ports stay closed (``STATUS[4]``)
+until the next core reset. BIST is a bring-up operation.
 
 Resets
 ------
@@ -470,6 +475,6 @@ Resets
   register is cleared, until the walk has ended. At power-up and after test mode the edges count from the
   clock switch's set, the second ``core_clk`` fall after the pin, ``test_mode`` and ``scan_clk`` are all low. An access accepted before that completes, and its effect on
   the core may be lost in the reset. Responses already accepted complete.
-- While ``cfg_rst_n`` is low, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
-  ``cfg_rvalid`` are low.
+- From the second ``cfg_clk`` edge that samples ``cfg_rst_n`` low until the third ``cfg_clk`` edge after it
+  rises, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` are low.
 - ``cfg_clk`` runs through both resets, because its divider has no reset.

@@ -209,8 +209,11 @@ same run gives the switching activity for power analysis.
 - The footprint is 4,096 lines drawn uniformly at random, 3,584 data lines and 512 lock lines.
 - The mix is 70% reads of a data line, 10% reads of a lock line, 10% acquires of a lock line and 10% releases
   by the lock's current owner.
+- A release is sent for a held lock picked at random. While no lock is held, an acquire of a random lock line
+  is sent in its place.
 - Clusters ack invalidations and handoffs 4 to 12 cycles after they receive them.
-- The mesh stop turns a credit around in 4 cycles.
+- The mesh stop turns a request or ack credit around in 4 cycles. It gives the slice 15 credits on each output
+  channel (forward and grant) and returns each in the cycle after the flit that used it.
 
 We derive the load at the required 1.5 requests a cycle. The mix then gives 1.05 data reads, 0.15 lock
 reads, 0.15 acquires and 0.15 releases a cycle. Reads and acquires (1.35 a cycle) can miss and evict.
@@ -600,8 +603,8 @@ bring-up operation.
      - core cycles
    * - start pulse from ``cfg_clk`` and its edge detection
      - 2 to 3
-   * - drain of the TST, bounded by the longest transaction
-     - up to about 30
+   * - drain of the TST, until the last open transaction has ended
+     - set by the clusters' acks
    * - idle check
      - 8
    * - collars register their select
@@ -611,8 +614,8 @@ bring-up operation.
      - 2,560
    * - flush of the bus stages, the read, the registered compare and the fail flag
      - 6
-   * - total, against 40,000
-     - about 2,610
+   * - total from the end of the drain, against 40,000
+     - about 2,575
 
 The controller's bus is registered once in the controller and once in each bank, and the collars' muxes feed
 the macro pins from the bank's repeater. The longest BIST path is therefore from the controller at the west
@@ -886,7 +889,7 @@ again on the routed netlist.
    * - throughput
      - 2.0 requests a cycle offered, at least 1.5 sustained with 8 banks and 1.2 with 4
    * - BIST
-     - about 2,610 cycles against 40,000, BIST logic within 15 um of its macro's pins
+     - about 2,575 cycles after the TST drain against 40,000, BIST logic within 15 um of its macro's pins
    * - scan
      - 16 chains, the longest within 110% of the mean
    * - static IR drop

@@ -39,7 +39,7 @@ with registered enables. The figures below come from development runs of the lay
 | setup, func SS (flow) | +8.0 ps | +15.1 ps | flow, 14:27 |
 | hold at FF (flow) | +6.4 ps | +7.4 ps | flow, 14:27 |
 | least SRAM clock lead at FF | 67.6 ps | 73.1 ps (a routed-stage check fails under 60) | flow, 14:27 |
-| requests a cycle, latency, BIST cycles | 1.802, 6, 2,716 | 1.802, 6, 2,716 | locked bench |
+| requests a cycle, latency, BIST cycles | 1.802, 7, 2,716 | 1.802, 7, 2,716 | locked bench |
 
 Checked on the gated design so far:
 
@@ -71,6 +71,7 @@ unless the row names another run. The layout is the flow run of that checkout, t
 |---|---|---|---|
 | requests per cycle, 8 banks | at least 1.5 | 1.802 | release run (bench workload) |
 | requests per cycle, 4 banks | at least 1.2 | 1.357 | `make bench_4bank`, own checks |
+| latency without contention | at most 8 cycles | 7 | release run (bench latency run, whose figure of 6 counts from the edge that takes the flit) |
 | BIST, March C- on all 32 macros | under 40,000 cycles | 2,716 | release run (bench) |
 | outline | 325.134 x 260.280 um (goal) | 84,626 um2, no shape past it | release run (goals 5 of 5), `make check_outline` |
 | SLVT share, utilization, keep-out, scan chains, collars, port buffers | the plan's targets | all pass | own checks of the release run |
