@@ -24,3 +24,7 @@ PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -
 
 # clock tree: the router's tree builder trades skew for timing unless bounded
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
+# connectivity of the routed wires after every routing stage: the router's own
+# check, which OpenROAD lacks, in a hook that the stage scripts source
+export WIRING_CHECK_TCL = tools/wiring_check.tcl
