@@ -15,7 +15,7 @@ export INSTANCES_FILE ?= $(SYNTH_DIR)/instances.txt
 
 STAGE = flow/stage.sh
 
-.PHONY: reset_x clock_switch scan_shift bench_4bank handoff ci signoff synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
+.PHONY: reset_x clock_switch switch_crossing scan_shift bench_4bank handoff ci signoff synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
         place cts shift_hold global_route detail_route shift_eco eco final gds route flow picture figures model clean
 
 # SYNTHESIS
@@ -67,14 +67,14 @@ $(eval $(call layout_stage,shift_hold,9_shift_hold,cts,9_cts,flow/collars.tcl fl
   $(ROUTE_SETTINGS) SHIFT_SDC HOLD_MARGIN KEEPOUT_LAYERS))
 $(eval $(call layout_stage,global_route,10_global_route,shift_hold,9_shift_hold,flow/collars.tcl flow/corners.tcl flow/clocks.tcl flow/figures.tcl,\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT GRT_SETUP_PASSES HOLD_MARGIN KEEPOUT_LAYERS))
-$(eval $(call layout_stage,detail_route,11_detail_route,global_route,10_global_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES) signoff/pending,\
+$(eval $(call layout_stage,detail_route,11_detail_route,global_route,10_global_route,flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES) $(WIRING_CHECK_TCL) signoff/pending,\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER DRT_END_ITERATION KEEPOUT_LAYERS EXTRACT_COMMAND))
-$(eval $(call layout_stage,shift_eco,11_shift_eco,detail_route,11_detail_route,flow/eco.tcl flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES),\
+$(eval $(call layout_stage,shift_eco,11_shift_eco,detail_route,11_detail_route,flow/eco.tcl flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES) $(WIRING_CHECK_TCL),\
   $(ROUTE_SETTINGS) SHIFT_SDC MIN_CLOCK_LAYER ROUTE_ADJUSTMENT DRT_END_ITERATION ECO_HOLD_MARGIN KEEPOUT_LAYERS EXTRACT_COMMAND))
-$(eval $(call layout_stage,eco,12_eco,shift_eco,11_shift_eco,flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES),\
+$(eval $(call layout_stage,eco,12_eco,shift_eco,11_shift_eco,flow/corners.tcl flow/clocks.tcl flow/figures.tcl $(EXTRACT_FILES) $(WIRING_CHECK_TCL),\
   $(ROUTE_SETTINGS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT DRT_END_ITERATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN KEEPOUT_LAYERS \
   EXTRACT_COMMAND))
-$(eval $(call layout_stage,final,final,eco,12_eco,flow/corners.tcl flow/figures.tcl,\
+$(eval $(call layout_stage,final,final,eco,12_eco,flow/corners.tcl flow/figures.tcl $(WIRING_CHECK_TCL),\
   $(ROUTE_SETTINGS) FILL_CELLS KEEPOUT_LAYERS))
 
 GDS_COMMAND ?= $(or $(PYTHON_EXE),python3)
@@ -112,6 +112,17 @@ reset_x:
 
 clock_switch:
 	tools/clock_switch_check.sh
+
+# The wires between the clock switch's sides against their maximum delay, with
+# neither side held, on the routed database and its extraction, a corner a session
+SWITCH_DB ?= $(FLOW_BUILD)/final.odb
+SWITCH_SPEF ?= $(FLOW_BUILD)/12_eco.spef
+SWITCH_SDC ?= constraints/switch.sdc
+switch_crossing:
+	@for corner in SS FF; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(SWITCH_DB) CHECK_SPEF=$(SWITCH_SPEF) CHECK_SDC=$(SWITCH_SDC) \
+	    $(PNR_COMMAND) scripts/check_switch_crossing.tcl || exit 1; \
+	done
 
 # Shift through every chain of the last layout database, or of SCAN_LAYOUT
 SCAN_LAYOUT ?=

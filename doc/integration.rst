@@ -178,7 +178,10 @@ The AXI4-Lite ports are timed against ``cfg_clk`` with 830 ps outside the block,
 in the slice selects it as the root clock while ``test_mode`` is high. Each side of the switch has two stages
 on the falling edge of its own clock, and a side opens only after the other side has closed. Once the first
 core reset has set the switch, no order of ``core_rst_n``, ``test_mode``, ``scan_clk`` and ``core_clk``
-puts a pulse shorter than a source's phase on the root.
+puts a pulse shorter than a source's phase on the root. This rests on each first stage seeing the other side's
+stages and enable latch, and ``test_mode``, well within a period of its own clock. Those wires are bounded at
+400 ps with clock latency ignored, and ``make switch_crossing`` times them on the routed layout at SS and FF
+with neither side held by case analysis.
 
 - ``test_mode`` changes on a ``scan_clk`` edge, as its 5 ns budget against ``scan_clk`` assumes.
 - ``scan_clk`` runs for at least 4 cycles before and after every change of ``test_mode``, and ``core_clk``

@@ -23,6 +23,10 @@ foreach report_line [split [read $report] \n] {
 close $report
 set antennas [check_antennas -report_file $::env(FLOW_BUILD)/logs/antenna.rpt]
 
+# CONNECTIVITY
+source $::env(WIRING_CHECK_TCL)
+set wiring [wiring_faults]
+
 # TIMING ON EXTRACTED WIRES
 source $::env(FLOW_DIR)/routed_parasitics.tcl
 load_routed_parasitics [file rootname $::env(STAGE_OUTPUT)].def [file rootname $::env(STAGE_OUTPUT)].spef
@@ -35,5 +39,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set ::figures_timing 1
 set ::figures_legal 1
 source $::env(FLOW_DIR)/figures.tcl
-puts [format "figures: %s hold_ff_ps %.1f %s router_drc %d antennas %d" \
-    $line $::hold_ff $::clock_line $violations $antennas]
+puts [format "figures: %s hold_ff_ps %.1f %s router_drc %d wiring_faults %d antennas %d" \
+    $line $::hold_ff $::clock_line $violations $wiring $antennas]

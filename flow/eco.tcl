@@ -175,14 +175,18 @@ if {$violations > 0} {
 }
 set antennas [check_antennas -report_file $::env(FLOW_BUILD)/logs/antenna_eco.rpt]
 
+# CONNECTIVITY
+source $::env(WIRING_CHECK_TCL)
+set wiring [wiring_faults]
+
 # TIMING ON EXTRACTED WIRES
 load_routed_parasitics [file rootname $::env(STAGE_OUTPUT)].def $spef
 if {$::eco_mode eq "shift"} {
     report_checks -path_delay min -group_path_count 5 -digits 1
     set ::figures_legal 1
     source $::env(FLOW_DIR)/figures.tcl
-    puts [format "figures: shift_hold_ps %.1f %s router_drc %d antennas %d eco_cells %d eco_nets %d" \
-        [sta::worst_slack -min] $line $violations $antennas [dict size $changed] $destroyed]
+    puts [format "figures: shift_hold_ps %.1f %s router_drc %d wiring_faults %d antennas %d eco_cells %d eco_nets %d" \
+        [sta::worst_slack -min] $line $violations $wiring $antennas [dict size $changed] $destroyed]
     return
 }
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
@@ -194,5 +198,5 @@ report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_
 set ::figures_timing 1
 set ::figures_legal 1
 source $::env(FLOW_DIR)/figures.tcl
-puts [format "figures: %s hold_ff_ps %.1f %s router_drc %d antennas %d eco_cells %d eco_nets %d" \
-    $line $::hold_ff $::clock_line $violations $antennas [dict size $changed] $destroyed]
+puts [format "figures: %s hold_ff_ps %.1f %s router_drc %d wiring_faults %d antennas %d eco_cells %d eco_nets %d" \
+    $line $::hold_ff $::clock_line $violations $wiring $antennas [dict size $changed] $destroyed]

@@ -15,3 +15,7 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L TAPCE
 
 set ::figures_legal 1
 source $::env(FLOW_DIR)/figures.tcl
+
+# CONNECTIVITY
+source $::env(WIRING_CHECK_TCL)
+puts "figures: $line wiring_faults [wiring_faults]"

@@ -10,6 +10,10 @@ CHECKS = [
     ("sram_lead_ps", "sram_lead", lambda value: value < 60),
 ]
 
+# Every stage that routes, or adds cells among the wires, must leave no open,
+# dead end or unrouted net.
+WIRED_STAGES = ("detail_route", "shift_eco", "eco", "final")
+
 runs = sys.argv[1] if len(sys.argv) > 1 else "build/flow/runs.txt"
 pending_file = sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"
 
@@ -17,10 +21,13 @@ pending_file = sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"
 # The ECO stage routes again after detailed routing, so its figures are the
 # routed ones once it has run.
 figures = None
+stage_figures = {}
 try:
     with open(runs) as runs_file:
         for line in runs_file:
             words = line.split()
+            if len(words) > 2 and words[2] in WIRED_STAGES:
+                stage_figures[words[2]] = dict(zip(words[3::2], words[4::2]))
             if len(words) > 2 and words[2] in ("detail_route", "eco"):
                 stage = words[2]
                 figures = dict(zip(words[3::2], words[4::2]))
@@ -51,5 +58,18 @@ for figure, key, fails in CHECKS:
         print(f"OPEN {figure} {value:g} (listed as {key})")
     else:
         print(f"FAIL {figure} {value:g} (not listed as {key})")
+        failed += 1
+# CONNECTIVITY
+for wired_stage in WIRED_STAGES:
+    value = stage_figures.get(wired_stage, {}).get("wiring_faults")
+    if value is None:
+        print(f"FAIL wiring_faults of {wired_stage}: not in the figures")
+        failed += 1
+    elif int(value) == 0:
+        print(f"PASS wiring_faults of {wired_stage} 0")
+    elif "routed_wiring" in pending:
+        print(f"OPEN wiring_faults of {wired_stage} {value} (listed as routed_wiring)")
+    else:
+        print(f"FAIL wiring_faults of {wired_stage} {value} (not listed as routed_wiring)")
         failed += 1
 sys.exit(1 if failed else 0)

@@ -11,6 +11,7 @@ step check_port_buffers env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scri
 step scan_shift make scan_shift
 step reset_x make reset_x
 step clock_switch make clock_switch
+step switch_crossing make switch_crossing
 step bench_4bank make bench_4bank
 
 # HAND-OFF VIEWS

@@ -224,6 +224,7 @@ the `signoff` command, which is the project's sign-off.
 | `make ir_bist` | static IR drop of the routed layout at the BIST run's activity, at most 3% a rail (`IR_TEST=workload` for the workload) |
 | `make reset_x` | four-state reset check of the top |
 | `make clock_switch` | root pulse check of the clock switch, on the RTL and with cell delays |
+| `make switch_crossing` | the wires between the clock switch's sides, and from `test_mode` to both, against their 400 ps bound on the routed layout at SS and FF, with neither side held by case analysis |
 | `make equiv` | equivalence of the last layout netlist (the routed one after `make gds`) with the RTL |
 | `make power_units` | power by unit and macro type of a sign-off run's workload, and the own analysis of the latency and BIST bench runs on the routed netlist (`make power_compare` puts two summaries side by side) |
 | `make ir_bist` | static IR drop of the grid at the BIST run's activity, at most 3% a rail |
