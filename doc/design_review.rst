@@ -231,9 +231,9 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        enables and the waiter's stay registered. If the path does not close, every write-back cycle clocks
        all three 128-bit macros.
      - Slack of the SRAM gates' enables at SS in ``func`` and ``bist`` (sign-off slack). Locked bench runs.
-     - open until the release run of 1.2. Sign-off's slack check passed 66 of 66 items, every gating check
-       included, on the development layout of 12:58 (run record "Clock gating for release 1.2"), and the
-       flow's worst SRAM gate enable had 45 ps at SS
+     - closed by the sign-off run of ``d2184f2``: slack 66 of 66 items, every gating check included (run
+       record "Routed connectivity and the clock switch crossing"); the flow's worst SRAM gate enable had
+       45 ps at SS
    * - R21
      - After gating, the sustained workload clocks tag and sharer macros in about 45% of cycles and waiter
        macros in far fewer, so the macro power that sign-off's IR analysis sees falls from about 216 to
@@ -243,8 +243,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - A static IR analysis of the same grid at the BIST run's activity, against 3% a rail, recorded
        beside sign-off's.
      - The project's own IR run at BIST activity (``make ir_bist``).
-     - open until the release run of 1.2. On the development layout of 14:27: 1.74% on ``VDD`` and 1.91% on
-       ``VSS`` at 245.0 mW in the March window (estimate), against sign-off's 1.30% at the workload
+     - closed by the sign-off run of ``d2184f2``: 1.74% on ``VDD`` and 1.91% on ``VSS`` at 245.0 mW in the
+       March window (estimate), against sign-off's 1.30% at the workload
    * - R22
      - Were the case flags of cycle 5 (``e_grant``, ``e_forward``, ``e_evict``, ``e_queue``, ``e_handoff``,
        the node flags) in the cycle-5 group gated by ``d_valid``, they would hold from one operation to the
@@ -264,7 +264,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - low
      - The read enable is ``d_valid`` with the operation type, high in cycle 4 only.
      - The share of cycles in which each macro's gate is enabled, from the workload's activity.
-     - open until the power tables of 1.2
+     - closed by the power tables of the sign-off run of ``d2184f2``: a waiter macro's enable is high at 2.2%
+       of the workload's clock edges
    * - R24
      - The BIST repeater's enable (the bus differs from the repeater) puts a 14-bit compare and the gate's
        setup at the end of the bus wire from the controller to the farthest bank, the path the repeater
@@ -273,7 +274,7 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - Kept, because the compare is exact and its slack is large. After routing its enable had 115 ps of
        setup slack at SS, against 45 ps at the worst SRAM gate.
      - Sign-off slack in ``func`` and ``bist``.
-     - open until the release run of 1.2; 115 ps of setup slack in the flow on the 12:58 layout
+     - closed by the sign-off run of ``d2184f2`` (slack 66 of 66); 115 ps of setup slack in the flow
    * - R25
      - The target needs 54 mW off 270 mW, while registers, clock tree and other logic draw 53.8 mW together,
        so nearly the whole saving comes from the SRAM views' clock energy, 1.345 pJ on every edge whatever
@@ -282,7 +283,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - The saving is reported in two parts: the part that rests on the SRAM views' clock energy, marked as
        an estimate, and the registers' and the clock tree's part.
      - Power tables of release 1.2, before and after, by unit and macro type.
-     - open until the power tables of 1.2
+     - closed by the power tables of the sign-off run of ``d2184f2``: of the 97.6 mW saved, 76.9 mW rests on
+       the SRAM views' clock energy and is given as an estimate
    * - R26
      - 45% is not an upper bound on a macro's clocked cycles: acquire and handoff completions and replays
        after a bounce are bank operations beyond the 1.802 requests a cycle, and each reads all three 128-bit
@@ -291,7 +293,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - The share of clocked cycles is measured for each macro kind in the sustained workload, and the power
        figure is sign-off's, not derived from 45%.
      - Power tables of release 1.2.
-     - open until the power tables of 1.2
+     - closed by the power tables of the sign-off run of ``d2184f2``: tag macros are clocked at 34.2% and
+       sharer macros at 33.0% of the workload's edges, and the power figure is sign-off's
    * - R27
      - The rule for a gate's enable left out the insertion delay of the tree below the gate. A group of a few
        hundred registers needs two buffer levels under its gate, 50 to 70 ps at SS, so its enable must settle
@@ -300,7 +303,7 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - The rule includes the insertion delay, and every gated enable comes from registers through a few
        gates. Enables from the TST's cycle-1 accept and from the valid inputs stay ungated.
      - Sign-off slack at every clock gating check in every mode.
-     - open until the release run of 1.2; sign-off's slack check passed on the 12:58 layout
+     - closed by the sign-off run of ``d2184f2`` (slack 66 of 66 in every mode and corner)
    * - R28
      - The section gave the one-cycle SRAM path's margin as about 80 ps without the 25 ps setup uncertainty
        and without saying what the 705 ps budget holds.
@@ -308,4 +311,4 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - The section gives the measured enable slack after the tree and after routing in place of the
        budget arithmetic.
      - Slack of the SRAM gates' enables in the flow and in sign-off.
-     - open until the release run of 1.2
+     - closed by the sign-off run of ``d2184f2`` (slack 66 of 66)

@@ -258,9 +258,12 @@ and capture and change it only as the Clocks section says.
 Power and IR drop
 -----------------
 
-The sustained workload of the testbench draws 270.0 mW at the typical corner (0.7 V, ``core_clk`` at
-1.2 GHz), measured by sign-off in the release run of release 1.1, commit ``b5d628e``, on the routed layout with
-extracted parasitics and the simulated activity of every pin over the whole 13.6 us run, reset and the initialisation walk included.
+The sustained workload of the testbench draws 172.4 mW at the typical corner (0.7 V, ``core_clk`` at
+1.2 GHz), measured by sign-off in the sign-off run of commit ``d2184f2``, on the routed layout with extracted
+parasitics and the simulated activity of every pin over the whole 13.6 us run, reset and the initialisation
+walk included. The SRAM and register clocks are gated, so the figure follows the traffic: by the project's own
+analysis of the routed netlist, the testbench's latency run draws 132.7 mW and its BIST run, which clocks
+every macro in every cycle, 194.2 mW.
 
 .. list-table::
    :header-rows: 1
@@ -268,27 +271,28 @@ extracted parasitics and the simulated activity of every pin over the whole 13.6
    * - part
      - power (mW)
    * - SRAM macros, estimate
-     - 216.2
+     - 139.3
    * - registers
-     - 27.7
+     - 10.7
    * - clock network
-     - 12.1
+     - 9.6
    * - combinational logic
-     - 14.0
+     - 12.8
 
-The SRAM figure is the kit's typical-only views (about 108 mW, nearly all clock-pin power) with the
-specification's 4 mW for each 256x128 macro and 1.5 mW for each 256x32 macro (108 mW) added on top, which is
-how sign-off counts a macro's stated power. Both parts are estimates, and the SRAM share is likely overstated
-by up to 108 mW.
+The SRAM figure is the kit's typical-only views (31.3 mW, nearly all clock-pin power, charged on every edge
+of a macro's gated clock) with the specification's 4 mW for each 256x128 macro and 1.5 mW for each 256x32
+macro (108 mW) added on top, which is how sign-off counts a macro's stated power. Both parts are estimates,
+and the SRAM share is likely overstated by up to the views' part.
 
-The block's static IR drop at that power is 1.74% on ``VDD`` (12.2 mV) and 1.92% on ``VSS`` (13.5 mV), against
-its limit of 3%. It is computed from ideal supplies at 35 ``VDD`` and 30 ``VSS`` feed points on the M9 straps,
-one under each assumed package bump: a bump of each supply every 50 um in x and y, the first ``VDD`` bump 25 um
-from the south-west corner in both directions and the ``VSS`` bumps offset 25 um from them, with a column
-of ``VDD`` bumps at the east edge. The drop from the chip's supply to those points (package, bumps and any
-grid above the block) belongs to the chip and adds to the block's own, which leaves it about 1.1% (7.5 mV) of
-the 3%. If the chip feeds the block elsewhere or more sparsely, the block's drop must be computed again with
-those feed points.
+The block's static IR drop at that power is 1.23% on ``VDD`` (8.6 mV) and 1.30% on ``VSS`` (9.1 mV), against
+its limit of 3%. In the March C- window of the BIST run, at 245.0 mW, it is 1.74% on ``VDD`` (12.2 mV) and
+1.91% on ``VSS`` (13.4 mV) (``make ir_bist``). Both are computed from ideal supplies at 35 ``VDD`` and 30
+``VSS`` feed points on the M9 straps, one under each assumed package bump: a bump of each supply every 50 um
+in x and y, the first ``VDD`` bump 25 um from the south-west corner in both directions and the ``VSS`` bumps
+offset 25 um from them, with a column of ``VDD`` bumps at the east edge. The drop from the chip's supply to
+those points (package, bumps and any grid above the block) belongs to the chip and adds to the block's own,
+which leaves it about 1.1% (7.6 mV) of the 3% during BIST. If the chip feeds the block elsewhere or more
+sparsely, the block's drop must be computed again with those feed points.
 
 Hand-off
 --------

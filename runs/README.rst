@@ -289,6 +289,26 @@ without taps.
      - 0
      - 125,178
      - 63.62%
+   * - 00:36 (26th)
+     - as 14:27, with the wiring check after every routing stage (0 faults)
+     - GDS
+     - +15.1
+     - 0.0
+     - +7.4
+     -
+     - 0
+     - 125,178
+     - 63.62%
+   * - 00:50 (26th)
+     - the sign-off run's flow on a clean checkout of ``d2184f2``, the same layout as 00:36
+     - GDS
+     - +15.1
+     - 0.0
+     - +7.4
+     -
+     - 0
+     - 125,178
+     - 63.62%
 
 Records:
 
@@ -320,3 +340,5 @@ Records:
 - Power by unit before clock gating (release 1.1): ``2026-12-25-power-before.rst``
 - Timing models completed for a driven port and clock (``make top_check`` passes): ``2026-12-25-model-completion.rst``
 - Static IR drop at the BIST run's activity (``make ir_bist``): ``2026-12-25-ir-bist.rst``
+- Routed connectivity and the clock switch crossing, and the sign-off run of ``d2184f2`` (SIGNOFF PASS):
+  ``2026-12-26-connectivity-and-switch-crossing.rst``
