@@ -22,19 +22,10 @@ pins but no wire. OpenROAD has no such command, so it stands in a hook in ``tool
 scripts source. Each stage prints the count as ``wiring_faults``, and ``check_route`` fails when any of the
 four stages has a fault, or has no such figure, unless ``signoff/pending`` lists ``routed_wiring``.
 
-Failing on a bad input. The wire of one signal net (``_005000_``, a TST slot register's output in bank 2) was
-removed from the routed database of detailed routing, and the hook run again:
-
-.. code-block:: text
-
-   [INFO DRT-9905] check_wiring: 0 faults.
-   before: wiring_faults 0
-   cut: wire of _005000_ removed
-   Open _005000_ M1 (236.158, 179.415)
-   [INFO DRT-9905] check_wiring: 1 faults.
-   figures: wiring_faults 1
-
-``check_route`` on a copy of the runs file whose two ECO lines carry that count:
+Failing on a bad input. The wire of one signal net (``_005000_``, a queue slot register's output in bank 2)
+was removed from the routed database of detailed routing, and the hook run again. It counted 0 faults before
+and 1 after, an open at the net's M1 pin at (236.158, 179.415) um; the router's lines are in
+``tools/README.rst``. ``check_route`` on a copy of the runs file whose two ECO lines carry that count:
 
 .. code-block:: text
 
