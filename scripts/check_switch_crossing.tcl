@@ -1,17 +1,8 @@
-set platform $::env(PLATFORM_DIR)
-set corner $::env(CHECK_CORNER)
-
 # TIMING LIBRARIES
 # One corner a session, so that no clock or cell delay of the other corner mixes in.
-foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
-    }
-}
-foreach macro $::env(MACRO_MASTERS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-source $platform/liberty_suppressions.tcl
+set corner $::env(CHECK_CORNER)
+set ::env(VIEW_CORNER) $corner
+source flow/view_libraries.tcl
 
 # DESIGN
 read_db $::env(CHECK_DB)
