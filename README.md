@@ -123,8 +123,8 @@ Known and not fixed:
   `make model_check` gives at the pin.
 - The models relate the AXI4-Lite pins to `core_clk`, so a top needs multicycle paths on them, which the
   integration notes give; without them the top-level session reads -414 ps of setup slack there.
-- The shift ECO puts hold buffers on capture paths into the TST, which the functional ECO then repairs for
-  setup (1,194 cells changed). BIST mode is not repaired after routing; sign-off times it.
+- The shift ECO changes 1,194 cells, hold buffers on capture paths into the TST among them, and the
+  functional ECO then changes 4 for setup and slew. BIST mode is not repaired after routing; sign-off times it.
 - The pipeline model cannot reach the case where the grant queue's limit stops a dispatch (it needs 4 TST
   entries and 4 requests, which runs past five minutes); the bench's held-grant-channel runs cover it.
 - Sign-off's `rtl` check leaves 276 of 57,181 compare points (the TST's ack counters) to 20,000 random
