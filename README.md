@@ -105,7 +105,7 @@ Checked, in the sign-off run of `d2184f2`:
   sign-off's extraction (`make spef_check`), and each delivered SDC alone on the delivered netlist and SPEF
   against the run's slack (`make views_check`)
 
-All 25 own steps passed. CI passed on a clean clone of `d2184f2` with an empty HOME (20 steps, 0 failed).
+All 25 own steps passed. CI passed on clean clones of `d2184f2` and of `8dcde94`, which adds only documents and the renewed record, with an empty HOME (20 steps, 0 failed each).
 
 Known and not fixed:
 
