@@ -15,7 +15,7 @@ export INSTANCES_FILE ?= $(SYNTH_DIR)/instances.txt
 
 STAGE = flow/stage.sh
 
-.PHONY: reset_x clock_switch switch_crossing scan_shift bench_4bank handoff ci signoff synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
+.PHONY: reset_x clock_switch extra_benches switch_crossing scan_shift bench_4bank handoff ci signoff synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
         place cts shift_hold global_route detail_route shift_eco eco final gds route flow picture figures model clean
 
 # SYNTHESIS
@@ -112,6 +112,10 @@ reset_x:
 
 clock_switch:
 	tools/clock_switch_check.sh
+
+# Every run of the sign-off configuration's extra benches, on the RTL
+extra_benches:
+	tools/extra_benches.sh
 
 # The wires between the clock switch's sides against their maximum delay, with
 # neither side held, on the routed database and its extraction, a corner a session

@@ -352,6 +352,10 @@ Ordering and races
   later forward, so its line can reach the waiter after the grants of requests that arrived after it. Waiters receive the line in
   queue order.
 - Requests to different lines may complete in any order, and their grants may leave in any order.
+- Grants that wait in different banks at the same time share the grant channel in round-robin order of bank.
+  Each grant flit takes the first bank with a grant waiting into slot 0 and the next such bank into slot 1,
+  searching upward from the bank after the one in the last filled slot of the previous flit (from bank 0 after
+  a core reset).
 - A request to a line in transition (invalidations or a handoff outstanding, or an eviction of it
   outstanding) waits in the slice and is completed after the transition ends.
 - The grant and forward channels are not ordered against each other. A cluster that receives an invalidation

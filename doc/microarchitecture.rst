@@ -485,7 +485,8 @@ Egress
 ------
 
 The grant channel takes up to two grant queue heads a cycle from different banks, in round-robin order, into
-slots 0 and 1 of its output register. The forward channel takes one forward queue head a cycle in
+slots 0 and 1 of its output register. The search starts at the bank after the one in the last filled slot of
+the previous flit. The forward channel takes one forward queue head a cycle in
 round-robin order. A flit is loaded only when the channel's credit counter is not zero, and the output register
 is valid for exactly one cycle per flit. Each counter starts at zero on a core reset, counts mesh credits up
 and sent flits down, and holds at most 15.

@@ -8,8 +8,8 @@ source scripts/steps.sh
 scripts/check_disk.sh build 12 || exit 1
 
 # FUNCTION
-# The bench, coverage and mutants run beside the layout flow, on 4 cores.
-background function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
+# The bench, coverage, mutants and the planted faults run beside the layout flow, on 4 cores.
+background function signoff_step --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_function -j 4
 
 # LAYOUT TO GDS
 step flow make gds

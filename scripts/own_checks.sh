@@ -10,6 +10,7 @@ step check_collars env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/c
 step check_port_buffers env CHECK_DEF="$ROUTED_DEF" openroad -exit -no_init scripts/check_port_buffers.tcl
 step scan_shift make scan_shift
 step reset_x make reset_x
+step extra_benches make extra_benches
 step clock_switch make clock_switch
 step switch_crossing make switch_crossing
 step bench_4bank make bench_4bank
