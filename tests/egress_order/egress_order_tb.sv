@@ -31,59 +31,30 @@ module egress_order_tb;
   reg          mesh_gnt_credit = 1'b0;
   reg          cfg_clk_phase = 1'b0;
   reg          cfg_rst_n = 1'b1;
+  wire [11:0]  cfg_awaddr = 12'h000;
+  wire         cfg_awvalid = 1'b0;
   wire         cfg_awready;
+  wire [31:0]  cfg_wdata = 32'h0;
+  wire [3:0]   cfg_wstrb = 4'h0;
+  wire         cfg_wvalid = 1'b0;
   wire         cfg_wready;
   wire [1:0]   cfg_bresp;
   wire         cfg_bvalid;
+  wire         cfg_bready = 1'b0;
+  wire [11:0]  cfg_araddr = 12'h000;
+  wire         cfg_arvalid = 1'b0;
   wire         cfg_arready;
   wire [31:0]  cfg_rdata;
   wire [1:0]   cfg_rresp;
   wire         cfg_rvalid;
+  wire         cfg_rready = 1'b0;
+  wire         scan_clk = 1'b0;
+  wire         scan_en = 1'b0;
+  wire [15:0]  scan_in = 16'h0000;
   wire [15:0]  scan_out;
+  wire         test_mode = 1'b0;
 
-  auklet_dir dut (
-    .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
-    .mesh_req0_valid  (mesh_req0_valid),
-    .mesh_req0_flit   (mesh_req0_flit),
-    .mesh_req0_credit (mesh_req0_credit),
-    .mesh_req1_valid  (mesh_req1_valid),
-    .mesh_req1_flit   (mesh_req1_flit),
-    .mesh_req1_credit (mesh_req1_credit),
-    .mesh_ack_valid   (mesh_ack_valid),
-    .mesh_ack_flit    (mesh_ack_flit),
-    .mesh_ack_credit  (mesh_ack_credit),
-    .mesh_fwd_valid   (mesh_fwd_valid),
-    .mesh_fwd_flit    (mesh_fwd_flit),
-    .mesh_fwd_credit  (mesh_fwd_credit),
-    .mesh_gnt_valid   (mesh_gnt_valid),
-    .mesh_gnt_flit    (mesh_gnt_flit),
-    .mesh_gnt_credit  (mesh_gnt_credit),
-    .cfg_clk_phase    (cfg_clk_phase),
-    .cfg_rst_n        (cfg_rst_n),
-    .cfg_awaddr       (12'h000),
-    .cfg_awvalid      (1'b0),
-    .cfg_awready      (cfg_awready),
-    .cfg_wdata        (32'h0),
-    .cfg_wstrb        (4'h0),
-    .cfg_wvalid       (1'b0),
-    .cfg_wready       (cfg_wready),
-    .cfg_bresp        (cfg_bresp),
-    .cfg_bvalid       (cfg_bvalid),
-    .cfg_bready       (1'b0),
-    .cfg_araddr       (12'h000),
-    .cfg_arvalid      (1'b0),
-    .cfg_arready      (cfg_arready),
-    .cfg_rdata        (cfg_rdata),
-    .cfg_rresp        (cfg_rresp),
-    .cfg_rvalid       (cfg_rvalid),
-    .cfg_rready       (1'b0),
-    .scan_clk         (1'b0),
-    .scan_en          (1'b0),
-    .scan_in          (16'h0000),
-    .scan_out         (scan_out),
-    .test_mode        (1'b0)
-  );
+  auklet_dir dut (.*);
 
   // RUN STATE
   longint cycle = 0;
