@@ -107,6 +107,12 @@ Checked, in the sign-off run of `d2184f2`:
 
 All 25 own steps passed. CI passed on clean clones of `d2184f2` and of `8dcde94`, which adds only documents and the renewed record, with an empty HOME (20 steps, 0 failed each).
 
+Commit `712ee4b` adds a bench of the grant channel's round-robin order between banks, which the interface now
+states, and plants the fault that starts the search at the bank of the last slot (run record "Grant order
+between banks"). The RTL and the layout are unchanged, and a flow run on it repeats every stage's figures.
+On that commit, sign-off's coverage, faults, lock, design, bench and mutants checks passed with `--only`
+(lines 99.5%, branches 98.4%, mutants 100%), and `make extra_benches` passes 3 of 3 runs.
+
 Known and not fixed:
 
 - At power-up the testbench allows the configuration reset the specification's count, to cycle 11, while
@@ -132,6 +138,10 @@ Known and not fixed:
   each clock gate copy into its original after a structural check of its inputs (`tools/README.rst`).
 - Sign-off adds the specification's 108 mW of SRAM power to the typical views' own SRAM power, so the SRAM
   share of the 172.4 mW is likely overstated by up to the views' part.
+- The grant channel's round-robin order between banks is judged only by the grant order bench, which sign-off
+  counts for coverage and mutants outside a release, and by the planted fault that runs it. It checks the order
+  only where every waiting grant is queued before the credits come, at 8 banks. The forward channel's order
+  between banks is neither stated nor tested, so a fault in its round-robin start would likely pass.
 - DRC reads 179 of 891 windows a draw.
 - Shapes touch the outline without crossing it: the M7 straps and their pins on the south edge, the M5 pins on
   the north edge, and the rails, M8 straps and row-end cells on the west and east edges.
@@ -178,6 +188,7 @@ the `signoff` command, which is the project's sign-off.
 | `make bench_4bank` | the 4-bank workload, at least 1.2 requests a cycle |
 | `make ir_bist` | static IR drop of the routed layout at the BIST run's activity, at most 3% a rail (`IR_TEST=workload` for the workload) |
 | `make reset_x` | four-state reset check of the top |
+| `make extra_benches` | every run of the sign-off configuration's extra benches on the RTL (the grant order between banks) |
 | `make clock_switch` | root pulse check of the clock switch, on the RTL and with cell delays |
 | `make switch_crossing` | the wires between the clock switch's sides, and from `test_mode` to both, against their 400 ps bound on the routed layout at SS and FF, with neither side held by case analysis |
 | `make equiv` | equivalence of the last layout netlist (the routed one after `make gds`) with the RTL |
@@ -196,7 +207,7 @@ free there and the full sign-off run 25 GB; each stops first, naming the cause, 
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/` | testbench, SRAM and cell simulation models, reference model, Murphi models |
-| `tests/` | directed cases from the protocol models, the testbenches of the reset check and the clock switch |
+| `tests/` | directed cases from the protocol models, the testbenches of the reset check and the clock switch, the grant order bench, and the faults planted by sign-off's faults check |
 | `constraints/` | SDC by mode, and the timing models' SDC |
 | `flow/` | layout scripts, one a stage, the views and their checks, and the settings |
 | `tools/` | everything that names the team's tools |
