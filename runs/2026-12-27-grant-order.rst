@@ -72,6 +72,21 @@ With the fault the first round's second flit reads banks 1 and 2 in place of 2 a
 Sign-off's faults check reads "the command exited with 2 and printed 'expected bank'", after the same command
 passed on a clean copy.
 
+The whole sign-off run of ``412babc`` (``make signoff`` on a clean checkout with an empty build folder, 27
+December, 00:55 onwards) read SIGNOFF PASS, 30 passed and 4 not applicable, with the faults check and the
+record check (20 of 20 figures within their bounds) among those passed:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 4 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS auklet_dir: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The layout came out as before: setup +15.1 ps and hold +7.4 ps in the flow, SRAM lead 73.1 ps, 1,194 and 4
+ECO cells, and no wiring fault in any routing stage. CI on a clean clone of the same commit with an empty HOME
+passed 21 of 21 steps, and its function step ran the faults check beside the mutants check (30 of 30 and 20
+of 20 caught).
+
 Open
 ----
 

@@ -342,4 +342,5 @@ Records:
 - Static IR drop at the BIST run's activity (``make ir_bist``): ``2026-12-25-ir-bist.rst``
 - Routed connectivity and the clock switch crossing, and the sign-off run of ``d2184f2`` (SIGNOFF PASS):
   ``2026-12-26-connectivity-and-switch-crossing.rst``
-- Grant order between banks (the grant order bench and the planted fault): ``2026-12-27-grant-order.rst``
+- Grant order between banks (the grant order bench and the planted fault), and the sign-off run of ``412babc``
+  (SIGNOFF PASS): ``2026-12-27-grant-order.rst``

@@ -107,11 +107,13 @@ Checked, in the sign-off run of `d2184f2`:
 
 All 25 own steps passed. CI passed on clean clones of `d2184f2` and of `8dcde94`, which adds only documents and the renewed record, with an empty HOME (20 steps, 0 failed each).
 
-Commit `712ee4b` adds a bench of the grant channel's round-robin order between banks, which the interface now
+Commit `412babc` adds a bench of the grant channel's round-robin order between banks, which the interface now
 states, and plants the fault that starts the search at the bank of the last slot (run record "Grant order
-between banks"). The RTL and the layout are unchanged, and a flow run on it repeats every stage's figures.
-On that commit, sign-off's coverage, faults, lock, design, bench and mutants checks passed with `--only`
-(lines 99.5%, branches 98.4%, mutants 100%), and `make extra_benches` passes 3 of 3 runs.
+between banks"). The RTL and the layout are unchanged. The whole sign-off run of `412babc` on 27 December
+(`make signoff` on a clean checkout with an empty build folder) read **SIGNOFF PASS** (30 passed, 4 not
+applicable). Its faults check passed, and its record check found all 20 figures within their bounds of
+`runs/signoff.csv`. All 26 of its steps passed, the own checks, `make extra_benches` and the IR check at BIST activity among them. CI on a clean clone of `412babc` with an empty HOME
+passed 21 of 21 steps.
 
 Known and not fixed:
 
