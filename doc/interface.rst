@@ -351,11 +351,17 @@ Ordering and races
   requests to one line that arrive in the same cycle are ordered port 0 first. A queued acquire is answered by a
   later forward, so its line can reach the waiter after the grants of requests that arrived after it. Waiters receive the line in
   queue order.
-- Requests to different lines may complete in any order, and their grants may leave in any order.
+- Requests to different lines may complete in any order, so the order of their grants need not follow the
+  order of their requests. What is free is only the cycle in which each grant becomes ready. Once ready, a
+  grant waits in its bank's grant queue, and it leaves by the two rules that follow.
+- A bank's grants leave in the order in which they became ready, and so do its forward channel flits.
 - Grants that wait in different banks at the same time share the grant channel in round-robin order of bank.
   Each grant flit takes the first bank with a grant waiting into slot 0 and the next such bank into slot 1,
   searching upward from the bank after the one in the last filled slot of the previous flit (from bank 0 after
-  a core reset).
+  a core reset). Forward channel flits (invalidations and forwards) that wait in different banks at the same
+  time share the forward channel in the same way, one flit a cycle: each takes the first bank with a flit
+  waiting, searching upward from the bank after the one of the previous forward channel flit (from bank 0
+  after a core reset).
 - A request to a line in transition (invalidations or a handoff outstanding, or an eviction of it
   outstanding) waits in the slice and is completed after the transition ends.
 - The grant and forward channels are not ordered against each other. A cluster that receives an invalidation

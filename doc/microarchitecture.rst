@@ -486,10 +486,11 @@ Egress
 
 The grant channel takes up to two grant queue heads a cycle from different banks, in round-robin order, into
 slots 0 and 1 of its output register. The search starts at the bank after the one in the last filled slot of
-the previous flit. The forward channel takes one forward queue head a cycle in
-round-robin order. A flit is loaded only when the channel's credit counter is not zero, and the output register
-is valid for exactly one cycle per flit. Each counter starts at zero on a core reset, counts mesh credits up
-and sent flits down, and holds at most 15.
+the previous flit. The forward channel takes one forward queue head a cycle in round-robin order, searching
+from the bank after the one of the previous flit. Both searches start at bank 0 after a core reset. A flit
+is loaded only when the channel's credit counter is not zero, and the output register is valid for exactly
+one cycle per flit. Each counter starts at zero on a core reset, counts mesh credits up and sent flits down,
+and holds at most 15.
 
 The egress reports to the TST each grant slot in its output register (entry index), and each invalidation in
 its output register with the population count of its vector. It also gives the AXI4-Lite block the number of
