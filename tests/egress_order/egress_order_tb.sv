@@ -4,10 +4,14 @@ module egress_order_tb;
 
   localparam int NUM_BANKS = 8;
   localparam int QUEUE_DEPTH = 3;              // grant queue places in each bank
+  localparam int FORWARD_DEPTH = 2;            // forward queue places in each bank
   localparam int ROUNDS = 16;
+  localparam int FORWARD_ROUNDS = 12;
   localparam int RESET_CYCLES = 24;
   localparam int SETTLE_CYCLES = 120;          // request flit to grant queued, with margin
   localparam int FLIT_WAIT_CYCLES = 40;
+  localparam int ANSWER_WAIT_CYCLES = 400;     // requests sent to all their grants arrived
+  localparam int GRANT_CREDITS_OUT = 4;        // grant credits kept at the slice while grants run free
   localparam longint WATCHDOG_CYCLES = 40000;
   localparam bit [3:0] LINE_LOW = 4'h9;
 
@@ -112,18 +116,37 @@ module egress_order_tb;
   // Outputs are sampled and inputs driven at the falling edge.
   bit     mesh_active = 0;
   int     request_credits[2] = '{default: 0};
+  int     ack_credits = 0;
   int     grant_credits_given = 0;
   int     grant_flits = 0;
   int     grant_slots = 0;
+  bit     grants_free = 0;                     // grant credits kept up, grants checked in any order
+  int     forward_credits_given = 0;
+  int     forward_flits = 0;
 
   typedef struct {
     bit [37:0] line;
     int        bank;
+    int        kind;                           // request type: 0 read, 1 acquire
+    int        requester;
   } open_request_t;
 
   open_request_t open_requests[int];           // by requester and request ID
   int            waiting[NUM_BANKS] = '{default: 0};
   int            next_bank = 0;                // where the search for the next flit starts
+
+  // Invalidations that acquires are due to send, and those sent and not yet acked
+  typedef struct {
+    bit [37:0] line;
+    int        bank;
+    int        sharer;
+    int        transaction;
+  } invalidation_t;
+
+  invalidation_t due_invalidations[$];
+  invalidation_t sent_invalidations[$];
+  int            forwards_waiting[NUM_BANKS] = '{default: 0};
+  int            next_forward_bank = 0;        // where the search for the next forward channel flit starts
 
   // ROUND-ROBIN ORDER
   // The first two banks with a grant waiting, searching upward from next_bank
@@ -175,8 +198,12 @@ module egress_order_tb;
     end
     request = open_requests[key];
     open_requests.delete(key);
-    if (slot[17:15] != 3'd0 || slot[23:18] != 6'd0 || slot[61:24] != request.line || slot[63:62] != 2'd0)
-      fail($sformatf("slot %0d: grant 0x%016h for line 0x%010h, expected shared", index, slot, request.line));
+    if (slot[17:15] != 3'(request.kind) || slot[23:18] != 6'd0 || slot[61:24] != request.line ||
+        slot[63:62] != 2'd0)
+      fail($sformatf("slot %0d: grant 0x%016h for line 0x%010h, expected %s", index, slot, request.line,
+                     request.kind == 0 ? "shared" : "exclusive"));
+    if (grants_free)
+      return request.bank;
     if (request.bank != expected_bank)
       fail($sformatf("slot %0d: grant from bank %0d, expected bank %0d (search from bank %0d)", index,
                      request.bank, expected_bank, next_bank));
@@ -191,6 +218,14 @@ module egress_order_tb;
     grant_flits++;
     if (grant_flits > grant_credits_given)
       fail("grant flit without a grant credit");
+    if (grants_free) begin
+      void'(check_slot(flit[63:0], -1, 0));
+      if (flit[64])
+        void'(check_slot(flit[127:64], -1, 1));
+      else if (flit[127:64] != 64'd0)
+        fail($sformatf("slot 1 holds 0x%016h and is not valid", flit[127:64]));
+      return;
+    end
     predict(waiting, next_bank, first, second);
     if (first < 0) begin
       fail($sformatf("grant flit 0x%032h with no grant waiting", flit));
@@ -204,61 +239,95 @@ module egress_order_tb;
     next_bank = (last + 1) % NUM_BANKS;
   endfunction
 
+  // FORWARD CHANNEL CHECK
+  // Each flit must come from the first bank with a flit waiting, searching upward from next_forward_bank.
+  function automatic void check_forward(bit [127:0] flit);
+    int            first;
+    int            unused;
+    int            found = -1;
+    invalidation_t invalidation;
+    forward_flits++;
+    if (forward_flits > forward_credits_given)
+      fail("forward channel flit without a forward credit");
+    foreach (due_invalidations[i])
+      if (due_invalidations[i].line == flit[44:7])
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("forward channel flit 0x%032h, and no invalidation of its line is due", flit));
+      return;
+    end
+    invalidation = due_invalidations[found];
+    due_invalidations.delete(found);
+    if (flit[1:0] != 2'd0 || flit[63:45] != 19'd0 || flit[127:64] != 64'd1 << invalidation.sharer)
+      fail($sformatf("forward channel flit 0x%032h, expected an invalidation of line 0x%010h to cluster %0d",
+                     flit, invalidation.line, invalidation.sharer));
+    predict(forwards_waiting, next_forward_bank, first, unused);
+    if (invalidation.bank != first)
+      fail($sformatf("forward from bank %0d, expected bank %0d (search from bank %0d)", invalidation.bank,
+                     first, next_forward_bank));
+    forwards_waiting[invalidation.bank]--;
+    next_forward_bank = (invalidation.bank + 1) % NUM_BANKS;
+    invalidation.transaction = int'(flit[6:2]);
+    sent_invalidations.push_back(invalidation);
+  endfunction
+
   always @(negedge core_clk) begin
     if (mesh_active) begin
       request_credits[0] += int'(mesh_req0_credit);
       request_credits[1] += int'(mesh_req1_credit);
+      ack_credits += int'(mesh_ack_credit);
       if (mesh_fwd_valid)
-        fail($sformatf("forward flit 0x%032h, and no request asks for one", mesh_fwd_flit));
+        check_forward(mesh_fwd_flit);
       if (mesh_gnt_valid)
         check_flit(mesh_gnt_flit);
+      // While grants run free, a credit pulse every other cycle keeps GRANT_CREDITS_OUT at the slice
+      if (grants_free)
+        mesh_gnt_credit = !mesh_gnt_credit && grant_credits_given - grant_flits < GRANT_CREDITS_OUT;
+      grant_credits_given += int'(grants_free && mesh_gnt_credit);
     end
   end
 
   // REQUESTS
   int requests_sent = 0;
 
-  function automatic bit [127:0] read_flit(bit [37:0] line, int requester, int id);
+  function automatic bit [127:0] request_flit(open_request_t request, int id);
     bit [127:0] flit = '0;
-    flit[1:0] = 2'd0;
-    flit[7:2] = 6'(requester);
+    flit[1:0] = 2'(request.kind);
+    flit[7:2] = 6'(request.requester);
     flit[15:8] = 8'(id);
-    flit[59:22] = line;
+    flit[59:22] = request.line;
     return flit;
   endfunction
 
-  // Reads of fresh lines, counts[b] of them to bank b in random order, over both request ports
-  task automatic send_reads(input int counts[NUM_BANKS]);
-    int banks[$];
-    for (int b = 0; b < NUM_BANKS; b++)
-      repeat (counts[b]) banks.push_back(b);
-    banks.shuffle();
-    while (banks.size() != 0) begin
+  // The requests in the order given, over both request ports as credits allow. A requester below zero is
+  // replaced by the next one of a rotation over all clusters.
+  task automatic send_requests(input open_request_t requests[$]);
+    while (requests.size() != 0) begin
       @(negedge core_clk);
       mesh_req0_valid = 1'b0;
       mesh_req1_valid = 1'b0;
-      for (int port = 0; port < 2 && banks.size() != 0; port++) begin
-        int            bank;
-        int            requester;
+      for (int port = 0; port < 2 && requests.size() != 0; port++) begin
         int            id;
         open_request_t request;
         if (request_credits[port] == 0 || $urandom_range(3) == 0)
           continue;
-        bank = banks.pop_front();
-        requester = requests_sent % 64;
-        id = (requests_sent / 64) % 256;
-        request.line = new_line(bank);
-        request.bank = bank;
-        open_requests[{requester[5:0], id[7:0]}] = request;
-        waiting[bank]++;
+        request = requests.pop_front();
+        if (request.requester < 0)
+          request.requester = requests_sent % 64;
+        id = requests_sent % 256;
+        if (open_requests.exists({request.requester[5:0], id[7:0]}))
+          fail($sformatf("bench: cluster %0d ID %0d already open", request.requester, id));
+        open_requests[{request.requester[5:0], id[7:0]}] = request;
+        if (!grants_free)
+          waiting[request.bank]++;
         request_credits[port]--;
         requests_sent++;
         if (port == 0) begin
           mesh_req0_valid = 1'b1;
-          mesh_req0_flit = read_flit(request.line, requester, id);
+          mesh_req0_flit = request_flit(request, id);
         end else begin
           mesh_req1_valid = 1'b1;
-          mesh_req1_flit = read_flit(request.line, requester, id);
+          mesh_req1_flit = request_flit(request, id);
         end
       end
     end
@@ -267,25 +336,61 @@ module egress_order_tb;
     mesh_req1_valid = 1'b0;
   endtask
 
-  // Grant credits, one for each flit that the waiting grants need, each followed by up to max_gap idle cycles
-  task automatic release_grants(input int max_gap);
-    int flits = flits_for(waiting, next_bank);
-    int target = grant_flits + flits;
+  // Reads of fresh lines, counts[b] of them to bank b, in random order
+  task automatic send_reads(input int counts[NUM_BANKS]);
+    open_request_t requests[$];
+    for (int b = 0; b < NUM_BANKS; b++)
+      repeat (counts[b]) begin
+        open_request_t request;
+        request.line = new_line(b);
+        request.bank = b;
+        request.kind = 0;
+        request.requester = -1;
+        requests.push_back(request);
+      end
+    requests.shuffle();
+    send_requests(requests);
+  endtask
+
+  // Waits until every open request has its grant
+  task automatic wait_answers(string what);
     int waited = 0;
-    for (int i = 0; i < flits; i++) begin
-      @(negedge core_clk);
-      mesh_gnt_credit = 1'b1;
-      grant_credits_given++;
-      @(negedge core_clk);
-      mesh_gnt_credit = 1'b0;
-      repeat ($urandom_range(max_gap)) @(negedge core_clk);
-    end
-    while (grant_flits < target && waited < FLIT_WAIT_CYCLES) begin
+    while (open_requests.num() != 0 && waited < ANSWER_WAIT_CYCLES) begin
       @(negedge core_clk);
       waited++;
     end
-    if (grant_flits != target)
-      fail($sformatf("%0d grant flits of %0d arrived", flits - (target - grant_flits), flits));
+    if (open_requests.num() != 0)
+      fail($sformatf("%s: %0d requests have no grant after %0d cycles", what, open_requests.num(), waited));
+  endtask
+
+  // Credits for flits flits of the grant or the forward channel, each followed by up to max_gap idle cycles,
+  // and a wait for the flits
+  task automatic release_credits(input bit forward, input int flits, input int max_gap);
+    int target = (forward ? forward_flits : grant_flits) + flits;
+    int waited = 0;
+    for (int i = 0; i < flits; i++) begin
+      @(negedge core_clk);
+      if (forward) begin
+        mesh_fwd_credit = 1'b1;
+        forward_credits_given++;
+      end else begin
+        mesh_gnt_credit = 1'b1;
+        grant_credits_given++;
+      end
+      @(negedge core_clk);
+      if (forward)
+        mesh_fwd_credit = 1'b0;
+      else
+        mesh_gnt_credit = 1'b0;
+      repeat ($urandom_range(max_gap)) @(negedge core_clk);
+    end
+    while ((forward ? forward_flits : grant_flits) < target && waited < FLIT_WAIT_CYCLES) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if ((forward ? forward_flits : grant_flits) != target)
+      fail($sformatf("%0d %s flits of %0d arrived", flits - (target - (forward ? forward_flits : grant_flits)),
+                     forward ? "forward channel" : "grant", flits));
   endtask
 
   // ROUNDS
@@ -293,26 +398,98 @@ module egress_order_tb;
   task automatic run_round(input int counts[NUM_BANKS], input int max_gap);
     send_reads(counts);
     repeat (SETTLE_CYCLES) @(negedge core_clk);
-    release_grants(max_gap);
+    // One credit for each flit that the waiting grants need
+    release_credits(0, flits_for(waiting, next_bank), max_gap);
     repeat (4) @(negedge core_clk);
     foreach (waiting[b])
       if (waiting[b] != 0)
         fail($sformatf("bank %0d still has %0d grants waiting", b, waiting[b]));
   endtask
 
-  task automatic test_order();
-    int counts[NUM_BANKS];
-
-    // Every bank full: the search must move on past the bank in slot 1
-    counts = '{default: QUEUE_DEPTH};
-    run_round(counts, 0);
-
-    // Random fills and credit gaps
-    for (int round = 1; round < ROUNDS; round++) begin
-      foreach (counts[b])
-        counts[b] = $urandom_range(QUEUE_DEPTH);
-      run_round(counts, (round % 2) * 3);
+  // FORWARD ROUNDS
+  // An invalidation ack for each invalidation sent, in random order, as ack credits allow
+  task automatic send_acks();
+    sent_invalidations.shuffle();
+    while (sent_invalidations.size() != 0) begin
+      @(negedge core_clk);
+      mesh_ack_valid = 1'b0;
+      if (ack_credits != 0 && $urandom_range(3) != 0) begin
+        invalidation_t invalidation = sent_invalidations.pop_front();
+        mesh_ack_flit = '0;
+        mesh_ack_flit[6:2] = 5'(invalidation.transaction);
+        mesh_ack_flit[12:7] = 6'(invalidation.sharer);
+        mesh_ack_valid = 1'b1;
+        ack_credits--;
+      end
     end
+    @(negedge core_clk);
+    mesh_ack_valid = 1'b0;
+  endtask
+
+  // Each round reads counts[b] fresh lines of bank b, each by one cluster, and lets them be acquired by
+  // another cluster while the forward channel has no credit. Each acquire queues one invalidation in its
+  // bank, and the invalidations are then let go and set against the round-robin order.
+  task automatic run_forward_round(input int counts[NUM_BANKS], input int max_gap);
+    open_request_t reads[$];
+    open_request_t acquires[$];
+    for (int b = 0; b < NUM_BANKS; b++)
+      repeat (counts[b]) begin
+        open_request_t request;
+        invalidation_t invalidation;
+        request.line = new_line(b);
+        request.bank = b;
+        request.kind = 0;
+        request.requester = $urandom_range(63);
+        reads.push_back(request);
+        invalidation.line = request.line;
+        invalidation.bank = b;
+        invalidation.sharer = request.requester;
+        invalidation.transaction = -1;
+        due_invalidations.push_back(invalidation);
+        request.kind = 1;
+        request.requester = (request.requester + 1 + $urandom_range(62)) % 64;
+        acquires.push_back(request);
+      end
+    reads.shuffle();
+    acquires.shuffle();
+    send_requests(reads);
+    wait_answers("reads of the lines to acquire");
+    foreach (counts[b])
+      forwards_waiting[b] = counts[b];
+    send_requests(acquires);
+    repeat (SETTLE_CYCLES) @(negedge core_clk);
+    // One credit for each invalidation waiting
+    release_credits(1, acquires.size(), max_gap);
+    if (due_invalidations.size() != 0)
+      fail($sformatf("%0d invalidations never sent", due_invalidations.size()));
+    due_invalidations.delete();
+    send_acks();
+    wait_answers("acquires after their acks");
+    foreach (forwards_waiting[b])
+      if (forwards_waiting[b] != 0)
+        fail($sformatf("bank %0d still has %0d forward channel flits waiting", b, forwards_waiting[b]));
+  endtask
+
+  // ORDER TESTS
+  // The grant channel's order, or the forward channel's. The first round fills every bank's queue, so the
+  // search must move on past the bank just sent while that bank has more waiting. Later rounds take random
+  // fills and credit gaps.
+  task automatic test_order(input bit forward);
+    int depth = forward ? FORWARD_DEPTH : QUEUE_DEPTH;
+    int counts[NUM_BANKS] = '{default: depth};
+    grants_free = forward;
+    for (int round = 0; round < (forward ? FORWARD_ROUNDS : ROUNDS); round++) begin
+      if (round > 0)
+        foreach (counts[b])
+          counts[b] = $urandom_range(depth);
+      if (forward)
+        run_forward_round(counts, (round % 2) * 3);
+      else
+        run_round(counts, (round % 2) * 3);
+    end
+    grants_free = 0;
+    @(negedge core_clk);
+    mesh_gnt_credit = 1'b0;
   endtask
 
   // RUN CONTROL
@@ -331,7 +508,8 @@ module egress_order_tb;
 
     while (request_credits[0] < 8 || request_credits[1] < 8)
       @(negedge core_clk);
-    test_order();
+    test_order(0);
+    test_order(1);
     finish_run();
   end
 
@@ -346,8 +524,8 @@ module egress_order_tb;
     if (open_requests.num() != 0)
       fail($sformatf("%0d requests never answered", open_requests.num()));
     finished = 1;
-    $display("egress order: %0d requests, %0d grant flits, %0d grant slots, %0d cycles", requests_sent,
-             grant_flits, grant_slots, cycle);
+    $display("egress order: %0d requests, %0d grant flits, %0d grant slots, %0d forward channel flits, %0d cycles",
+             requests_sent, grant_flits, grant_slots, forward_flits, cycle);
     if (failures == 0)
       $display("BENCH PASS");
     else
