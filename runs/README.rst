@@ -344,3 +344,5 @@ Records:
   ``2026-12-26-connectivity-and-switch-crossing.rst``
 - Grant order between banks (the grant order bench and the planted fault), and the sign-off run of ``412babc``
   (SIGNOFF PASS): ``2026-12-27-grant-order.rst``
+- Order between banks on both egress channels (the ordering rules made consistent, the forward channel's order
+  stated and tested, a second planted fault): ``2026-12-27-egress-order.rst``

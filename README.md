@@ -115,6 +115,14 @@ applicable). Its faults check passed, and its record check found all 20 figures 
 `runs/signoff.csv`. All 26 of its steps passed, the own checks, `make extra_benches` and the IR check at BIST activity among them. CI on a clean clone of `412babc` with an empty HOME
 passed 21 of 21 steps.
 
+Commit `6bcbcf3` makes the interface's ordering rules agree: requests to different lines complete in any
+order, and the grants and forward channel flits then waiting leave in queue order within a bank and round
+robin between banks, on both channels. Commit `26ac8e5` extends the bench to the forward channel's order and
+plants the fault that starts its search at the bank just sent, which passed every test before (run record
+"Order between banks on both egress channels"). The RTL and the layout are unchanged. Sign-off's function
+checks on `00dcbb7` (`--only lock,design,bench,coverage,mutants,faults`) passed all six, with both faults
+caught.
+
 Known and not fixed:
 
 - At power-up the testbench allows the configuration reset the specification's count, to cycle 11, while
@@ -140,10 +148,11 @@ Known and not fixed:
   each clock gate copy into its original after a structural check of its inputs (`tools/README.rst`).
 - Sign-off adds the specification's 108 mW of SRAM power to the typical views' own SRAM power, so the SRAM
   share of the 172.4 mW is likely overstated by up to the views' part.
-- The grant channel's round-robin order between banks is judged only by the grant order bench, which sign-off
-  counts for coverage and mutants outside a release, and by the planted fault that runs it. It checks the order
-  only where every waiting grant is queued before the credits come, at 8 banks. The forward channel's order
-  between banks is neither stated nor tested, so a fault in its round-robin start would likely pass.
+- The round-robin order between banks on the grant and forward channels is judged only by the egress order
+  bench, which sign-off counts for coverage and mutants outside a release, and by the two planted faults that
+  run it. It checks the order only where every waiting flit is queued before the credits come, at 8 banks. On
+  the forward channel it queues invalidations of acquires only, not a release's forward or an eviction's
+  invalidation, and it does not check the order within a bank.
 - DRC reads 179 of 891 windows a draw.
 - Shapes touch the outline without crossing it: the M7 straps and their pins on the south edge, the M5 pins on
   the north edge, and the rails, M8 straps and row-end cells on the west and east edges.
@@ -190,7 +199,7 @@ the `signoff` command, which is the project's sign-off.
 | `make bench_4bank` | the 4-bank workload, at least 1.2 requests a cycle |
 | `make ir_bist` | static IR drop of the routed layout at the BIST run's activity, at most 3% a rail (`IR_TEST=workload` for the workload) |
 | `make reset_x` | four-state reset check of the top |
-| `make extra_benches` | every run of the sign-off configuration's extra benches on the RTL (the grant order between banks) |
+| `make extra_benches` | every run of the sign-off configuration's extra benches on the RTL (the order between banks on the grant and forward channels) |
 | `make clock_switch` | root pulse check of the clock switch, on the RTL and with cell delays |
 | `make switch_crossing` | the wires between the clock switch's sides, and from `test_mode` to both, against their 400 ps bound on the routed layout at SS and FF, with neither side held by case analysis |
 | `make equiv` | equivalence of the last layout netlist (the routed one after `make gds`) with the RTL |
@@ -209,7 +218,7 @@ free there and the full sign-off run 25 GB; each stops first, naming the cause, 
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/` | testbench, SRAM and cell simulation models, reference model, Murphi models |
-| `tests/` | directed cases from the protocol models, the testbenches of the reset check and the clock switch, the grant order bench, and the faults planted by sign-off's faults check |
+| `tests/` | directed cases from the protocol models, the testbenches of the reset check and the clock switch, the egress order bench, and the faults planted by sign-off's faults check |
 | `constraints/` | SDC by mode, and the timing models' SDC |
 | `flow/` | layout scripts, one a stage, the views and their checks, and the settings |
 | `tools/` | everything that names the team's tools |
