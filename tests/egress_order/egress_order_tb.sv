@@ -123,6 +123,7 @@ module egress_order_tb;
   bit     grants_free = 0;                     // grant credits kept up, grants checked in any order
   int     forward_credits_given = 0;
   int     forward_flits = 0;
+  int     handoff_flits = 0;                   // forward channel flits that are forwards, not invalidations
 
   typedef struct {
     bit [37:0] line;
@@ -135,16 +136,20 @@ module egress_order_tb;
   int            waiting[NUM_BANKS] = '{default: 0};
   int            next_bank = 0;                // where the search for the next flit starts
 
-  // Invalidations that acquires are due to send, and those sent and not yet acked
+  // Forward channel flits due, and those sent and not yet acked. An invalidation goes to the line's reader
+  // (cluster) for another cluster's acquire (waiter); a forward goes to the line's releasing owner (cluster)
+  // and names the acquire that waits for the line (waiter).
   typedef struct {
     bit [37:0] line;
     int        bank;
-    int        sharer;
+    bit        forward;
+    int        cluster;
+    int        waiter;
     int        transaction;
-  } invalidation_t;
+  } flit_due_t;
 
-  invalidation_t due_invalidations[$];
-  invalidation_t sent_invalidations[$];
+  flit_due_t due_flits[$];
+  flit_due_t sent_flits[$];
   int            forwards_waiting[NUM_BANKS] = '{default: 0};
   int            next_forward_bank = 0;        // where the search for the next forward channel flit starts
 
@@ -242,33 +247,55 @@ module egress_order_tb;
   // FORWARD CHANNEL CHECK
   // Each flit must come from the first bank with a flit waiting, searching upward from next_forward_bank.
   function automatic void check_forward(bit [127:0] flit);
-    int            first;
-    int            unused;
-    int            found = -1;
-    invalidation_t invalidation;
+    int        first;
+    int        unused;
+    int        found = -1;
+    int        waiter_key = -1;
+    int        answered[$];
+    bit [63:0] vector;
+    flit_due_t due;
     forward_flits++;
     if (forward_flits > forward_credits_given)
       fail("forward channel flit without a forward credit");
-    foreach (due_invalidations[i])
-      if (due_invalidations[i].line == flit[44:7])
+    foreach (due_flits[i])
+      if (due_flits[i].line == flit[44:7])
         found = i;
     if (found < 0) begin
-      fail($sformatf("forward channel flit 0x%032h, and no invalidation of its line is due", flit));
+      fail($sformatf("forward channel flit 0x%032h, and nothing is due for its line", flit));
       return;
     end
-    invalidation = due_invalidations[found];
-    due_invalidations.delete(found);
-    if (flit[1:0] != 2'd0 || flit[63:45] != 19'd0 || flit[127:64] != 64'd1 << invalidation.sharer)
+    due = due_flits[found];
+    due_flits.delete(found);
+    if (due.forward) begin
+      handoff_flits++;
+      // The waiting acquire and the release are answered by this flit
+      foreach (open_requests[key])
+        if (open_requests[key].line == due.line) begin
+          answered.push_back(key);
+          if (open_requests[key].kind == 1 && open_requests[key].requester == due.waiter)
+            waiter_key = key;
+        end
+      vector = {56'd0, 8'(waiter_key)};
+      if (waiter_key < 0 || answered.size() != 2)
+        fail($sformatf("forward for line 0x%010h: %0d requests open, the waiting acquire %s", due.line,
+                       answered.size(), waiter_key < 0 ? "not among them" : "among them"));
+      foreach (answered[i])
+        open_requests.delete(answered[i]);
+      if (flit[1:0] != 2'd1 || flit[50:45] != 6'(due.cluster) || flit[56:51] != 6'(due.waiter) ||
+          flit[63:57] != 7'd0 || flit[127:64] != vector)
+        fail($sformatf("forward channel flit 0x%032h, expected a forward of line 0x%010h to cluster %0d for cluster %0d",
+                       flit, due.line, due.cluster, due.waiter));
+    end else if (flit[1:0] != 2'd0 || flit[63:45] != 19'd0 || flit[127:64] != 64'd1 << due.cluster)
       fail($sformatf("forward channel flit 0x%032h, expected an invalidation of line 0x%010h to cluster %0d",
-                     flit, invalidation.line, invalidation.sharer));
+                     flit, due.line, due.cluster));
     predict(forwards_waiting, next_forward_bank, first, unused);
-    if (invalidation.bank != first)
-      fail($sformatf("forward from bank %0d, expected bank %0d (search from bank %0d)", invalidation.bank,
-                     first, next_forward_bank));
-    forwards_waiting[invalidation.bank]--;
-    next_forward_bank = (invalidation.bank + 1) % NUM_BANKS;
-    invalidation.transaction = int'(flit[6:2]);
-    sent_invalidations.push_back(invalidation);
+    if (due.bank != first)
+      fail($sformatf("forward from bank %0d, expected bank %0d (search from bank %0d)", due.bank, first,
+                     next_forward_bank));
+    forwards_waiting[due.bank]--;
+    next_forward_bank = (due.bank + 1) % NUM_BANKS;
+    due.transaction = int'(flit[6:2]);
+    sent_flits.push_back(due);
   endfunction
 
   always @(negedge core_clk) begin
@@ -407,17 +434,19 @@ module egress_order_tb;
   endtask
 
   // FORWARD ROUNDS
-  // An invalidation ack for each invalidation sent, in random order, as ack credits allow
+  // An ack for each forward channel flit sent, in random order, as ack credits allow: an invalidation ack from
+  // the reader, or a handoff ack from the releasing owner
   task automatic send_acks();
-    sent_invalidations.shuffle();
-    while (sent_invalidations.size() != 0) begin
+    sent_flits.shuffle();
+    while (sent_flits.size() != 0) begin
       @(negedge core_clk);
       mesh_ack_valid = 1'b0;
       if (ack_credits != 0 && $urandom_range(3) != 0) begin
-        invalidation_t invalidation = sent_invalidations.pop_front();
+        flit_due_t due = sent_flits.pop_front();
         mesh_ack_flit = '0;
-        mesh_ack_flit[6:2] = 5'(invalidation.transaction);
-        mesh_ack_flit[12:7] = 6'(invalidation.sharer);
+        mesh_ack_flit[1:0] = due.forward ? 2'd1 : 2'd0;
+        mesh_ack_flit[6:2] = 5'(due.transaction);
+        mesh_ack_flit[12:7] = 6'(due.cluster);
         mesh_ack_valid = 1'b1;
         ack_credits--;
       end
@@ -426,45 +455,58 @@ module egress_order_tb;
     mesh_ack_valid = 1'b0;
   endtask
 
-  // Each round reads counts[b] fresh lines of bank b, each by one cluster, and lets them be acquired by
-  // another cluster while the forward channel has no credit. Each acquire queues one invalidation in its
-  // bank, and the invalidations are then let go and set against the round-robin order.
+  function automatic open_request_t request_of(bit [37:0] line, int bank, int kind, int requester);
+    open_request_t request;
+    request.line = line;
+    request.bank = bank;
+    request.kind = kind;
+    request.requester = requester;
+    return request;
+  endfunction
+
+  // Each round takes counts[b] fresh lines of bank b while the forward channel has no credit, and queues one
+  // forward channel flit in the bank for each, at random of two kinds:
+  //   invalidation: cluster A reads the line, and then cluster B acquires it
+  //   forward:      A acquires the line, B acquires it and waits, and then A releases it to B
+  // The flits are then let go and set against the round-robin order, and acked. B's acquire after the
+  // invalidation ack gets an exclusive grant; the forward answers both B's acquire and A's release.
   task automatic run_forward_round(input int counts[NUM_BANKS], input int max_gap);
-    open_request_t reads[$];
+    open_request_t firsts[$];
     open_request_t acquires[$];
+    open_request_t releases[$];
+    int            flits = 0;
     for (int b = 0; b < NUM_BANKS; b++)
       repeat (counts[b]) begin
-        open_request_t request;
-        invalidation_t invalidation;
-        request.line = new_line(b);
-        request.bank = b;
-        request.kind = 0;
-        request.requester = $urandom_range(63);
-        reads.push_back(request);
-        invalidation.line = request.line;
-        invalidation.bank = b;
-        invalidation.sharer = request.requester;
-        invalidation.transaction = -1;
-        due_invalidations.push_back(invalidation);
-        request.kind = 1;
-        request.requester = (request.requester + 1 + $urandom_range(62)) % 64;
-        acquires.push_back(request);
+        flit_due_t due;
+        due.line = new_line(b);
+        due.bank = b;
+        due.forward = $urandom_range(1);
+        due.cluster = $urandom_range(63);
+        due.waiter = (due.cluster + 1 + $urandom_range(62)) % 64;
+        due.transaction = -1;
+        due_flits.push_back(due);
+        firsts.push_back(request_of(due.line, b, due.forward ? 1 : 0, due.cluster));
+        acquires.push_back(request_of(due.line, b, 1, due.waiter));
+        if (due.forward)
+          releases.push_back(request_of(due.line, b, 2, due.cluster));
+        flits++;
       end
-    reads.shuffle();
+    firsts.shuffle();
     acquires.shuffle();
-    send_requests(reads);
-    wait_answers("reads of the lines to acquire");
+    releases.shuffle();
+    send_requests(firsts);
+    wait_answers("reads and acquires of the fresh lines");
     foreach (counts[b])
       forwards_waiting[b] = counts[b];
     send_requests(acquires);
+    send_requests(releases);
     repeat (SETTLE_CYCLES) @(negedge core_clk);
-    // One credit for each invalidation waiting
-    release_credits(1, acquires.size(), max_gap);
-    if (due_invalidations.size() != 0)
-      fail($sformatf("%0d invalidations never sent", due_invalidations.size()));
-    due_invalidations.delete();
+    release_credits(1, flits, max_gap);
+    if (due_flits.size() != 0)
+      fail($sformatf("%0d forward channel flits never sent", due_flits.size()));
+    due_flits.delete();
     send_acks();
-    wait_answers("acquires after their acks");
+    wait_answers("acquires after their invalidation acks");
     foreach (forwards_waiting[b])
       if (forwards_waiting[b] != 0)
         fail($sformatf("bank %0d still has %0d forward channel flits waiting", b, forwards_waiting[b]));
@@ -524,8 +566,8 @@ module egress_order_tb;
     if (open_requests.num() != 0)
       fail($sformatf("%0d requests never answered", open_requests.num()));
     finished = 1;
-    $display("egress order: %0d requests, %0d grant flits, %0d grant slots, %0d forward channel flits, %0d cycles",
-             requests_sent, grant_flits, grant_slots, forward_flits, cycle);
+    $display("egress order: %0d requests, %0d grant flits, %0d grant slots, %0d forward channel flits (%0d forwards), %0d cycles",
+             requests_sent, grant_flits, grant_slots, forward_flits, handoff_flits, cycle);
     if (failures == 0)
       $display("BENCH PASS");
     else
