@@ -32,17 +32,27 @@ are.
 The test
 --------
 
-Commit ``26ac8e5`` extends the egress order bench (``tests/egress_order/egress_order_tb.sv``). After its 16
-grant rounds, unchanged in method, it runs 12 forward rounds. In each it reads fresh lines, up to 2 in each
-bank (the forward queue's depth), each by a random cluster and each line in a set of its own. Once every read
-has its shared grant, another cluster acquires each line while the forward channel has no credit, so each
-acquire queues one invalidation to the reader in its bank. After 120 cycles the bench gives one forward credit
-for each invalidation, with 0 to 3 idle cycles after each in every other round, and sets each flit against the
-rule: its bank, its type, its line, zero destination and waiter, and a vector that holds the reader alone. It
-then acks every invalidation in random order, and checks that every acquire gets its exclusive grant. During
-the forward rounds the bench keeps 4 grant credits at the slice and checks each grant against its request in
-any order. The first forward round fills every bank with 2, so the correct order is banks 0 to 7 twice. The
-other 11 draw each bank's count from 0 to 2.
+Commits ``26ac8e5`` and ``c5f5f9e`` extend the egress order bench (``tests/egress_order/egress_order_tb.sv``).
+After its 16 grant rounds, unchanged in method, it runs 12 forward rounds. Each round takes fresh lines, up to
+2 in each bank (the forward queue's depth), each in a set of its own, and queues one forward channel flit in
+the line's bank while the forward channel has no credit. The flit is at random one of two kinds:
+
+- an invalidation: cluster A reads the line, and once A has its shared grant, cluster B acquires it;
+- a forward: A acquires the line, and once A has its exclusive grant, B acquires it and waits as the line's
+  waiter, and A then releases it.
+
+After 120 cycles the bench gives one forward credit for each flit, with 0 to 3 idle cycles after each in every
+other round, and sets each flit against the rule. It checks the bank, and then the contents:
+
+- an invalidation: its type, line, zero destination and waiter, and a vector that holds A alone;
+- a forward: its type, line, A as destination, B as waiter, and B's request ID in bits 71:64. The forward
+  answers B's acquire and A's release, which get no grant.
+
+The bench then sends every ack in random order, an invalidation ack from the reader or a handoff ack from the
+releaser, and checks that each acquire after an invalidation gets its exclusive grant. During the forward
+rounds the bench keeps 4 grant credits at the slice and checks each grant against its request in any order.
+The first forward round fills every bank with 2, so the correct order is banks 0 to 7 twice. The other 11 draw
+each bank's count from 0 to 2.
 
 The fault is planted as the ``[[fault]]`` ``forward_search_start`` (``tests/faults/egress_fwd_rr_start.patch``,
 command ``make extra_benches``, message "forward from bank"). The grant search fault ``grant_search_start`` now
@@ -59,8 +69,8 @@ Runs
      - forward search fault
      - grant search fault
    * - ``make extra_benches``, seeds 1 to 3
-     - 3 of 3 pass (401 requests, 265 to 275 grant flits and 102 to 107 forward channel flits a run, about
-       4,980 cycles)
+     - 3 of 3 pass (444 to 467 requests, 218 to 226 grant flits and 101 to 110 forward channel flits a run, 51
+       to 59 of them forwards, about 5,000 cycles)
      - 3 of 3 fail, first at the forward rounds' second flit
      - 3 of 3 fail, first at the grant rounds' second flit
    * - sign-off ``--only bench`` (main bench, Verilator)
@@ -72,13 +82,20 @@ With the forward search fault the second flit comes from bank 0 again:
 
 .. code-block:: text
 
-   ERROR cycle 2894: forward from bank 0, expected bank 1 (search from bank 1)
-   ERROR cycle 2898: forward from bank 1, expected bank 2 (search from bank 2)
+   ERROR cycle 2897: forward from bank 0, expected bank 1 (search from bank 1)
+   ERROR cycle 2901: forward from bank 1, expected bank 2 (search from bank 2)
    BENCH FAIL forward from bank 0, expected bank 1 (search from bank 1)
 
+A probe that swapped the destination and waiter fields of the forward channel flit in ``dir_egress`` failed
+3 of 3 runs at the first forward, and was not kept:
+
+.. code-block:: text
+
+   ERROR cycle 2907: forward channel flit 0x00000000000000d500a27caf6190fce5, expected a forward of line 0x395ec321f9 to cluster 20 for cluster 19
+
 Sign-off ``--only lock,design,bench,coverage,mutants,faults`` on commit ``26ac8e5`` with the tools README
-change after it (``00dcbb7``) passed all six checks. Coverage read 99.5% of lines and 98.4% of branches, the
-same as the main bench alone, and mutants 30 of 30 and 20 of 20 caught. The faults check read:
+change after it (``00dcbb7``), before the forwards were added, passed all six checks. Coverage read 99.5% of
+lines and 98.4% of branches, the same as the main bench alone, and mutants 30 of 30 and 20 of 20 caught. The faults check read:
 
 .. code-block:: text
 
@@ -93,8 +110,8 @@ Open
   the faults check.
 - The bench checks the order only where every waiting flit is in its queue when the credits come, at 8 banks
   only. It does not check a flit that enters a queue while flits are leaving.
-- On the forward channel it queues invalidations of acquires only. Forwards of a release to a waiter and the
-  invalidations of an eviction share the same queues and search, but the bench does not queue them.
+- On the forward channel it queues invalidations of acquires and forwards of releases. The invalidations of an
+  eviction share the same queues and search, but the bench does not queue them.
 - The order within a bank is not checked. The bench matches a flit to the waiting grant or invalidation of its
   bank with the same request or line, in any order, because the cycle in which each became ready is not seen at
   the ports.

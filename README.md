@@ -117,11 +117,10 @@ passed 21 of 21 steps.
 
 Commit `6bcbcf3` makes the interface's ordering rules agree: requests to different lines complete in any
 order, and the grants and forward channel flits then waiting leave in queue order within a bank and round
-robin between banks, on both channels. Commit `26ac8e5` extends the bench to the forward channel's order and
-plants the fault that starts its search at the bank just sent, which passed every test before (run record
-"Order between banks on both egress channels"). The RTL and the layout are unchanged. Sign-off's function
-checks on `00dcbb7` (`--only lock,design,bench,coverage,mutants,faults`) passed all six, with both faults
-caught.
+robin between banks, on both channels. Commits `26ac8e5` and `c5f5f9e` extend the bench to the forward
+channel's order, with invalidations and forwards, and plant the fault that starts its search at the bank just
+sent, which passed every test before (run record "Order between banks on both egress channels"). The RTL and
+the layout are unchanged.
 
 Known and not fixed:
 
@@ -151,7 +150,7 @@ Known and not fixed:
 - The round-robin order between banks on the grant and forward channels is judged only by the egress order
   bench, which sign-off counts for coverage and mutants outside a release, and by the two planted faults that
   run it. It checks the order only where every waiting flit is queued before the credits come, at 8 banks. On
-  the forward channel it queues invalidations of acquires only, not a release's forward or an eviction's
+  the forward channel it queues invalidations of acquires and forwards of releases, not an eviction's
   invalidation, and it does not check the order within a bank.
 - DRC reads 179 of 891 windows a draw.
 - Shapes touch the outline without crossing it: the M7 straps and their pins on the south edge, the M5 pins on
