@@ -84,8 +84,9 @@ timed on ``core_clk`` with 330 ps outside the block, in and out.
      - credits
      - the mesh stop must
    * - request 0, request 1, ack
-     - the slice returns exactly 8 on each after a core reset, one a cycle, once its initialisation walk has
-       ended, and then one for each flit that leaves its buffer
+     - the slice returns 8 on each after a core reset, one a cycle, once its initialisation walk has ended
+       (fewer on the request channels when BIST starts in those cycles), and then one for each flit that
+       leaves its buffer
      - start each count at zero on a core reset, and send a flit only with a credit in hand
    * - forward, grant
      - the slice's counters start at zero on a core reset and hold up to 15
@@ -96,8 +97,8 @@ The output channels must always drain. A mesh stop that waits for the slice to t
 frees a forward or grant buffer can deadlock the slice.
 
 The rule on the first forward and grant credits exists because the slice's egress counters are held in
-reset until its synchronizer releases them, two edges after ``core_rst_n`` rises, and the mesh stop can't
-see when that is. A credit sent earlier is lost, and the output channel would then run short of credits for
+reset until the core logic's reset ends, four core edges after ``core_rst_n`` rises (counting the edge that
+samples the pin), and the mesh stop can't see when that is. A credit sent earlier is lost, and the output channel would then run short of credits for
 good.
 
 Credit turnaround

@@ -284,9 +284,10 @@ Credits
 Every channel carries one flit for one credit. A credit is a pulse of one cycle on the credit wire.
 
 - The request channels each have an 8-flit buffer in the slice, and the ack channel an 8-flit buffer.
-- After a core reset the slice clears its directory (a walk of 256 cycles), and then returns exactly 8
-  credits on each of the three ingress channels, one a cycle. From then on it returns a credit for each flit
-  that leaves a buffer.
+- After a core reset the slice clears its directory (a walk of 256 cycles), and then returns 8 credits on
+  each of the three ingress channels, one a cycle. From then on it returns a credit for each flit that leaves
+  a buffer. A BIST start stops the request credits (see "Memory BIST"), so a start in the first cycles after
+  the walk leaves fewer than 8 on the request channels.
 - The slice's forward and grant credit counters start at zero after a core reset. The mesh stop sends its
   initial forward and grant credits only after it has seen the slice's first request credit, so that no
   credit arrives while the counters are held in reset. The counters hold up to 15 credits.
@@ -334,15 +335,15 @@ forward that the releasing owner turns into the line) and a release that hands t
 
 Retries and capacity:
 
-- A set holds four lines. A request for a line not in its set takes a way in I. With none, it evicts a line
-  in S (the lowest way in S). The new line is installed at once and granted as if the set had a free way, and
-  the victim's sharers get one invalidation, whose acks the request's transaction counts.
+- A set holds four lines. A read or acquire of a line not in its set takes a way in I. With none, it evicts a
+  line in S (the lowest way in S). The new line is installed at once and granted as if the set had a free way,
+  and the victim's sharers get one invalidation, whose acks the request's transaction counts.
 - A read or acquire of a line not in its set that finds every way in E or in transition gets a retry grant,
   and the directory does not change.
 - Every line in E holds one waiter node more than it has waiters, from a pool of 256 in its bank. An acquire
   that would take a line to E, or queue a waiter, and finds no free node gets a retry grant.
-- Each bank keeps up to 4 evicted lines whose acks are outstanding. A request that needs a victim while all 4
-  are in use gets a retry grant.
+- Each bank keeps up to 4 evicted lines whose acks are outstanding. A read or acquire that needs a victim
+  while all 4 are in use gets a retry grant. A release or an unknown request never takes a way or a victim.
 
 Ordering and races
 ------------------
@@ -372,9 +373,11 @@ Ordering and races
   the owner of a line in E.
 - An ack that names a transaction ID that is free, or that is not waiting for that kind of ack, is dropped
   and counted in ``ERR_ACK``. A request that gets an error grant is counted in ``ERR_REQ``.
-- Grants leave with at most 8 cycles from the cycle in which the request flit is valid at the port to the
-  cycle in which its grant slot or forward is valid at the output, when the request meets no other request
-  to its line and its bank is idle.
+- A request's first output is valid at most 8 cycles after the cycle in which its flit is valid at the port,
+  when the request meets no other request to its line, its bank is idle, and its output channel has a credit
+  and no flit of another bank ahead of it. The first output is its grant slot, or the forward channel flit
+  (invalidation or forward) that it sends. A queued acquire has no output of its own, and the grant of an
+  acquire that sends invalidations follows its last ack.
 
 Registers
 ---------

@@ -74,7 +74,8 @@ a cycle ahead. Only the fields that the slice uses are stored (54 bits of a requ
 A credit counter (``owed``) starts at 8 on a core reset. It counts up for every flit taken out of the buffer
 and down for every credit pulse sent. A pulse is sent in every cycle in which ``owed`` is not zero, the
 initialisation walk has finished and, on a request channel, BIST does not hold the ports. So after a reset
-exactly 8 credits leave, one a cycle, and afterwards a credit follows each taken flit by at least one cycle.
+8 credits leave, one a cycle, unless a BIST start stops a request channel's first, and afterwards a credit
+follows each taken flit by at least one cycle.
 
 Transient-state table
 ---------------------

@@ -73,9 +73,9 @@ The bit layout of each row is given in the microarchitecture.
 Pipeline and latency
 --------------------
 
-A request that meets no other request to its line and finds its bank idle takes the path below. Cycle 0 is
-the cycle in which the flit is valid at its port, and the bound is 8 cycles to the grant slot or forward at
-the output.
+A request that meets no other request to its line, finds its bank idle and its output channel free takes the
+path below. Cycle 0 is the cycle in which the flit is valid at its port, and the bound is 8 cycles to its
+first output: its grant slot, or the forward channel flit (invalidation or forward) that it sends.
 
 .. list-table::
    :header-rows: 1
