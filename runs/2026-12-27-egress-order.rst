@@ -102,6 +102,37 @@ lines and 98.4% of branches, the same as the main bench alone, and mutants 30 of
    pass grant_search_start: the command exited with 2 and printed 'grant from bank'
    pass forward_search_start: the command exited with 2 and printed 'forward from bank'
 
+Other statements that disagreed
+-------------------------------
+
+A read of the interface specification against the other documents and the RTL, with four short simulations of
+the top, found four more statements that could not all hold. Commit ``27fcf66`` corrects the documents, and
+no RTL changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - what was seen
+     - now
+   * - grants leave within 8 cycles of the request flit, when the request meets no other request to its line
+       and its bank is idle
+     - an acquire of a line in S sent its invalidation in cycle 7 and its grant in cycle 17, after the ack; a
+       queued acquire has no output, and a grant also waits for a credit and for other banks' grants ahead
+     - the bound is to the first output (grant slot, or the invalidation or forward sent), with a free output
+       channel
+   * - exactly 8 credits on each ingress channel after the walk
+     - a BIST start written at the first access after the walk stopped the request credits at 7 in about half
+       of the resets (by the phase of ``cfg_clk``), as the BIST section requires
+     - 8 credits, fewer on the request channels when BIST starts in those cycles
+   * - a request for a line not in its set takes a way, or evicts one
+     - a release of a fifth line in a set full of S lines got an error grant and sent no invalidation, as the
+       outcome table says and the RTL does (reads and acquires only)
+     - a read or acquire takes a way or a victim, and a release or unknown request never does
+   * - (integration notes) the egress counters leave reset two edges after ``core_rst_n`` rises
+     - the first grant credit counted was sampled at the fifth edge, as the interface's four edges give
+     - four core edges, counting the edge that samples the pin
+
 Open
 ----
 
