@@ -159,11 +159,11 @@ figures below carry the block's derates, as every arc of the models does (see Ti
      - earliest (switch stages)
      - latest (registers)
    * - SS
-     - 24 ps
-     - 701 ps
+     - 27.7 ps
+     - 670.9 ps
    * - FF
-     - 16 ps
-     - 388 ps
+     - 17.1 ps
+     - 407.8 ps
 
 ``cfg_clk_phase`` comes from the tile's clock controller and gives the slice the phase of the tile's 600 MHz
 AXI4-Lite clock. It must be high in every core cycle that begins at a rising edge of that clock, and low in
@@ -264,7 +264,7 @@ The sustained workload of the testbench draws 172.4 mW at the typical corner (0.
 parasitics and the simulated activity of every pin over the whole 13.6 us run, reset and the initialisation
 walk included. The SRAM and register clocks are gated, so the figure follows the traffic: by the project's own
 analysis of the routed netlist, the testbench's latency run draws 132.7 mW and its BIST run, which clocks
-every macro in every cycle, 194.2 mW.
+every macro while March C- runs (2,560 of its 5,221 cycles), 194.2 mW.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +389,8 @@ the top adds its own.
 
 The functional models carry no arc on ``core_rst_n`` and ``cfg_rst_n``. The delivered SDC bounds each to
 400 ps after the launching ``core_clk`` edge, without clock latency, with no hold check, and the top must
-apply that bound itself. Seen from the top, the reset must reach the block's pin no later than 168.6 ps (SS)
-and 274.0 ps (FF) after the launching ``core_clk`` edge, clock latency not counted, as ``make model_check``
+apply that bound itself. Seen from the top, the reset must reach the block's pin no later than 163.1 ps (SS)
+and 272.5 ps (FF) after the launching ``core_clk`` edge, clock latency not counted, as ``make model_check``
 gives it in the table below (row "resets"). A Liberty check arc can't hold this bound, because the top's timer would check it against the
 capturing edge a period later, with its own clock latency and uncertainty. In the shift models both pins are
 ordinary inputs timed against ``scan_clk``.
@@ -427,8 +427,9 @@ multicycle paths, with the hold checks left at the launching edge (``u_dir`` is 
    set_multicycle_path -hold 1 -start -through $axi_outputs
 
 These hold only with ``cfg_clk_phase`` of the right parity (see Clocks). Without them, the top-level check
-below reads -414.6 ps of setup slack at the AXI4-Lite inputs and -348.0 ps at the outputs at SS, where flat
-timing of the block reads +492.7 and +570.0 ps.
+below read -414.6 ps of setup slack at the AXI4-Lite inputs and -348.0 ps at the outputs at SS on the release
+1.1 views, where flat timing of the block read +492.7 and +570.0 ps. It was not run without them on the
+current views, where flat timing reads +442.6 and +544.8 ps.
 
 The port budgets count from the clock arrival at a reference register, which each delivered SDC names in its
 header with its arrival at SS and FF. A top whose port registers are clocked together with that register
@@ -456,22 +457,22 @@ enable is held at 1, so those ports have no flat figure to compare with there; s
 gives each port group's slack at the top and in flat timing, at the pin with the least slack at the top, or
 where the group fails, at the pin most optimistic, as ``make top_check`` wrote it.
 
-The Pessimism column is the margin left under this port environment. The closest port of each group reads
-0.0 ps, except where the check's budgets give every port of the group a margin of their own (the first two
-items below, and 1.2 ps at the reset bound). The largest margins are those of release 1.1:
+The Pessimism column is the margin left under this port environment at the pin shown. It is at most 6.0 ps
+in functional mode and 10.0 ps in shift mode, except at the outputs' setup and the AXI4-Lite inputs, where
+the check's budgets give every port of the group a margin of their own. The margins in the table have four
+causes:
 
-- 83 to 101 ps (SS) and 43 to 56 ps (FF) at the outputs' setup, where flat timing takes the reference
+- 79.6 to 100.5 ps (SS) and 42.2 to 56.8 ps (FF) at the outputs' setup, where flat timing takes the reference
   register's late clock arrival and the top's virtual clock the early one.
-- 73 ps (SS) and 37 ps (FF) at the AXI4-Lite inputs, where flat timing credits the clock path that the
+- 66 ps (SS) and 35 ps (FF) at the AXI4-Lite inputs, where flat timing credits the clock path that the
   reference register shares with the capturing registers.
-- Up to 13.4 ps (functional, SS) and 16.8 ps (shift, SS) of hold at the request inputs, where the open timer
-  lets the data arrive earlier than the flow's timer, and the models keep the flow's figure.
-- 2 to 3 ps of hold at the other shift-mode inputs, where the driven ``scan_clk`` reaches the tree sooner than
-  an ideal ramp of its slew, and the models keep the ideal ramp's figure.
+- 6.0 ps (functional, SS) and 10.0 ps (shift, SS) of hold at the request inputs' pins shown, where the open
+  timer lets the data arrive earlier than the flow's timer, and the models keep the flow's figure.
+- 2.2 to 3.8 ps of hold at the other shift-mode inputs, where the driven ``scan_clk`` reaches the tree sooner
+  than an ideal ramp of its slew, and the models keep the ideal ramp's figure.
 
 .. include:: handoff/top_check_table.rst
 
-``make views EARLY_VIEWS=1`` writes the views from a database that is not yet routed, so that the top can
-start early. No SPEF is written then, and the models rest on placement estimates. Their clock latency differs
-from the routed block's, so hold at the top must be judged on the final views. Without the setting, a database
-without routing stops the step.
+The views are written from the final, routed database only. The views script stops on a database without
+routing. It has a setting for early views from such a database (``EARLY_VIEWS=1``, no SPEF, models on
+placement estimates), but no make target builds them, so early views are not delivered.

@@ -115,7 +115,7 @@ differed from flat timing by over 300 ps.
 
 ``make model_check`` shows the bound as the top must apply it: the latest arrival at the port, after the
 launching ``core_clk`` edge and without clock latency, that meets the 400 ps at every first stage. It is
-168.6 ps at SS and 274.0 ps at FF (``core_rst_n``), as the table below gives it. In the shift models the
+163.1 ps at SS and 272.5 ps at FF (``core_rst_n``), as the table below gives it. In the shift models the
 reset ports are ordinary inputs timed against ``scan_clk`` and keep their setup and hold arcs.
 
 How the models are checked

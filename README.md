@@ -133,7 +133,7 @@ Known and not fixed:
 - The timing models are completed at the delivered SDC's driving cells. A top with another driver, or its own
   clock tree at the clock pins, reads the tables away from the completed point and may be optimistic by up to
   3.7 ps (`mesh_ack`) or 4.5 ps (`scan_clk`). Loads above 20 fF were not checked. `make top_check` can't see
-  output-setup optimism under about 83 ps, because the reference registers' virtual clocks differ early and
+  output-setup optimism under about 80 ps, because the reference registers' virtual clocks differ early and
   late. The reset ports have no arc in the functional models: the top applies the SDC's 400 ps bound, which
   `make model_check` gives at the pin.
 - The models relate the AXI4-Lite pins to `core_clk`, so a top needs multicycle paths on them, which the
