@@ -133,6 +133,13 @@ no RTL changed.
      - the first grant credit counted was sampled at the fifth edge, as the interface's four edges give
      - four core edges, counting the edge that samples the pin
 
+A read of the integration notes against the tables they include (the timing model and top-level check
+tables of the ``d2184f2`` views) found figures left from release 1.1: the ``core_clk`` insertion delays, the
+reset bound at the pin, and the top-level margins. Commit ``feff902`` gives the current figures, names the
+release 1.1 figures of the top-level check without multicycle paths as such (that check was not run on the
+current views), says that the BIST run clocks the macros only in its March C- window (2,560 of 5,221 cycles),
+and says that no make target builds early views, since ``make views`` always starts from the routed database.
+
 Open
 ----
 
