@@ -98,8 +98,8 @@ frees a forward or grant buffer can deadlock the slice.
 
 The rule on the first forward and grant credits exists because the slice's egress counters are held in
 reset until the core logic's reset ends, four core edges after ``core_rst_n`` rises (counting the edge that
-samples the pin), and the mesh stop can't see when that is. A credit sent earlier is lost, and the output channel would then run short of credits for
-good.
+samples the pin), and the mesh stop can't see when that is. A credit sent earlier is lost, and the output
+channel would then run short of credits for good.
 
 Credit turnaround
 ~~~~~~~~~~~~~~~~~

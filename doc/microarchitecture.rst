@@ -55,8 +55,9 @@ its line and finds its bank idle runs as follows.
      - grant valid at the grant port, forward or invalidation valid at the forward port
 
 A grant and a forward thus both reach their port in cycle 7, against the bound of 8. Each of the following
-adds cycles and is the only way a request is delayed: a credit or TST stall at cycle 1, a wait behind another
-entry, a busy bank or a full response queue at cycle 2, a full output channel at cycle 6.
+adds cycles and is the only way a request is delayed: a credit or TST stall at cycle 1 (its own, or that of
+an older head on the other port, which is accepted first), a wait behind another entry, a busy bank or a full
+response queue at cycle 2, and a full output channel or a flit of another bank ahead on it at cycle 6.
 
 Cycle 4 starts from the SRAM read data, about 240 ps after the clock at the slow corner, and the tag compare
 and case select take most of what is left. So cycle 4 only writes the SRAMs back and registers the outcome,
@@ -295,7 +296,8 @@ Egress events and acks
 When the last invalidation ack arrives (``ack_count`` goes from 1 to 0): with ``inv_wait``, ``inv_wait`` is
 cleared and the entry goes READY with ``op`` = ACQUIRE_DONE. With ``victim``, the victim release starts
 (below). The ack count arrives with the flit leaving the output register, so an ack can never come before it.
-``grant_gone`` and ``grant_due`` are separate bits, so the grant may leave before or after U4 is applied.
+U4 sets ``grant_due`` at the end of cycle 6, and the grant reaches its port in cycle 7 at the earliest, so
+``grant_gone`` is always set after it.
 Ack buffers are never stalled.
 
 Victim release
@@ -338,7 +340,8 @@ unreachable, so the bounce is a safety net that no test reaches.
 Queues and dispatch
 ~~~~~~~~~~~~~~~~~~~
 
-Each bank has a 4-entry new queue and a 2-entry internal queue, written by the TST at the end of cycle 1. The
+Each bank has a 4-entry new queue, written by the TST at the end of cycle 1, and a 2-entry internal queue,
+written at the end of the cycle after the TST's pick. The
 TST keeps one credit counter for each queue of each bank, and the bank returns a credit pulse, registered,
 when it dispatches from that queue.
 
@@ -530,14 +533,15 @@ after the BIST mux. In functional mode this is:
      - cycle 3 of every operation (read), cycle 4 when a tag, state or transient code changes (write-back),
        and every cycle of the initialisation walk
    * - sharer 0, sharer 1
-     - cycle 3 of every operation, and cycle 4 when one of its two ways changes
+     - cycle 3 of every operation, and cycle 4 when one of its two ways is written (a read hit in S rewrites
+       the vector even when the requester is already in it)
    * - waiter
      - cycle 4 of a release (head read), cycle 5 of a queued acquire (tail write)
 
 In BIST the collar's bus enable drives the gate, so March C- sees every edge that it saw without gating. The
-read enable of the tag and sharer SRAMs is the cycle-2 register ``a_valid``. The waiter's read enable is
-``d_valid`` with the operation type of ``a_op``, so it is high in cycle 4 only, and its write enable is the
-cycle-5 register ``e_queue``.
+read enable of the tag and sharer SRAMs is the register ``a_valid``, high in cycle 3. The waiter's read
+enable is ``d_valid`` with the operation type of ``a_op``, so it is high in cycle 4 only, and its write enable
+is the register ``e_queue``, high in cycle 5.
 
 The write-back enables are decoded way by way from the tag compare, the way state and the operation, in
 parallel with the merge of the new row, and never by comparing old and new words. A read that adds a sharer
@@ -677,7 +681,9 @@ A core reset clears the ingress buffers, every TST ``valid``, the bank queues, r
 and free bitmaps, the egress credit counters, and the BIST controller. Each bank then writes zero to every
 row of its tag SRAM, one a cycle for 256 cycles, and all banks finish together. The end of the walk raises
 ``init_done``, which opens the TST's request ports and starts the ingress credits. The sharer and waiter
-SRAMs are not cleared, because nothing reads a sharer half of a way in I or a waiter node before it is written.
+SRAMs are not cleared, because no result depends on a sharer half of a way in I or on a waiter node before it
+is written. Such reads occur (every operation reads the whole sharer row, and every release reads the waiter
+SRAM), and their data is discarded.
 
 The AXI4-Lite slave must not take an access while the core domain is in reset. Its readies are driven from
 ``cfg_clk`` registers only, because a core-clock signal may change in the middle of a ``cfg_clk`` cycle and
@@ -737,8 +743,9 @@ Hazards and their cover
 - A request past the TST whose line is then evicted: victim table compare, bounce, wait on the evicting entry.
 - A request for a victim line that reaches the TST after the eviction: no match in the TST, bounced at the
   bank by the victim table.
-- Bounce racing the evicting entry's retirement: the two-stage victim release pipe.
-- Grant leaving before U4 is applied: separate ``grant_due`` and ``grant_gone`` bits.
+- Bounce racing the evicting entry's retirement: the three-stage victim release pipe.
+- Grant leaving before U4 is applied: impossible, because U4 is applied at the end of cycle 6 and the grant
+  reaches its port in cycle 7 at the earliest.
 - Ack before the ack count: impossible, because the count is written when the invalidation is at the port.
 - Handoff ack before U5: impossible, because U5 is applied at the end of cycle 7 and the forward reaches its
   port in cycle 7 at the earliest, so its ack is taken in cycle 9 at the earliest.
