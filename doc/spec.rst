@@ -164,7 +164,7 @@ microarchitecture.
 
 Neither model finds a counterexample to the interface specification or to the microarchitecture at the
 checked sizes, and every run ends within five minutes. Each check was seen to fail on a broken variant of its
-model, and each of those counterexamples is a directed bench case (MC1 to MC13). Writing and running the
+model, and each of those counterexamples is a directed bench case (MC1 to MC12). Writing and running the
 models settled the following points.
 
 - A cluster may drop a shared copy without telling the slice, so it must ack every invalidation whether it
@@ -416,7 +416,8 @@ still gives them 75 ps of lead at FF (the 60 ps above and 15 ps for routing). On
 the root, get that lead from within the tree. For the others a chain from the root itself is nearly as slow
 as the register tree, and leads by 30 to 75 ps. Four BUFx2 cells are therefore placed at the root, ahead of
 the register tree and the ICG, and the chains of those banks start above them. They add about 220 ps to
-every register's latency at SS, where it comes to 550 to 610 ps, and the port budgets follow it. Delaying
+every register's latency at SS, where the latest register's reaches 670.9 ps in the delivered timing models
+(derates included), and the port budgets follow it. Delaying
 only the register branches of the far banks would spare banks 1 and 2, but it needs a tree built bank by
 bank, so we keep the single root delay.
 
@@ -824,7 +825,7 @@ synthesis selects it, and then the floorplan is redrawn.
 Power grid and IR drop
 ----------------------
 
-Signals route on M1 to M7 and power on M8 and M9. The grid has the platform's rails on M1 and M2, narrow
+Signals route on M1 to M7, and the power grid is mainly on M8 and M9. The grid has the platform's rails on M1 and M2, narrow
 vertical M7 straps (0.16 um every 5 um for each supply), horizontal M8 straps (0.48 um, 0.06 um apart, so
 that M8 is 89% covered) and vertical M9 straps (1.8 um every 5.6 um for each supply). The rails and the
 macros' M4 supply stripes reach the M7 straps through stacked vias, and each strap layer meets the next at

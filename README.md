@@ -67,7 +67,7 @@ connectivity, and the wires between the clock switch's sides are bounded and tim
 |---|---|---|
 | sign-off workload power | 270.0 mW | 172.4 mW |
 | of it, SRAM views' clock energy (estimate) | 108.2 mW | 31.3 mW |
-| of it, logic and clock tree | 53.7 mW | 33.1 mW |
+| of it, logic and clock tree | 53.8 mW | 33.1 mW |
 | lightest bench run (latency), own analysis | 255.0 mW | 132.7 mW |
 | BIST run, own analysis | 262.4 mW | 194.2 mW |
 | static IR, workload / BIST March window | 1.92% / not run | 1.30% / 1.91% |
@@ -79,8 +79,8 @@ connectivity, and the wires between the clock switch's sides are bounded and tim
 | wire length | 1.415 m | 1.397 m |
 | timed endpoints | 135,671 | 137,195 |
 
-The power by unit and macro type is in `runs/power_units_1.1.csv` and `runs/power_units_1.2_dev.csv`, which
-the run's `make power_units` reproduced in every figure. Of the 97.6 mW saved, 76.9 mW comes from the SRAM
+The power by unit and macro type is in `runs/power_units_1.1.csv` and `runs/power_units_1.2_dev.csv`. The
+run's `make power_units` reproduced the second in every figure. Of the 97.6 mW saved, 76.9 mW comes from the SRAM
 views' clock energy, which charges every clock edge whatever `ce_in` does and is an estimate; the rest comes
 from the registers, the clock tree and the other logic.
 
@@ -111,9 +111,9 @@ Commit `412babc` adds a bench of the grant channel's round-robin order between b
 states, and plants the fault that starts the search at the bank of the last slot (run record "Grant order
 between banks"). The RTL and the layout are unchanged. The whole sign-off run of `412babc` on 27 December
 (`make signoff` on a clean checkout with an empty build folder) read **SIGNOFF PASS** (30 passed, 4 not
-applicable). Its faults check passed, and its record check found all 20 figures within their bounds of
-`runs/signoff.csv`. All 26 of its steps passed, the own checks, `make extra_benches` and the IR check at BIST activity among them. CI on a clean clone of `412babc` with an empty HOME
-passed 21 of 21 steps.
+applicable). Its faults check passed, and its record check passed 20 of 20 items against `runs/signoff.csv`.
+All 26 of its steps passed, the own checks, `make extra_benches` and the IR check at BIST activity among
+them. CI on a clean clone of `412babc` with an empty HOME passed 21 of 21 steps.
 
 Commit `6bcbcf3` makes the interface's ordering rules agree: requests to different lines complete in any
 order, and the grants and forward channel flits then waiting leave in queue order within a bank and round
@@ -137,7 +137,8 @@ Known and not fixed:
   late. The reset ports have no arc in the functional models: the top applies the SDC's 400 ps bound, which
   `make model_check` gives at the pin.
 - The models relate the AXI4-Lite pins to `core_clk`, so a top needs multicycle paths on them, which the
-  integration notes give; without them the top-level session reads -414 ps of setup slack there.
+  integration notes give; without them the top-level session read -414 ps of setup slack there on the
+  release 1.1 views (not run so on the current views).
 - The shift ECO changes 1,194 cells, hold buffers on capture paths into the TST among them, and the
   functional ECO then changes 4 for setup and slew. BIST mode is not repaired after routing; sign-off times it.
 - The pipeline model cannot reach the case where the grant queue's limit stops a dispatch (it needs 4 TST
@@ -155,8 +156,8 @@ Known and not fixed:
 - DRC reads 179 of 891 windows a draw.
 - Shapes touch the outline without crossing it: the M7 straps and their pins on the south edge, the M5 pins on
   the north edge, and the rails, M8 straps and row-end cells on the west and east edges.
-- A small refactor of the queue slots that changed no logic moved synthesis and cost 8.8 ps at the TST's
-  cycle-1 path, so small repeated blocks remain in the RTL.
+- A small refactor of the queue slots that changed no logic moved synthesis, and the routed layout then
+  missed setup by 8.8 ps at the TST's cycle-1 path, so small repeated blocks remain in the RTL.
 
 Not run: a run of this commit under the release bars, a top-level session with the views and a real top's
 clock tree, the TT corner for the views, a BIST-mode timing model, metastability in the clock switch check,
