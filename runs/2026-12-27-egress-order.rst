@@ -140,6 +140,25 @@ release 1.1 figures of the top-level check without multicycle paths as such (tha
 current views), says that the BIST run clocks the macros only in its March C- window (2,560 of 5,221 cycles),
 and says that no make target builds early views, since ``make views`` always starts from the routed database.
 
+The same kind of read of the microarchitecture against the RTL, with three short simulations, found seven
+statements that the code contradicts, none of them a fault of the RTL. Commit ``d28d5ff`` corrects them:
+
+- The hazard list called the victim release pipe two-stage. It has three stages, as its own section says.
+- The list of what delays a request left out a flit of another bank ahead on the output channel, and an older
+  head on the other port. Two acquires in one cycle to idle banks 1 and 2 sent their invalidations in cycles
+  7 and 8 with credits in hand.
+- The grant was said to leave before or after U4. It always leaves after it: U4 is applied at the end of cycle
+  6, and the grant reaches its port in cycle 7 at the earliest.
+- The internal queue is written the cycle after the TST's pick, not at the end of cycle 1.
+- ``a_valid`` was called a cycle-2 register. It is high in cycle 3, when the SRAMs read.
+- A read hit in S writes the sharer SRAM even when the requester is already in the vector.
+- The uncleared sharer and waiter SRAM data is read (every operation reads the whole sharer row, and every
+  release reads the waiter SRAM) and discarded. It is not "never read".
+
+A read of the README and the specification against the run records found five figures that differ from their
+records, a count of model counterexample cases (12, not 13), and two statements about the grid and the clock
+latency that the layout no longer matches. Commit ``f1d6fd7`` corrects them.
+
 Open
 ----
 
