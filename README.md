@@ -119,8 +119,10 @@ Commit `6bcbcf3` makes the interface's ordering rules agree: requests to differe
 order, and the grants and forward channel flits then waiting leave in queue order within a bank and round
 robin between banks, on both channels. Commits `26ac8e5` and `c5f5f9e` extend the bench to the forward
 channel's order, with invalidations and forwards, and plant the fault that starts its search at the bank just
-sent, which passed every test before (run record "Order between banks on both egress channels"). The RTL and
-the layout are unchanged.
+sent, which passed every test before (run record "Order between banks on both egress channels"). Later
+commits correct statements in the interface, the microarchitecture, the integration notes, the specification
+and this README that disagreed with each other, with the RTL or with the run records (same record). The RTL
+and the layout are unchanged.
 
 Known and not fixed:
 
