@@ -43,7 +43,7 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        change of ``test_mode``, which the integration notes require. R18 later took the reset off the core
        side and put a latch on the scan side's enable.
      - Clock switch testbench (reset from a random start with ``scan_clk`` idle, 40 ``test_mode``
-       entries and exits, and 60 core resets at every step of an entry or exit with ``scan_clk`` running
+       entries and exits, and 60 core resets (90 since R18) at every step of an entry or exit with ``scan_clk`` running
        or stopped, with every root pulse checked against half a source period), on the RTL and on the
        switch's cells with random delays. Bench run covering the clock switch (random start, ``scan_clk``
        idle through the first core reset and walk).
@@ -58,9 +58,10 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - high
      - A second TST update in cycle 5 carries the head waiter's requester and next pointer. The completion
        writes owner and head from the TST entry and reads no waiter node.
-     - Bench run covering waiters (a queue of three or more waiters released in turn). Protocol models
-       (MC3, MC10).
-     - models passed, bench open
+     - Bench run covering races (a queue of five waiters released in turn). Bench run covering the model
+       cases. Protocol models (MC3, MC10).
+     - closed: the models passed, and the bench runs covering races and the cases passed in the whole
+       sign-off run of ``412babc`` (run record "Grant order between banks")
    * - R4
      - A read of X evicts line V from S. A later acquire of V matched nothing in the TST, missed in the set
        and was granted exclusive while V's old sharers still held it.
@@ -71,7 +72,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        and was dropped.
      - Bench run covering eviction (a request for the victim in each cycle of its eviction, and a workload
        that keeps sets full). Protocol models (MC1).
-     - models passed, bench open
+     - closed: the models passed, and the bench run covering eviction passed in the whole sign-off run of
+       ``412babc`` (run record "Grant order between banks")
    * - R5
      - The mesh stop still held request credits when BIST started, so flits reached the banks during the
        March test. With ack credits withheld as well, invalidation acks stopped and the TST never emptied.
@@ -87,7 +89,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        overflowed a buffer, or credits were lost for good.
      - high
      - A core reset clears both ends of every channel. After its walk the slice returns exactly 8 credits on
-       each ingress channel, and its egress counters start at zero.
+       each ingress channel (fewer on the request channels when BIST starts first), and its egress counters
+       start at zero.
      - Bench run covering resets (a core reset in mid-traffic with full buffers, then a burst of 8 flits on
        each port).
      - closed: the bench run covering resets passed
@@ -101,15 +104,16 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        does not cache the line. The message model keeps the two channels unordered.
      - Bench run covering races (grant channel back-pressure during a read and acquire race). Protocol
        models (MC2, MC8).
-     - models passed, bench open
+     - closed: the models passed, and the bench run covering races passed in the whole sign-off run of
+       ``412babc`` (run record "Grant order between banks")
    * - R8
      - With uniform reads over more than 8,192 lines nearly every read evicts, and each eviction costs a
        forward flit and at least one ack, so the slice stops near 1.0 request a cycle.
      - high
      - The specification fixes the sustained workload (4,096 lines) and derives the load on every
        resource from it. An eviction needs no completion operation at the bank.
-     - Workload run (requests a cycle on the fixed workload). Bench run covering capacity (16,384 lines,
-       evictions working).
+     - Workload run (requests a cycle on the fixed workload). Bench run covering a large footprint (16,384
+       lines, evictions working).
      - closed: the workload run measured 1.802 requests a cycle and the over-capacity run passed
    * - R9
      - The upper macro row came to 217.36 + 6 x 10 + 42 = 319.4 um against a core of 317.8 um, with the
@@ -135,7 +139,7 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - The layout is built at 8 banks. 4 banks is an RTL and testbench configuration unless the first
        synthesis selects it, and then the floorplan is redrawn.
      - Workload run at 4 banks (1.2 requests a cycle).
-     - closed: the 4-bank workload run measured 1.343 requests a cycle
+     - closed: the 4-bank workload run measured 1.357 requests a cycle (``make bench_4bank``)
    * - R12
      - A request already past the TST match when another request evicted its line reached the bank after
        the eviction, missed and could be granted exclusive while the victim's sharers still held the line.
@@ -143,9 +147,10 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - Each bank keeps up to 4 victim lines until their last ack and compares every operation with them. A
        match goes back to the TST and waits behind the evicting entry. A request that needs a victim while
        all 4 are in use gets a retry grant.
-     - Bench run covering eviction (a request for the victim in each cycle around the eviction). Bench run
-       covering retries and errors (all 4 victim slots in use). Pipeline model (MC7).
-     - pipeline model passed, bench open
+     - Bench run covering eviction (a request for the victim in each cycle around the eviction, and all 4
+       victim slots in use). Pipeline model (MC7).
+     - closed: the pipeline model passed, and the bench run covering eviction passed in the whole sign-off
+       run of ``412babc`` (run record "Grant order between banks")
    * - R13
      - Forward and grant credits sent by the mesh stop right after a core reset reached the slice while its
        egress counters were still held in reset. They were lost, and the output channels stalled for good.
@@ -171,8 +176,9 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - high
      - Request and ack buffers of 8 flits with 8 credits. 8 credits cover a mesh-stop turnaround of up to 6
        cycles, and the integration notes say so.
-     - Workload run. Bench run covering back-pressure (a mesh stop with the longest covered turnaround).
-     - closed: every bench run passed with 8 credits and a 4-cycle mesh-stop turnaround
+     - Workload run, with a 4-cycle mesh-stop turnaround.
+     - closed for a 4-cycle turnaround: every bench run passed with 8 credits. No run uses the 6-cycle
+       turnaround that the integration notes allow
    * - R16
      - The AXI4-Lite slave accepted accesses while the core domain was in reset or walking, so a ``CONTROL``
        write could be lost and a counter read could return a value being cleared.
@@ -182,8 +188,8 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        slave's busy flag samples the synchronizer, so the readies are low before the first core register is
        cleared. An access taken before they fall completes in the slave, and its effect on the core may be
        lost in the reset.
-     - Bench run covering resets (an AXI4-Lite access in each cycle around a core reset and in the first
-       cycle after its walk). The resets monitor of every bench run (the three readies low in every core
+     - Bench run covering resets (an AXI4-Lite read issued inside a core reset, held and taken after its
+       walk, on both ``cfg_clk`` phases). The resets monitor of every bench run (the three readies low in every core
        cycle from the start of the core logic's reset, two flops behind its synchronizer, to the end of the
        walk).
      - closed: every bench run passed the monitor in the function sign-off of the run record "Bench checks
@@ -209,8 +215,9 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - high
      - The switch is changed, not the order. The core side has no reset and moves only on its own falling
        edge. Reset still clears the scan-side stages at once, but the scan-side gate takes its enable through
-       a latch open only while ``scan_clk`` is low, and the core side waits for that latch. Each side opens
-       only when the other side's first stage, second stage and enable read closed. ``scan_clk`` must idle
+       a latch open only while ``scan_clk`` is low, and the core side waits for that latch. The core side opens
+       only when the scan side's first stage and latched enable read closed, and the scan side only when both
+       core-side stages read closed. ``scan_clk`` must idle
        low, since a scan pulse stopped high holds the root until it falls.
      - Clock switch testbench: every root pulse after the first reset judged against half a source period,
        resets at every handshake step of entries and exits with ``scan_clk`` running, stopped low and
@@ -257,7 +264,7 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - Locked bench runs covering races, cases and random traffic on the gated RTL. Equivalence of the
        routed netlist to the RTL.
      - closed for the RTL: the bench passed 16 of 16 runs on the gated RTL (1.802 requests a cycle,
-       latency 7, BIST 2,716 cycles)
+       latency 6, BIST 2,716 cycles)
    * - R23
      - A waiter read enable taken from the operation type held in ``a_op`` stays high from cycle 3 until the
        next dispatch, which clocks the waiter macro up to 18 times for one release.
