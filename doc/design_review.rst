@@ -43,9 +43,9 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
        change of ``test_mode``, which the integration notes require. R18 later took the reset off the core
        side and put a latch on the scan side's enable.
      - Clock switch testbench (reset from a random start with ``scan_clk`` idle, 40 ``test_mode``
-       entries and exits, and 60 core resets (90 since R18) at every step of an entry or exit with ``scan_clk`` running
-       or stopped, with every root pulse checked against half a source period), on the RTL and on the
-       switch's cells with random delays. Bench run covering the clock switch (random start, ``scan_clk``
+       entries and exits, and 60 core resets (90 since R18) at every step of an entry or exit with
+       ``scan_clk`` running or stopped, with every root pulse checked against half a source period), on the
+       RTL and on the switch's cells with random delays. Bench run covering the clock switch (random start, ``scan_clk``
        idle through the first core reset and walk).
      - closed: ``make clock_switch`` passed on 8 RTL seeds and 8 seeds with cell delays, and the test-mode
        bench run passed in the function sign-off of the run record "Bench checks on the frozen RTL"
