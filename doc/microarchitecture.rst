@@ -187,7 +187,7 @@ victim table (below), and a request for a victim is bounced to wait behind the e
 arrives at the TST for a victim line therefore costs one bank operation more than it would with a second
 match, and evictions are rare in the sustained workload. Dropping the second address removes 32 26-bit
 registers, 64 comparators and the widest field of the update buses, and it shortens the cycle-1 path. The
-pipeline model checks the design both with and without the second match.
+pipeline model checks the design without the second match, as it is built.
 
 A head is ready when it is valid, the core is initialised, BIST does not hold the ports, a TST entry is free
 and its bank has a new-queue credit. The slice takes requests in their order of arrival over both ports, port 0

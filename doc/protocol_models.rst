@@ -37,7 +37,7 @@ Pipeline model
 --------------
 
 ``dir_pipe.m`` has one bank with one set of two ways, the TST with its entry fields and states (WAIT,
-READY, BANK, HOLD, wait chains, ``has_next``, first and second match address, ack count, grant flags,
+READY, BANK, HOLD, wait chains, ``has_next``, match address, ack count, grant flags,
 ``aux``), the bank's new and internal queues with their credits, the victim table, the free bitmap, the
 waiter SRAM, the grant queue of 3 places and the forward queue of 2 with their reservations, the two output
 registers and both request ports and the ack port. One rule is one clock cycle, and every register takes its
@@ -50,11 +50,14 @@ value at the end of it:
 - cycle 3: victim table compare and free node;
 - cycle 4: tag compare, directory write-back, eviction into the victim table, waiter read for a release,
   grant and forward header into the queues, U4;
-- cycle 5: waiter data into the forward and U5, waiter write of an enqueue, U4 applied;
-- cycle 6 and 7: grant and forward at the ports, grant-left and invalidation-left reports to the TST.
+- cycle 5: waiter data into the forward and U5, waiter write of an enqueue;
+- cycle 6 and 7: U4 applied, grant and forward at the ports, grant-left and invalidation-left reports to the
+  TST.
 
-The two-stage victim release, the internal picker's priority and retirement from registered fields are
-modelled as the note gives them, and nothing else stalls or bypasses. The clusters follow the rules of the
+A second match address for the victim line, which the plan first gave the TST and the RTL does not build, is
+behind the switch ``SECOND_MATCH``, off in every run of ``make model``. The three-stage victim release, the
+internal picker's priority and retirement from registered fields are modelled as the note gives them, and
+nothing else stalls or bypasses. The clusters follow the rules of the
 message model, except that they never drop a shared copy, and they act between cycles. The mesh stop returns
 grant and forward credits at arbitrary times. Each run has a budget of reads and acquires (releases are
 free), so every run ends, and a finished run must be quiescent. A state that can only repeat itself is then a
@@ -64,16 +67,16 @@ Its checks are those of the message model (without liveness) and in addition: sa
 arrival order (a ghost ticket), a forward and a handoff completion naming the head waiter, at most one bank
 operation a line, no overflow of any queue, response reservations covering the queues, U4 only for an entry in
 BANK, U5 only for a handoff, acks and grant reports only for entries that expect them, and no request meeting
-a way in T. Covers of the races (victim table bounce, secondary match, victim release, both completions,
-retry, full TST, response queues full, three grants queued, a grant used once, a line handed over before its
-handoff ack) must each be hit, or the run fails.
+a way in T. Covers of the races (victim table bounce, a request for a victim line at allocation, victim
+release, both completions, retry, full TST, response queues full, three grants queued, a grant used once, a
+line handed over before its handoff ack) must each be hit, or the run fails.
 
 Sizes and results
 -----------------
 
 Both models run on 4 threads, with the verifier compiled with ``-O2 -mcx16``. Clusters and lines are
 scalarsets, and every field that a state does not use is undefined. The times below are for the search
-alone, from one ``make model`` that took 10 minutes with the twelve fault variants and the compilation.
+alone, from one ``make model`` that took 11 minutes with the twelve fault variants and the compilation.
 
 .. list-table::
    :header-rows: 1
@@ -86,12 +89,12 @@ alone, from one ``make model`` that took 10 minutes with the twelve fault varian
    * - ``msg_a``
      - 3 clusters, 2 lines, 1 way, 3 TST entries, 3 nodes, 2 victim slots, 1 request a cluster
      - 1,173,440
-     - 51 s
+     - 52 s
      - pass
    * - ``msg_b``
      - 4 clusters, 1 line, 3 TST entries, 4 nodes (a queue of 3 waiters)
      - 262,180
-     - 10 s
+     - 9 s
      - pass
    * - ``msg_c``
      - 2 clusters, 2 lines, 1 way, 2 TST entries, 2 nodes, 2 victim slots, 2 requests a cluster
@@ -101,13 +104,13 @@ alone, from one ``make model`` that took 10 minutes with the twelve fault varian
    * - ``pipe_a``
      - 3 clusters, 3 lines, 2 ways, 2 TST entries, 3 nodes, 2 victim slots, bank queues of 2, grant queue of
        3, forward queue of 2, empty start, budget 4
-     - 5,714,643
-     - 71 s
+     - 5,777,927
+     - 66 s
      - pass
    * - ``pipe_b``
      - as ``pipe_a`` with 3 TST entries, starting from a full set (two lines in S), budget 3
-     - 14,761,594
-     - 193 s
+     - 15,701,950
+     - 196 s
      - pass
 
 Each model also has fault switches. ``make model`` runs every fault variant and requires an error trace from
@@ -134,7 +137,7 @@ table gives the one we saw first.
      - at most one owner
    * - ``msg_fault5``
      - a line in handoff stops matching when the forward is sent
-     - error grant to the releaser's next acquire
+     - acquire by the owner (which the RTL answers with an error grant)
    * - ``pipe_fault1``
      - no victim table compare
      - at most one owner
@@ -157,8 +160,9 @@ table gives the one we saw first.
      - the victim release clears its flag in two stages, as before the cycle-5 responses
      - bounce names a free entry
 
-Each of these counterexamples is written out as a directed bench case, cycle by cycle, in
-``tests/cases/model_counterexamples.md``.
+Each of these counterexamples except that of ``pipe_fault7`` is written out as a directed bench case, cycle
+by cycle, in ``tests/cases/model_counterexamples.md``. ``pipe_fault7`` came after the bench was frozen, and
+no directed case follows its trace.
 
 What the models found
 ---------------------
@@ -182,16 +186,16 @@ following points.
   review R7 reached without an acquire. The cluster rule covers it.
 - The race of design review R12 (a read of X evicting V while an acquire of V passes the TST on the other
   port) needs two victim slots in use, and is caught only by the bank's victim table compare.
-- The secondary match in the TST is not needed for correctness. With it switched off (``EXPERIMENT`` 1 in
-  the pipeline model) both pipeline sizes pass, because the victim table compare bounces every request for a
-  victim. It saves one bank operation for each such request.
+- The second match address in the TST is not needed for correctness. Without it, as the RTL is built, both
+  pipeline sizes pass, because the victim table compare bounces every request for a victim. It would save
+  one bank operation for each such request.
 - No request ever meets a way in T. The pipeline's bounce for that case cannot be reached by a test.
 - A fixed priority for port 0 (port 1 stalled whenever port 0's head is valid and in the same bank) would let
   a steady port 0 stream to one bank hold port 1, and every request behind its head, indefinitely. It would
   also break the order of arrival. The microarchitecture takes the heads in arrival order, the pipeline model
   checks the same-line order from arrival at the ports, and the fixed priority fails that check
   (``pipe_fault5``).
-- The timing claims of the microarchitecture note hold, and each is needed: the two-stage victim release, an
+- The timing claims of the microarchitecture note hold, and each is needed: the three-stage victim release, an
   entry alive until its grant has left, U5 (the freed head node can be reused and rewritten before the
   handoff ack) and acceptance in arrival order. Acks never come before their count, and waiter reads and
   writes never fall in one cycle.
@@ -210,12 +214,13 @@ What they leave out
 - Larger sizes. The message model has at most 4 clusters, one or two lines and one way. The pipeline model
   has 3 clusters, 3 lines, 2 ways, at most 3 TST entries and at most 4 reads and acquires in a run (3 from a
   full set), so it has queues of at most 2 waiters. Longer waiter queues are covered by ``msg_b`` and the
-  bench. A run with 3 TST entries from an empty set and a budget of 4 explores about 18 million states and
-  does not finish in five minutes, so it was cut to the two runs above.
+  bench. A run with 3 TST entries from an empty set and a budget of 4 explored about 18 million states with
+  the second match address on and did not finish in five minutes, so it was cut to the two runs above.
 - A bank held by a full grant queue. With at most 3 TST entries a bank never has more than 3 operations
   holding grant reservations, so the third place is used (the cover "three grants queued" in ``pipe_b``) but
   the grant limit never holds a dispatch at these sizes. The forward queue's limit does. A variant that
-  dispatches past the grant limit explores the same states as ``pipe_b`` and finds no error. Reaching the
+  dispatches past the grant limit explored the same states as ``pipe_b`` with the second match address on,
+  and found no error. Reaching the
   limit needs 4 TST entries and 4 requests, more than the 3-entry run above that already exceeds five
   minutes. The bench holds the grant channel in its random and resets runs, which fills the banks' grant
   queues.

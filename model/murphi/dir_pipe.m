@@ -22,9 +22,9 @@ const
   --   7 victim release clears the entry flag in stage 2, a cycle before a late bounce arrives
   FAULT: 0;
 
-  -- Experiments, 0 in the checked model, expected to pass.
-  --   1 no secondary match in the TST, the victim table compare alone
-  EXPERIMENT: 0;
+  -- 1 adds a second match address for the victim line in the TST. The RTL has none and relies on the
+  -- victim table compare alone.
+  SECOND_MATCH: 0;
 
 type
   Cluster: scalarset(NUM_CLUSTERS);
@@ -697,6 +697,7 @@ var old: array[Entry] of EntryRec;
     alloc: array[Port] of Entry;
     primary_found: boolean;
     primary: Entry;
+    victim_seen: boolean;
     secondary_found: boolean;
     secondary: Entry;
     l: Line;
@@ -1020,6 +1021,7 @@ begin
       c := port[p].cluster;
       l := pend[c].line;
       primary_found := false;
+      victim_seen := false;
       secondary_found := false;
       for f: Entry do
         if old[f].valid & !old[f].has_next & old[f].line = l then
@@ -1027,10 +1029,13 @@ begin
           primary_found := true;
           primary := f;
         end;
-        if old[f].valid & old[f].victim & old[f].victim_line = l & EXPERIMENT != 1 then
-          assert !secondary_found "two victim matches for one line";
-          secondary_found := true;
-          secondary := f;
+        if old[f].valid & old[f].victim & old[f].victim_line = l then
+          victim_seen := true;
+          if SECOND_MATCH = 1 then
+            assert !secondary_found "two victim matches for one line";
+            secondary_found := true;
+            secondary := f;
+          end;
         end;
       end;
       undefine tst[e];
@@ -1051,13 +1056,13 @@ begin
       tst[e].aux_valid := false;
       tst[e].applied := false;
       tst[e].order := port[p].order;
+      cover "request for a victim line at allocation" victim_seen & !primary_found;
       if primary_found then
         cover "primary match" true;
         tst[e].state := ST_WAIT;
         tst[e].wait_on := primary;
         tst[primary].has_next := true;
       elsif secondary_found then
-        cover "secondary match" true;
         tst[e].state := ST_WAIT;
         tst[e].wait_on := secondary;
       else
