@@ -159,6 +159,34 @@ A read of the README and the specification against the run records found five fi
 records, a count of model counterexample cases (12, not 13), and two statements about the grid and the clock
 latency that the layout no longer matches. Commit ``f1d6fd7`` corrects them.
 
+The design review and the protocol models page were read against the bench, the models and the RTL
+(commits ``8717b8d`` and ``c44ad65``):
+
+- Rows R3, R4, R7 and R12 still read "bench open", although the bench runs they name (races, eviction, the
+  model cases) exist and pass in every whole sign-off run. They are closed on the run of ``412babc``. Rows
+  R8, R12, R15 and R16 named runs that do not exist or do less than they said, and now name what runs. No
+  bench run uses the 6-cycle mesh-stop turnaround that the integration notes allow (R15).
+- Every checked run of ``make model`` had the pipeline model's second match address for a victim line on,
+  though the RTL does not build it. The switch is now ``SECOND_MATCH``, off by default, and its cover became
+  one of a request for a victim line at allocation. ``make model`` (rumur installed from Debian's package)
+  then passed both pipeline sizes and saw every fault variant fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - with the second match (before)
+     - as the RTL is built (now)
+   * - ``pipe_a``
+     - 5,714,643 states, 64 s, pass
+     - 5,777,927 states, 66 s, pass
+   * - ``pipe_b``
+     - 14,761,594 states, 184 s, pass
+     - 15,701,950 states, 196 s, pass
+   * - ``pipe_fault1`` to ``pipe_fault7``
+     - each fails
+     - each fails, with the same errors
+
 Open
 ----
 
@@ -169,6 +197,8 @@ Open
   only. It does not check a flit that enters a queue while flits are leaving.
 - On the forward channel it queues invalidations of acquires and forwards of releases. The invalidations of an
   eviction share the same queues and search, but the bench does not queue them.
+- ``pipe_fault7`` (the victim release clearing its flag a stage early) has no directed bench case, because the
+  bench was frozen before it.
 - The order within a bank is not checked. The bench matches a flit to the waiting grant or invalidation of its
   bank with the same request or line, in any order, because the cycle in which each became ready is not seen at
   the ports.
