@@ -163,7 +163,7 @@ The design review and the protocol models page were read against the bench, the 
 (commits ``8717b8d`` and ``c44ad65``):
 
 - Rows R3, R4, R7 and R12 still read "bench open", although the bench runs they name (races, eviction, the
-  model cases) exist and pass in every whole sign-off run. They are closed on the run of ``412babc``. Rows
+  model cases) exist and passed in the whole sign-off run of ``412babc``, on which they are now closed. Rows
   R8, R12, R15 and R16 named runs that do not exist or do less than they said, and now name what runs. No
   bench run uses the 6-cycle mesh-stop turnaround that the integration notes allow (R15).
 - Every checked run of ``make model`` had the pipeline model's second match address for a victim line on,
