@@ -102,6 +102,10 @@ lines and 98.4% of branches, the same as the main bench alone, and mutants 30 of
    pass grant_search_start: the command exited with 2 and printed 'grant from bank'
    pass forward_search_start: the command exited with 2 and printed 'forward from bank'
 
+CI on a clean clone of ``c5f5f9e`` (the bench with forwards) with an empty HOME passed 21 of 21 steps. Its
+function step (sign-off ``--only lock,design,bench,coverage,mutants,faults``) passed all six checks, with
+coverage at 99.5% of lines and 98.4% of branches, mutants 30 of 30 and 20 of 20, and both faults caught.
+
 Other statements that disagreed
 -------------------------------
 
