@@ -202,7 +202,11 @@ Open
 - On the forward channel it queues invalidations of acquires and forwards of releases. The invalidations of an
   eviction share the same queues and search, but the bench does not queue them.
 - ``pipe_fault7`` (the victim release clearing its flag a stage early) has no directed bench case, because the
-  bench was frozen before it.
+  bench was frozen before it. Its RTL counterpart (``released`` taken from ``release2``) passed all 16 items
+  of sign-off's bench check (workload 1.812 requests a cycle). By reading the TST, not by a run, it changes
+  only latency: a request bounced behind an entry that has already retired wakes at once, because an entry in
+  WAIT wakes when its wait target is not valid, and one that waits on a reused entry waits until that entry
+  retires.
 - The order within a bank is not checked. The bench matches a flit to the waiting grant or invalidation of its
   bank with the same request or line, in any order, because the cycle in which each became ready is not seen at
   the ports.
