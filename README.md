@@ -157,7 +157,7 @@ Known and not fixed:
   invalidation, and it does not check the order within a bank.
 - No bench run uses the 6-cycle mesh-stop turnaround that the integration notes allow (every run uses 4),
   and the model fault `pipe_fault7` has no directed bench case, because the bench was frozen before it. Its
-  RTL counterpart passes the bench; by reading, it delays a bounced request and does no harm at the ports.
+  RTL counterpart passes the bench; by reading, it can only delay a bounced request.
 - DRC reads 179 of 891 windows a draw.
 - Shapes touch the outline without crossing it: the M7 straps and their pins on the south edge, the M5 pins on
   the north edge, and the rails, M8 straps and row-end cells on the west and east edges.
