@@ -176,9 +176,11 @@ so. The bench runs are named by the behaviour they cover. The protocol models ru
      - high
      - Request and ack buffers of 8 flits with 8 credits. 8 credits cover a mesh-stop turnaround of up to 6
        cycles, and the integration notes say so.
-     - Workload run, with a 4-cycle mesh-stop turnaround.
-     - closed for a 4-cycle turnaround: every bench run passed with 8 credits. No run uses the 6-cycle
-       turnaround that the integration notes allow
+     - Workload run, with the testbench's 3-cycle mesh-stop turnaround. The same workload at the 6-cycle
+       turnaround that the integration notes allow (``make extra_benches``, turnaround bench).
+     - closed: 1.802 requests a cycle at 3 cycles (sign-off workload) and 1.813 at 6. With every ingress
+       credit 3 cycles late the main bench still passed and the run at 6 cycles failed at 1.437 (planted
+       fault ``ingress_credit_late``)
    * - R16
      - The AXI4-Lite slave accepted accesses while the core domain was in reset or walking, so a ``CONTROL``
        write could be lost and a counter read could return a value being cleared.

@@ -104,11 +104,13 @@ channel would then run short of credits for good.
 Credit turnaround
 ~~~~~~~~~~~~~~~~~
 
-8 credits cover a loop of 8 cycles at one flit a cycle. The flit is at the slice's port in cycle 0, its credit
-is at the port in cycle 2 at the earliest, and the mesh stop's next flit on that credit must reach the port at
-most 6 cycles later. The longest mesh-stop turnaround that 8 credits cover is therefore 6 cycles, from the
-credit at the slice's port to the flit that uses it. The sustained workload assumes 4. A mesh stop with a
-turnaround of t cycles longer than 6 sends at most 8 / (2 + t) flits a cycle on that channel.
+8 credits cover a loop of 8 cycles at one flit a cycle. The flit is at the slice's port in cycle 0, and when
+the slice takes it at once its credit is at the port in cycle 2. The mesh stop's next flit on that credit must
+reach the port at most 6 cycles later. The longest mesh-stop turnaround that 8 credits cover is therefore 6
+cycles, from the credit at the slice's port to the flit that uses it. The specification's budget assumes 4,
+the testbench's mesh stop takes 3, and the sustained workload was also run at 6 (1.813 requests a cycle,
+``make extra_benches``). A mesh stop with a turnaround of t cycles longer than 6 sends at most 8 / (2 + t)
+flits a cycle on that channel.
 
 For one flit a cycle on an output channel, the mesh stop must give the slice at least as many credits as the
 cycles from a flit at the slice's output to the next flit that its returned credit allows, and at most 15.

@@ -291,9 +291,10 @@ Every channel carries one flit for one credit. A credit is a pulse of one cycle 
 - The slice's forward and grant credit counters start at zero after a core reset. The mesh stop sends its
   initial forward and grant credits only after it has seen the slice's first request credit, so that no
   credit arrives while the counters are held in reset. The counters hold up to 15 credits.
-- At one flit a cycle on a request port, 8 credits cover a loop of 8 cycles: the flit at the port in cycle 0,
-  its credit at the port in cycle 2 at the earliest, and the mesh stop's next flit using it at most 6 cycles
-  later. A mesh stop with a longer turnaround sends less than one flit a cycle.
+- A credit is at the port in the cycle after its flit leaves the buffer, which is cycle 2 for a flit at the
+  port in cycle 0 that the slice takes at once. At one flit a cycle on a request port, 8 credits therefore
+  cover a loop of 8 cycles, with the mesh stop's next flit on the credit at most 6 cycles after it. A mesh
+  stop with a longer turnaround sends less than one flit a cycle.
 
 Directory states and outcomes
 -----------------------------
