@@ -191,6 +191,42 @@ The design review and the protocol models page were read against the bench, the 
      - each fails
      - each fails, with the same errors
 
+Credit loop at the longest turnaround
+-------------------------------------
+
+The interface let a credit come "in cycle 2 at the earliest", so nothing bounded the credit loop from above,
+and every bench run used the testbench's mesh stop, which turns a credit around in 3 cycles by the
+interface's count (its setting is 4). A probe that delayed every ingress credit by 3 cycles passed all 16
+items of sign-off's bench check, because a 3-cycle turnaround still closes the loop within 8 cycles. The
+interface now says that a credit is at the port in the cycle after its flit leaves the buffer (commit
+``8dae89f``).
+
+Commit ``653accb`` adds the turnaround bench (``tests/turnaround/turnaround_tb.sv``), an ``[[extra_bench]]``
+that instantiates the locked testbench and sets its mesh stop's turnaround to the 6 cycles that the
+integration notes allow, the longest that 8 credits cover at one flit a cycle. It runs the sustained
+workload, which fails below 1.5 requests a cycle. The late credits are planted as the fault
+``ingress_credit_late``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - turnaround (interface's count)
+     - requests a cycle, RTL as committed
+     - with credits 3 cycles late
+   * - 3 (main bench, Verilator)
+     - 1.802
+     - 16 of 16 items pass
+   * - 6 (turnaround bench, simulator / Verilator)
+     - 1.813 / 1.805
+     - 1.437, fails
+   * - 8 and 9 (probe runs)
+     - 1.567 and 1.437 (fails)
+     -
+
+A probe of the ports confirmed the counts: with the bench's setting at 4 and 7, every flit followed the credit
+that it used by 3 and 6 cycles. Sign-off ``--only lock,design,bench,coverage,mutants,faults`` on the change
+passed all six checks, with the three faults caught.
+
 Open
 ----
 

@@ -121,8 +121,10 @@ robin between banks, on both channels. Commits `26ac8e5` and `c5f5f9e` extend th
 channel's order, with invalidations and forwards, and plant the fault that starts its search at the bank just
 sent, which passed every test before (run record "Order between banks on both egress channels"). Later
 commits correct statements in the interface, the microarchitecture, the integration notes, the specification
-and this README that disagreed with each other, with the RTL or with the run records (same record). The RTL
-and the layout are unchanged.
+and this README that disagreed with each other, with the RTL or with the run records (same record). Commit
+`653accb` runs the sustained workload at the 6-cycle mesh-stop turnaround that the integration notes allow
+(1.813 requests a cycle), and plants a slice that returns its credits 3 cycles late, which passed the main
+bench and fails that run. The RTL and the layout are unchanged.
 
 Known and not fixed:
 
@@ -155,8 +157,7 @@ Known and not fixed:
   run it. It checks the order only where every waiting flit is queued before the credits come, at 8 banks. On
   the forward channel it queues invalidations of acquires and forwards of releases, not an eviction's
   invalidation, and it does not check the order within a bank.
-- No bench run uses the 6-cycle mesh-stop turnaround that the integration notes allow (every run uses 4),
-  and the model fault `pipe_fault7` has no directed bench case, because the bench was frozen before it. Its
+- The model fault `pipe_fault7` has no directed bench case, because the bench was frozen before it. Its
   RTL counterpart passes the bench; by reading, it can only delay a bounced request.
 - DRC reads 179 of 891 windows a draw.
 - Shapes touch the outline without crossing it: the M7 straps and their pins on the south edge, the M5 pins on
@@ -204,7 +205,7 @@ the `signoff` command, which is the project's sign-off.
 | `make bench_4bank` | the 4-bank workload, at least 1.2 requests a cycle |
 | `make ir_bist` | static IR drop of the routed layout at the BIST run's activity, at most 3% a rail (`IR_TEST=workload` for the workload) |
 | `make reset_x` | four-state reset check of the top |
-| `make extra_benches` | every run of the sign-off configuration's extra benches on the RTL (the order between banks on the grant and forward channels) |
+| `make extra_benches` | every run of the sign-off configuration's extra benches on the RTL (the order between banks on the grant and forward channels, and the workload at a 6-cycle mesh-stop turnaround) |
 | `make clock_switch` | root pulse check of the clock switch, on the RTL and with cell delays |
 | `make switch_crossing` | the wires between the clock switch's sides, and from `test_mode` to both, against their 400 ps bound on the routed layout at SS and FF, with neither side held by case analysis |
 | `make equiv` | equivalence of the last layout netlist (the routed one after `make gds`) with the RTL |
@@ -223,7 +224,7 @@ free there and the full sign-off run 25 GB; each stops first, naming the cause, 
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/` | testbench, SRAM and cell simulation models, reference model, Murphi models |
-| `tests/` | directed cases from the protocol models, the testbenches of the reset check and the clock switch, the egress order bench, and the faults planted by sign-off's faults check |
+| `tests/` | directed cases from the protocol models, the testbenches of the reset check and the clock switch, the egress order and turnaround benches, and the faults planted by sign-off's faults check |
 | `constraints/` | SDC by mode, and the timing models' SDC |
 | `flow/` | layout scripts, one a stage, the views and their checks, and the settings |
 | `tools/` | everything that names the team's tools |
