@@ -345,5 +345,6 @@ Records:
 - Grant order between banks (the grant order bench and the planted fault), and the sign-off run of ``412babc``
   (SIGNOFF PASS): ``2026-12-27-grant-order.rst``
 - Order between banks on both egress channels (the ordering rules made consistent, the forward channel's order
-  stated and tested, a second planted fault), and the other statements of the documents that disagreed with
-  each other, the RTL or the run records: ``2026-12-27-egress-order.rst``
+  stated and tested, a second planted fault), the credit loop at the longest covered turnaround, and the other
+  statements of the documents that disagreed with each other, the RTL or the run records:
+  ``2026-12-27-egress-order.rst``
