@@ -105,7 +105,8 @@ Checked, in the sign-off run of `d2184f2`:
   sign-off's extraction (`make spef_check`), and each delivered SDC alone on the delivered netlist and SPEF
   against the run's slack (`make views_check`)
 
-All 25 own steps passed. CI passed on clean clones of `d2184f2` and of `8dcde94`, which adds only documents and the renewed record, with an empty HOME (20 steps, 0 failed each).
+All 25 own steps passed. CI passed on clean clones of `d2184f2` and of `8dcde94`, which adds only documents
+and the renewed record, with an empty HOME (20 steps, 0 failed each).
 
 Commit `412babc` adds a bench of the grant channel's round-robin order between banks, which the interface now
 states, and plants the fault that starts the search at the bank of the last slot (run record "Grant order
