@@ -107,9 +107,8 @@ Credit turnaround
 8 credits cover a loop of 8 cycles at one flit a cycle. The flit is at the slice's port in cycle 0, and when
 the slice takes it at once its credit is at the port in cycle 2. The mesh stop's next flit on that credit must
 reach the port at most 6 cycles later. The longest mesh-stop turnaround that 8 credits cover is therefore 6
-cycles, from the credit at the slice's port to the flit that uses it. The specification's budget assumes 4,
-the testbench's mesh stop takes 3, and the sustained workload was also run at 6 (1.813 requests a cycle,
-``make extra_benches``). A mesh stop with a turnaround of t cycles longer than 6 sends at most 8 / (2 + t)
+cycles, from the credit at the slice's port to the flit that uses it. The testbench's mesh stop takes 3, and
+the sustained workload was also run at 6 (1.813 requests a cycle, ``make extra_benches``). A mesh stop with a turnaround of t cycles longer than 6 sends at most 8 / (2 + t)
 flits a cycle on that channel.
 
 For one flit a cycle on an output channel, the mesh stop must give the slice at least as many credits as the
@@ -461,8 +460,8 @@ where the group fails, at the pin most optimistic, as ``make top_check`` wrote i
 
 The Pessimism column is the margin left under this port environment at the pin shown. It is at most 6.0 ps
 in functional mode and 10.0 ps in shift mode, except at the outputs' setup and the AXI4-Lite inputs, where
-the check's budgets give every port of the group a margin of their own. The margins in the table have four
-causes:
+the check's budgets give every port of the group a margin of their own. The largest margins in the table have
+these causes:
 
 - 79.6 to 100.5 ps (SS) and 42.2 to 56.8 ps (FF) at the outputs' setup, where flat timing takes the reference
   register's late clock arrival and the top's virtual clock the early one.
@@ -470,7 +469,7 @@ causes:
   reference register shares with the capturing registers.
 - 6.0 ps (functional, SS) and 10.0 ps (shift, SS) of hold at the request inputs' pins shown, where the open
   timer lets the data arrive earlier than the flow's timer, and the models keep the flow's figure.
-- 2.2 to 3.8 ps of hold at the other shift-mode inputs, where the driven ``scan_clk`` reaches the tree sooner
+- 2.2 to 3.8 ps of hold at the other shift-mode inputs except the credit inputs (0.0 ps), where the driven ``scan_clk`` reaches the tree sooner
   than an ideal ramp of its slew, and the models keep the ideal ramp's figure.
 
 .. include:: handoff/top_check_table.rst

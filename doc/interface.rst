@@ -291,10 +291,12 @@ Every channel carries one flit for one credit. A credit is a pulse of one cycle 
 - The slice's forward and grant credit counters start at zero after a core reset. The mesh stop sends its
   initial forward and grant credits only after it has seen the slice's first request credit, so that no
   credit arrives while the counters are held in reset. The counters hold up to 15 credits.
-- A credit is at the port in the cycle after its flit leaves the buffer, which is cycle 2 for a flit at the
-  port in cycle 0 that the slice takes at once. At one flit a cycle on a request port, 8 credits therefore
-  cover a loop of 8 cycles, with the mesh stop's next flit on the credit at most 6 cycles after it. A mesh
-  stop with a longer turnaround sends less than one flit a cycle.
+- A credit is at the port in the cycle after its flit leaves the buffer. A request flit at the port in cycle 0
+  that finds both request buffers empty, a TST entry free and room in its bank's queue leaves in cycle 1, so
+  its credit is at the port in cycle 2, and so is the credit of an ack flit that finds the ack buffer empty.
+  At one flit a cycle on a request port, 8 credits therefore cover a loop of 8 cycles, with the mesh stop's
+  next flit on the credit at most 6 cycles after it. A mesh stop with a longer turnaround sends less than one
+  flit a cycle.
 
 Directory states and outcomes
 -----------------------------
@@ -375,8 +377,8 @@ Ordering and races
 - An ack that names a transaction ID that is free, or that is not waiting for that kind of ack, is dropped
   and counted in ``ERR_ACK``. A request that gets an error grant is counted in ``ERR_REQ``.
 - A request's first output is valid at most 8 cycles after the cycle in which its flit is valid at the port,
-  when the request meets no other request to its line, its bank is idle, and its output channel has a credit
-  and no flit of another bank ahead of it. The first output is its grant slot, or the forward channel flit
+  when the request meets no other request to its line, finds both request buffers empty and a TST entry free,
+  its bank is idle, and its output channel has a credit and no flit of another bank ahead of it. The first output is its grant slot, or the forward channel flit
   (invalidation or forward) that it sends. A queued acquire has no output of its own, and the grant of an
   acquire that sends invalidations follows its last ack.
 

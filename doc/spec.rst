@@ -73,8 +73,8 @@ The bit layout of each row is given in the microarchitecture.
 Pipeline and latency
 --------------------
 
-A request that meets no other request to its line, finds its bank idle and its output channel free takes the
-path below. Cycle 0 is the cycle in which the flit is valid at its port, and the bound is 8 cycles to its
+A request that meets no other request to its line, finds both request buffers empty, a TST entry free, its
+bank idle and its output channel free takes the path below. Cycle 0 is the cycle in which the flit is valid at its port, and the bound is 8 cycles to its
 first output: its grant slot, or the forward channel flit (invalidation or forward) that it sends.
 
 .. list-table::
@@ -164,7 +164,8 @@ microarchitecture.
 
 Neither model finds a counterexample to the interface specification or to the microarchitecture at the
 checked sizes, and every run ends within five minutes. Each check was seen to fail on a broken variant of its
-model, and each of those counterexamples is a directed bench case (MC1 to MC12). Writing and running the
+model, and each of those counterexamples except that of ``pipe_fault7`` is a directed bench case (MC1 to
+MC12, of which MC6 is a race the message model reached without a fault). Writing and running the
 models settled the following points.
 
 - A cluster may drop a shared copy without telling the slice, so it must ack every invalidation whether it
@@ -186,8 +187,8 @@ models settled the following points.
   workload.
 - No request ever meets a way in T, so the bank's bounce for that case cannot be reached by a test. It stays
   as a safety net, and a hit should be visible (an assertion in simulation).
-- The cycle timing of the microarchitecture holds, and each of these is needed: the two-stage victim release
-  (MC9), an entry that lives until its grant has left (MC8), the cycle-5 update with the head waiter's data
+- The cycle timing of the microarchitecture holds, and each of these is needed: the three-stage victim release
+  (MC9, and ``pipe_fault7`` of the protocol models), an entry that lives until its grant has left (MC8), the cycle-5 update with the head waiter's data
   (MC3, MC10), acks that never come before their count, and waiter reads and writes in different cycles.
 - A fixed priority for port 0 would let a steady stream on port 0 hold port 1 for as long as it lasted, and
   it breaks the order of arrival on one line (MC11). The slice accepts the two heads in their order of
@@ -212,7 +213,8 @@ same run gives the switching activity for power analysis.
 - A release is sent for a held lock picked at random. While no lock is held, an acquire of a random lock line
   is sent in its place.
 - Clusters ack invalidations and handoffs 4 to 12 cycles after they receive them.
-- The mesh stop turns a request or ack credit around in 4 cycles. It gives the slice 15 credits on each output
+- The mesh stop turns a request or ack credit around in 3 cycles, from the credit at the slice's port to the
+  flit that uses it. It gives the slice 15 credits on each output
   channel (forward and grant) and returns each in the cycle after the flit that used it.
 
 We derive the load at the required 1.5 requests a cycle. The mix then gives 1.05 data reads, 0.15 lock
@@ -290,7 +292,7 @@ Load on each resource
      - 1.0 each
      - 0.75 each
      - 75%
-     - 8 credits over a loop of 2 + 4 = 6 cycles allow one flit a cycle
+     - 8 credits over a loop of 2 + 3 = 5 cycles, and up to 2 + 6 = 8, allow one flit a cycle
 
 For the TST we take each entry's life from its allocation at the end of cycle 1 to its retirement, with the
 cycles of the microarchitecture and the slowest ack (12 cycles after the flit at the port). We add one cycle
