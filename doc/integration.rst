@@ -108,8 +108,8 @@ Credit turnaround
 the slice takes it at once its credit is at the port in cycle 2. The mesh stop's next flit on that credit must
 reach the port at most 6 cycles later. The longest mesh-stop turnaround that 8 credits cover is therefore 6
 cycles, from the credit at the slice's port to the flit that uses it. The testbench's mesh stop takes 3, and
-the sustained workload was also run at 6 (1.813 requests a cycle, ``make extra_benches``). A mesh stop with a turnaround of t cycles longer than 6 sends at most 8 / (2 + t)
-flits a cycle on that channel.
+the sustained workload was also run at 6 (1.813 requests a cycle, ``make extra_benches``). A mesh stop with a
+turnaround of t cycles longer than 6 sends at most 8 / (2 + t) flits a cycle on that channel.
 
 For one flit a cycle on an output channel, the mesh stop must give the slice at least as many credits as the
 cycles from a flit at the slice's output to the next flit that its returned credit allows, and at most 15.
@@ -469,8 +469,9 @@ these causes:
   reference register shares with the capturing registers.
 - 6.0 ps (functional, SS) and 10.0 ps (shift, SS) of hold at the request inputs' pins shown, where the open
   timer lets the data arrive earlier than the flow's timer, and the models keep the flow's figure.
-- 2.2 to 3.8 ps of hold at the other shift-mode inputs except the credit inputs (0.0 ps), where the driven ``scan_clk`` reaches the tree sooner
-  than an ideal ramp of its slew, and the models keep the ideal ramp's figure.
+- 2.2 to 3.8 ps of hold at the other shift-mode inputs except the credit inputs (0.0 ps), where the driven
+  ``scan_clk`` reaches the tree sooner than an ideal ramp of its slew, and the models keep the ideal ramp's
+  figure.
 
 .. include:: handoff/top_check_table.rst
 

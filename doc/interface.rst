@@ -378,9 +378,9 @@ Ordering and races
   and counted in ``ERR_ACK``. A request that gets an error grant is counted in ``ERR_REQ``.
 - A request's first output is valid at most 8 cycles after the cycle in which its flit is valid at the port,
   when the request meets no other request to its line, finds both request buffers empty and a TST entry free,
-  its bank is idle, and its output channel has a credit and no flit of another bank ahead of it. The first output is its grant slot, or the forward channel flit
-  (invalidation or forward) that it sends. A queued acquire has no output of its own, and the grant of an
-  acquire that sends invalidations follows its last ack.
+  its bank is idle, and its output channel has a credit and no flit of another bank ahead of it. The first
+  output is its grant slot, or the forward channel flit (invalidation or forward) that it sends. A queued
+  acquire has no output of its own, and the grant of an acquire that sends invalidations follows its last ack.
 
 Registers
 ---------

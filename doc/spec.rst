@@ -74,8 +74,9 @@ Pipeline and latency
 --------------------
 
 A request that meets no other request to its line, finds both request buffers empty, a TST entry free, its
-bank idle and its output channel free takes the path below. Cycle 0 is the cycle in which the flit is valid at its port, and the bound is 8 cycles to its
-first output: its grant slot, or the forward channel flit (invalidation or forward) that it sends.
+bank idle and its output channel free takes the path below. Cycle 0 is the cycle in which the flit is valid at
+its port, and the bound is 8 cycles to its first output: its grant slot, or the forward channel flit
+(invalidation or forward) that it sends.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +189,9 @@ models settled the following points.
 - No request ever meets a way in T, so the bank's bounce for that case cannot be reached by a test. It stays
   as a safety net, and a hit should be visible (an assertion in simulation).
 - The cycle timing of the microarchitecture holds, and each of these is needed: the three-stage victim release
-  (MC9, and ``pipe_fault7`` of the protocol models), an entry that lives until its grant has left (MC8), the cycle-5 update with the head waiter's data
-  (MC3, MC10), acks that never come before their count, and waiter reads and writes in different cycles.
+  (MC9, and ``pipe_fault7`` of the protocol models), an entry that lives until its grant has left (MC8), the
+  cycle-5 update with the head waiter's data (MC3, MC10), acks that never come before their count, and waiter
+  reads and writes in different cycles.
 - A fixed priority for port 0 would let a steady stream on port 0 hold port 1 for as long as it lasted, and
   it breaks the order of arrival on one line (MC11). The slice accepts the two heads in their order of
   arrival, port 0 first within a cycle.
@@ -827,10 +829,10 @@ synthesis selects it, and then the floorplan is redrawn.
 Power grid and IR drop
 ----------------------
 
-Signals route on M1 to M7, and the power grid is mainly on M8 and M9. The grid has the platform's rails on M1 and M2, narrow
-vertical M7 straps (0.16 um every 5 um for each supply), horizontal M8 straps (0.48 um, 0.06 um apart, so
-that M8 is 89% covered) and vertical M9 straps (1.8 um every 5.6 um for each supply). The rails and the
-macros' M4 supply stripes reach the M7 straps through stacked vias, and each strap layer meets the next at
+Signals route on M1 to M7, and the power grid is mainly on M8 and M9. The grid has the platform's rails on M1
+and M2, narrow vertical M7 straps (0.16 um every 5 um for each supply), horizontal M8 straps (0.48 um, 0.06 um
+apart, so that M8 is 89% covered) and vertical M9 straps (1.8 um every 5.6 um for each supply). The rails and
+the macros' M4 supply stripes reach the M7 straps through stacked vias, and each strap layer meets the next at
 every crossing of its own supply. The M7 straps lie on the columns that the rails' via stacks block in any
 case, so they take no signal tracks beyond those. The rails are cut around the keep-out, and the straps pass
 over it.
