@@ -225,7 +225,8 @@ workload, which fails below 1.5 requests a cycle. The late credits are planted a
 
 A probe of the ports confirmed the counts: with the bench's setting at 4 and 7, every flit followed the credit
 that it used by 3 and 6 cycles. Sign-off ``--only lock,design,bench,coverage,mutants,faults`` on the change
-passed all six checks, with the three faults caught.
+passed all six checks, with the three faults caught. CI on a clean clone of ``4ada276`` with an empty HOME
+passed 21 of 21 steps, with the same six checks and the three faults in its function step.
 
 Open
 ----
