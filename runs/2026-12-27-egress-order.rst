@@ -106,6 +106,27 @@ CI on a clean clone of ``c5f5f9e`` (the bench with forwards) with an empty HOME 
 function step (sign-off ``--only lock,design,bench,coverage,mutants,faults``) passed all six checks, with
 coverage at 99.5% of lines and 98.4% of branches, mutants 30 of 30 and 20 of 20, and both faults caught.
 
+Run under the release bars
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a clean checkout of ``c5f5f9e`` with an empty build folder (27
+December, 08:06 onwards), the first whole run under the release bars since release 1.1. At a release the
+coverage and mutants checks count the main bench alone, and it passed them with the same figures:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 290 s
+   PASS  mutants      2 of 2 items passed, 5346 s
+   PASS  routing      5 of 5 items passed, 12553 s
+   PASS  faults       2 of 2 items passed, 5 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS auklet_dir: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure of the layout equals that of ``d2184f2``: power 172.4 mW, setup +14.9 ps (func and bist, SS),
+hold +7.4 ps (FF), IR 1.30%, 112,991 placed cells, 1.397 m of wire and 137,195 timed endpoints. The flow gave
+WNS +15.1 ps, hold +7.4 ps, an SRAM lead of 73.1 ps and no wiring fault in any routing stage, and the own
+steps gave 1.357 requests a cycle at 4 banks and 288.6 ps at the clock switch crossing (SS).
+
 Other statements that disagreed
 -------------------------------
 

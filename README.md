@@ -9,13 +9,20 @@ released lock line straight from its releaser to the next waiter. It is one flat
 
 The routed clock tree of the same layout, over the macros and the keep-out, is in `doc/images/clock_tree.png`.
 
+Commit `c5f5f9e` passed the whole sign-off run under the release bars on 27 December: `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout with an empty build folder read **SIGNOFF PASS** (30 passed, 4 not
+applicable, nothing pending), with every figure of the layout equal to that of `d2184f2` (run record "Order
+between banks on both egress channels"). No release was named at it, because later commits correct the
+documents and add a test; those commits change documents, tests and the pipeline model only, and CI passed on
+them.
+
 Commit `d2184f2` of the main branch passed the whole sign-off run on 26 December: `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder read **SIGNOFF PASS** (28 passed,
 nothing pending), and every own step passed (run record "Routed connectivity and the clock switch crossing").
 It carries the clock gating that recovers power (microarchitecture, section "Clock gating"; design review R20
 to R28). The run renewed `runs/signoff.csv`, because the gating moved power, cell count and wire length, and a
 run that records can't apply the release bars, so this commit is no named release. Release 1.1, commit
-`b5d628e`, is the last run under the release bars (run record "Release 1.1 run"), and release 1.0, commit
+`b5d628e`, is the last named release (run record "Release 1.1 run"), and release 1.0, commit
 `cae853f`, stays buildable; the table of releases in `runs/` ("Releases") lists both. The SRAM timing and
 power rest on the kit's typical-only views, so those figures are estimates.
 
@@ -23,7 +30,8 @@ power rest on the kit's typical-only views, so those figures are estimates.
 
 Every figure comes from the sign-off run of commit `d2184f2` (26 December, 00:37 to 04:59), unless the row
 names another run. Its layout equals the development layout of 14:27 on 25 December to the last figure of
-every stage, and the pictures show it.
+every stage, and the pictures show it. The run of `c5f5f9e` under the release bars gave every sign-off figure
+of the table again, and its own steps gave the 4-bank workload, the switch crossing and the SRAM lead again.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -166,7 +174,8 @@ Known and not fixed:
 - A small refactor of the queue slots that changed no logic moved synthesis, and the routed layout then
   missed setup by 8.8 ps at the TST's cycle-1 path, so small repeated blocks remain in the RTL.
 
-Not run: a run of this commit under the release bars, a top-level session with the views and a real top's
+Not run: a run of the latest commit under the release bars (the run of `c5f5f9e` has the same RTL,
+constraints and flow), a top-level session with the views and a real top's
 clock tree, the TT corner for the views, a BIST-mode timing model, metastability in the clock switch check,
 and DRC on more than a few draws of windows.
 
