@@ -309,6 +309,17 @@ without taps.
      - 0
      - 125,178
      - 63.62%
+   * - 08:54 (27th)
+     - the flow of the run under the release bars on a clean checkout of ``c5f5f9e``, the same layout as 00:36
+       on the 26th
+     - GDS
+     - +15.1
+     - 0.0
+     - +7.4
+     -
+     - 0
+     - 125,178
+     - 63.62%
 
 Records:
 
@@ -345,6 +356,6 @@ Records:
 - Grant order between banks (the grant order bench and the planted fault), and the sign-off run of ``412babc``
   (SIGNOFF PASS): ``2026-12-27-grant-order.rst``
 - Order between banks on both egress channels (the ordering rules made consistent, the forward channel's order
-  stated and tested, a second planted fault), the credit loop at the longest covered turnaround, and the other
-  statements of the documents that disagreed with each other, the RTL or the run records:
-  ``2026-12-27-egress-order.rst``
+  stated and tested, a second planted fault), the run of ``c5f5f9e`` under the release bars (SIGNOFF PASS),
+  the credit loop at the longest covered turnaround, and the other statements of the documents that disagreed
+  with each other, the RTL or the run records: ``2026-12-27-egress-order.rst``
