@@ -125,7 +125,9 @@ coverage and mutants checks count the main bench alone, and it passed them with 
 Every figure of the layout equals that of ``d2184f2``: power 172.4 mW, setup +14.9 ps (func and bist, SS),
 hold +7.4 ps (FF), IR 1.30%, 112,991 placed cells, 1.397 m of wire and 137,195 timed endpoints. The flow gave
 WNS +15.1 ps, hold +7.4 ps, an SRAM lead of 73.1 ps and no wiring fault in any routing stage, and the own
-steps gave 1.357 requests a cycle at 4 banks and 288.6 ps at the clock switch crossing (SS).
+steps gave 1.357 requests a cycle at 4 banks and 288.6 ps at the clock switch crossing (SS). All 26 steps
+passed, the IR check at BIST activity (1.91% on VSS at 245.0 mW) among them, and the regenerated timing model
+and top-level check tables differ from the committed ones only in their header lines.
 
 Other statements that disagreed
 -------------------------------

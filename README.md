@@ -11,8 +11,8 @@ The routed clock tree of the same layout, over the macros and the keep-out, is i
 
 Commit `c5f5f9e` passed the whole sign-off run under the release bars on 27 December: `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout with an empty build folder read **SIGNOFF PASS** (30 passed, 4 not
-applicable, nothing pending), with every figure of the layout equal to that of `d2184f2` (run record "Order
-between banks on both egress channels"). No release was named at it, because later commits correct the
+applicable, nothing pending), all 26 own steps passed, and every figure of the layout equals that of
+`d2184f2` (run record "Order between banks on both egress channels"). No release was named at it, because later commits correct the
 documents and add a test; those commits change documents, tests and the pipeline model only, and CI passed on
 them.
 
